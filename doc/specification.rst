@@ -1,0 +1,922 @@
+=========================
+ORDESA-TFU specification
+=========================
+
+ORDESA-TFU is the weighted convolution and box-filter sampler of one shader
+core's texture unit. It takes 128-bit sample requests from the shader core,
+walks each request's footprint of up to 16 x 16 texels, fetches texel pairs
+from the texture cache over four request ports, filters the returned pairs in
+four identical lanes and returns one 64-bit RGBA16 result per request, in
+request order. The GPU has eight shader cores, each with one sampler.
+
+We build it in ASAP7 at 1.06 GHz (a 0.943 ns clock) as a top level,
+``ordesa_tfu``, with four hardened copies of one partition, ``tfu_lane``
+(instances ``u_lane0`` to ``u_lane3``). The top holds about 17,000 cells of
+its own logic and three SRAM macros, and each lane about 28,000 cells and
+four macros, so the block has about 129,000 cells and 19 macros.
+
+The ports, formats, registers and behaviour seen at the ports are given in
+the interface specification. Sizes marked as planned are estimates that the
+flow recomputes, and measured figures are kept in the run records.
+
+
+Data flow
+=========
+
+A request passes through the block as follows.
+
+.. code-block:: text
+
+   sample request ──► tfu_request ──► descriptor FIFO ──► tfu_dispatch
+                                                            │      │
+                                  reorder slot, descriptor  │      │ start address
+                                                            ▼      ▼
+                         lane k descriptor queue ◄──────── tfu_walker ──► creq0..3
+                                                                             │
+   cret0..3 ──► tfu_return_crossbar ──► lane k (FIFO, weights, columns,      │
+                                         sums, reciprocal, normalization)   cache
+                                                 │
+   result ◄── tfu_reorder ◄── result queue ◄─────┘
+
+* The request is registered at the port and written into the descriptor FIFO.
+* The dispatcher takes the oldest descriptor, allocates a reorder slot,
+  chooses a lane and sends the descriptor to the lane and to the walker's
+  context for that lane.
+* The walker turns the footprint into texel-pair fetches on the four cache
+  request ports.
+* Cache returns are queued per port and steered to the lane named in their
+  tag. The lane filters the sample and sends one result.
+* The reorder buffer puts results back into request order.
+
+Weight-load requests use the same path to fetch the weight table, whose words
+are broadcast into the weight banks of every lane. Reserved-mode requests are
+answered by the dispatcher without a lane.
+
+
+Units
+=====
+
+Top
+---
+
+The top contains the request intake, the dispatcher and walker, the cache
+ports, the return crossbar, the reorder buffer and the register block.
+
+* ``tfu_request`` registers the sample request port and writes the descriptor
+  FIFO, 128 entries of 128 bits in two 128x64 one-read one-write macros.
+* ``tfu_dispatch`` takes the oldest descriptor and allocates a reorder slot.
+  It picks the lowest-numbered lane whose walker context is idle and for which
+  it holds a descriptor credit, and sends the descriptor to both. It computes
+  the footprint's start address in a two-stage pipeline. Weight loads and
+  reserved-mode requests are handled here (see Weight loads and Errors).
+* ``tfu_walker`` holds one context per lane and issues one step a cycle. A
+  step is up to four consecutive pairs of one footprint row, for one lane. The
+  context is chosen round robin among the active contexts whose lane passes
+  the credit check and whose target ports can take a request. A lane gets at
+  most one step every 4 x 8 / ``LANE_COLUMNS`` cycles, which is its own intake
+  rate, so a lone sample is not burst into the shared return queues. The step,
+  the credit check and the context update close in one cycle.
+* ``tfu_credit_check`` is the walker's credit rule, kept as its own module and
+  its own level of hierarchy in synthesis so that the second late change can
+  be made on the routed database. In the base design a step may be issued
+  while the lane holds at least one free FIFO credit, and the step is trimmed
+  to the free credits. Weight-load steps take no credits, because weight words
+  never occupy a FIFO slot.
+* ``tfu_cache_request`` (one per port) holds a 2-entry output skid. Its output
+  register drives ``creqN_valid``, the address and the tag, and ``creqN_ready``
+  selects hold or advance on that register through one mux. A request is
+  therefore sent exactly once, and a port can send every cycle.
+* ``tfu_return_crossbar`` registers each return port into a 6-entry queue
+  whose ``cretN_ready`` comes from a register. For each lane it grants one
+  queue head a cycle, the head with the oldest slot for that lane, so a lane
+  receives its pairs in slot order. Texel returns go to the lane in the tag.
+  Weight returns are broadcast to all four lanes, one a cycle.
+* ``tfu_reorder`` writes lane results into the reorder buffer (64 entries of
+  64 bits in one 64x64 one-read one-write macro) at their slot. It keeps a
+  valid bit and the 8-bit request tag of each slot in registers and retires
+  the head in order to the result port. Each lane has a 2-entry result queue
+  in the top, and one lane result is written a cycle, granted round robin. A
+  result for the head slot that arrives while the output register is free
+  bypasses the macro. ``sres_ready`` selects hold or advance on the output
+  register through one mux, as on the cache request ports.
+* ``tfu_config`` is the register port in the ``cfg_clk`` domain with its side
+  of the handshake. ``tfu_registers`` holds the registers in the ``clk``
+  domain.
+* A reset unit holds the two reset synchronizers, the pipelined reset tree for
+  the top and the lanes, and the registers that open the ports (see Resets).
+
+Each 6-entry return queue holds the staggered pattern of four pairs that a
+port carries in steady state, plus two entries for the cycle by which a
+registered ready lags.
+
+Lane
+----
+
+The lane filters one sample at a time. Its descriptor queue holds four
+samples, the one in progress and three behind it, so the walker can run a
+whole cache round trip ahead of the lane.
+
+* ``tfu_lane_fifo`` writes each texel pair at the slot named by its tag, texel
+  0 into the west macro and texel 1 into the east macro, sets the slot's valid
+  bit and reads the slots in order. A pair that arrives for the slot being
+  waited on bypasses the macros into the macros' output register, so every
+  pair takes the same number of cycles from selection to the columns.
+* ``tfu_weight_bank`` holds the horizontal and the vertical weight bank, each
+  a 256x64 single-port macro, and writes them from weight broadcasts.
+* ``tfu_lane_sequencer`` walks the footprint in the walker's order, so that
+  pair k of a sample is in slot (start + k) mod 64. It tracks sample
+  boundaries and returns one FIFO credit for each slot it frees. Its weight
+  side does not wait for texels. It reads the banks and forms 2D weights up to
+  eight pairs ahead into a 2D-weight queue, and sums the weights there.
+* ``tfu_weight_2d`` forms the 2D weight of each texel.
+* ``tfu_mac_column`` multiplies one channel of one texel by its 2D weight.
+  The lane has ``LANE_COLUMNS`` of them, set in the package ``tfu_pkg``. The
+  plan is 8 columns, and 4 to 8 are accepted. At 8 the lane takes one pair a
+  cycle, at 4 one texel a cycle.
+* ``tfu_accumulate`` keeps four 40-bit channel sums, each a single-cycle add
+  with a clear on the first pair of a sample.
+* ``tfu_reciprocal`` forms the reciprocal of the weight sum.
+* ``tfu_normalize`` multiplies each sum by the reciprocal and registers the
+  product.
+* ``tfu_round`` aligns, rounds and saturates each channel to 16 bits. It is
+  kept as its own level of hierarchy in synthesis, between the product
+  register and the result register, so that the first late change can be made
+  on the routed database.
+
+Because the weight side runs ahead, the reciprocal of a sample of eight or
+more pairs is ready before its last pair reaches the accumulators, and that of
+a smaller sample is ready long before its texels return.
+
+Wrappers
+--------
+
+SRAMs, clock gates and synchronizers are used only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - wrapper
+     - cell or macro
+     - notes
+   * - ``tfu_sram_256x64``
+     - ``fakeram_256x64``
+     - single port, weight banks
+   * - ``tfu_sram_64x64``
+     - ``fakeregfile_64x64``
+     - one read and one write port, lane FIFO and reorder buffer
+   * - ``tfu_sram_128x64``
+     - ``fakeregfile_128x64``
+     - one read and one write port, descriptor FIFO
+   * - ``tfu_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - test enable on ``scan_en``
+   * - ``tfu_sync``
+     - two plain flip-flops
+     - no reset
+
+The register files give their read data from a register in the macro, valid
+after the read clock edge that sampled the read enable. Every SRAM output is
+registered next to its macro before it fans out.
+
+
+Weight loads and errors
+=======================
+
+A weight-load request fetches 256 pairs from the weight table and writes pair
+i into bank address i of both banks in every lane. The dispatcher starts a
+weight load only when every lane and every walker context is idle. It
+dispatches nothing after the load until all 256 words are written in every
+lane, and then the load returns a result of zero with its tag, so every
+request gets exactly one result. The table's format is in the interface
+specification.
+
+A request in the reserved mode fetches nothing and returns a zero result. A
+sample whose weight sum is zero or negative returns a zero result. Both set
+the sticky ``ERROR`` flag of the ``STATUS`` register.
+
+
+Arithmetic
+==========
+
+The lane's arithmetic is exact integer arithmetic, and the reference model
+computes the same values bit for bit. Widths are the package's
+(``WEIGHT_W``, ``WEIGHT_2D_W``, ``PRODUCT_W``, ``SUM_W``, ``WSUM_W``,
+``RECIP_W``, ``NORM_W``). Below, ``>>>`` is an arithmetic shift right (a
+floor division by a power of two) and all shifts are exact.
+
+Polyphase weights
+-----------------
+
+Weights are signed Q1.14 values of 16 bits. For a texel in footprint column
+i (0 to width - 1) and row j (0 to height - 1), the horizontal weight ``hw``
+is tap i of phase ``hphase`` and the vertical weight ``vw`` is tap j of phase
+``vphase``. The 2D weight is
+
+.. code-block:: text
+
+   w2 = (hw * vw + 2**13) >>> 14
+
+with a 32-bit signed product. ``w2`` is an 18-bit signed Q4.14 value in the
+range -65534 to 65536, so every product of two Q1.14 weights is represented
+without wrap or saturation. This rounding is half up (ties toward plus
+infinity). A sharpening kernel with taps -0.25, 1.5 and -0.25 on both axes
+gives a centre weight of 2.25 (36864), edge weights of -0.375 (-6144), corner
+weights of 0.0625 (1024) and a sum of exactly 1.0 (16384).
+
+Box coverage
+------------
+
+A box filter weighs each texel by its fractional coverage. An 8-bit coverage
+code c stands for
+
+.. code-block:: text
+
+   cv(c) = c + c[7]            in units of 1/256
+
+so code 0 is no coverage and code 255 is full coverage (256). The horizontal
+coverage of footprint column i is
+
+* ``max(cv(cov_left) + cv(cov_right) - 256, 0)`` for a footprint one texel
+  wide,
+* ``cv(cov_left)`` for column 0, ``cv(cov_right)`` for column width - 1 and
+  256 for the columns between, otherwise.
+
+The vertical coverage of row j follows the same rule with ``cov_top`` and
+``cov_bottom``. The 2D weight is
+
+.. code-block:: text
+
+   w2 = (hcov * vcov + 2) >> 2
+
+which lies between 0 and 16384 (1.0 in Q.14). An aligned 4 x 1 box with every
+code 255 gives four weights of 16384, so a channel holding 32767, 0, 0, 32767
+averages to 16384 after rounding.
+
+Texels outside the footprint
+----------------------------
+
+The walker fetches whole pairs. When x0 is odd, the first pair of each row
+holds one texel left of the footprint, and when x0 + width is odd, the last
+pair holds one texel right of it. Such a texel has ``w2 = 0``, so it adds
+nothing to the sums or the weight sum.
+
+Channel sums
+------------
+
+Each channel of a texel is a signed 16-bit value. The channel product
+``channel * w2`` is 34 bits signed. Each of the four channel sums is a 40-bit
+signed accumulator, cleared by the first pair of a sample.
+
+The sums cannot overflow. A product lies between -32768 x 65536 = -2^31 and
+32767 x 65536 = 2^31 - 2^16 (the largest negative weight, -65534, gives the
+same bound with a channel of -32768). A footprint has at most 256 texels with
+a weight other than zero, so every partial and final sum lies between -2^39
+and 2^39 - 2^24, inside the 40-bit range.
+
+The weight sum ``S`` is the sum of ``w2`` over the sample's texels, 26 bits
+signed. Its range is -16,776,704 to 2^24, and for a box filter 0 to 2^22.
+
+Errors
+------
+
+When ``S`` is zero or negative, every channel of the result is 0 and the lane
+flags the result as an error, which sets ``STATUS.ERROR``. A reserved-mode
+request gives the same result from the dispatcher.
+
+Reciprocal
+----------
+
+For ``S > 0`` the lane forms
+
+.. code-block:: text
+
+   e = floor(log2(S))           0 to 24
+   m = S << (24 - e)            2^24 <= m < 2^25
+   R = floor(2^48 / m)          2^23 < R <= 2^24, 25 bits unsigned
+
+``R`` must be exactly this floor. Any pipeline that gives it is acceptable. A
+restoring division that produces two or three quotient bits a cycle is the
+simple choice, and it finishes on the weight side before the last pair of a
+sample is accumulated.
+
+``R`` holds 24 significant bits and is never larger than the true reciprocal.
+The relative error of the normalized value is below 2^-23 before the final
+rounding. For a result inside the 16-bit range that error is below 1/256 of
+an output step, so the rounded result can differ from the exactly rounded
+average only where that average lies within 1/256 of a rounding boundary. The
+reference model uses the same ``R``, so the block and the model agree bit for
+bit.
+
+Normalization
+-------------
+
+Each channel sum ``acc`` is multiplied by ``R`` and scaled to a Q20.16 value
+``N``:
+
+.. code-block:: text
+
+   P = acc * R                                   exact, 65 bits signed
+   N = P >>> (e + 8)
+   N[0] = N[0] | (P[e+7:0] != 0)                 sticky jam
+   N = min(max(N, -2^35), 2^35 - 1)              clamp to 36 bits signed
+
+Because ``R`` is close to 2^(24 + e) / S, ``N`` is ``acc / S`` with 16
+fraction bits. The sticky jam keeps the information that discarded bits were
+set, so the rounding that follows sees an exact tie only where ``P`` was an
+exact tie. The clamp keeps the sign and saturates values far beyond the
+16-bit output range, so it never changes the saturated result.
+
+Alignment, rounding and saturation
+----------------------------------
+
+``tfu_round`` resizes ``N`` to a signed 16-bit integer as the reference
+document "Fixed-point format resize utility" does in its sections on
+fractional alignment, rounding (round to nearest) and saturation, with input
+width 36, 16 input fraction bits, output width 16, no output fraction bits,
+round to nearest with ties away from zero, and saturation on. Bit for bit:
+
+.. code-block:: text
+
+   N >= 0:  r = (N + 2^15) >>> 16
+   N <  0:  r = (N + 2^15 - 1) >>> 16
+   result  = min(max(r, -32768), 32767)
+
+For example a Q.16 value of 2.5 gives 3, -2.5 gives -3, and -2.5 plus one
+Q.16 step gives -2.
+
+Result
+------
+
+The result is ``{A, B, G, R}`` with R in bits [15:0]. The results of weight
+loads and of errors are 0 on every channel.
+
+
+Throughput and latency
+======================
+
+Throughput
+----------
+
+For a pair-aligned 8 x 8 polyphase kernel each footprint row is one step of
+four pairs. The walker gives each lane a step every fourth cycle, so the four
+cache ports are busy every cycle and each lane takes one pair a cycle, which
+is 32 cycles a sample in each lane and one sample per 8 cycles across the
+block. With a fixed cache latency all four return ports deliver pairs for one
+lane in the same cycle. The return queues and the oldest-slot grant settle
+within three cycles into a staggered pattern in which each port serves pairs
+that it received up to three cycles earlier, so each lane gets one pair a
+cycle in slot order. A lane moves from one sample to the next without a lost
+cycle, because its descriptor queue holds the next samples and the
+accumulators clear on the first pair.
+
+.. list-table:: Sustained throughput at 8 columns
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - stream
+     - cache latency
+     - cycles per sample
+   * - aligned 8 x 8 polyphase
+     - 0 to 40
+     - 8
+   * - 8 x 8 polyphase, x0 odd
+     - 0 to 40
+     - 16
+
+A footprint of 8 texels with an odd x0 spans five pairs a row. Each row is
+then a step of four pairs and a step of one, and the lane's step rate makes
+it 16 cycles a sample.
+
+Cache latency is counted in ``clk`` cycles. A return may be offered from the
+cycle after its request transferred (latency 0), and at latency L it is
+offered L cycles later than that.
+
+The 40-cycle bound comes from the credits. A lane that drains one pair a
+cycle holds about L pairs in the cache and up to about 20 more in the return
+queues, the crossbar, its input register and the FIFO pipeline. At L = 40
+that is about 60, within the 64 FIFO credits and within the 60 that remain
+usable after the second late change. Four descriptors per lane keep the
+walker up to three samples (96 cycles) ahead of the lane, which covers the
+same round trip.
+
+At fewer than 8 columns the lane's rate, the walker's pacing and the latency
+table scale with ``LANE_COLUMNS``, and the interval at 8 columns is taken as
+cycles per sample x ``LANE_COLUMNS`` / 8, which must stay at 8 or below. The
+latency limit is checked at the column count finally chosen.
+
+Latency
+-------
+
+Latency is counted from the ``clk`` edge at which the last texel pair of a
+sample transfers on a cache return port to the first edge at which
+``sres_valid`` is high with the sample's result, for a single sample in an
+idle block. The limit is 26 cycles for every footprint from 1 x 1 to
+16 x 16, aligned or with an odd x0.
+
+.. list-table:: Planned latency
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - cycles
+   * - return queue and crossbar, last of a step's four pairs
+     - 2 + 3
+   * - lane input register
+     - 1
+   * - FIFO write and read, or bypass into the read register
+     - 3
+   * - channel multiply
+     - 2
+   * - pair add and accumulate
+     - 2
+   * - reciprocal (done on the weight side before the last pair)
+     - 0
+   * - normalization multiply
+     - 2
+   * - alignment, rounding and saturation
+     - 1
+   * - lane output and reorder-buffer write
+     - 2
+   * - reorder-buffer read and result register (1 with bypass)
+     - 2
+   * - total, against a limit of 26
+     - 20
+
+Figures from the testbench
+--------------------------
+
+The testbench prints these figures, which the sign-off goals read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - figure
+     - run
+     - definition and bound
+   * - ``FIGURE cycles_per_sample``
+     - workload
+     - aligned 8 x 8 polyphase, cache latency 25. Cycles between the first
+       and the last result, divided by the number of results minus one. At
+       most 8.
+   * - ``FIGURE mult_columns``
+     - workload
+     - ``LANE_COLUMNS`` (8)
+   * - ``FIGURE latency_cycles``
+     - latency
+     - the worst latency as defined above. At most 26.
+   * - ``FIGURE unaligned_cycles_per_sample``
+     - unaligned
+     - 8 x 8 with odd x0, measured as cycles per sample. At most 16.
+
+The throughput runs repeat the aligned stream at cache latencies of 10 and
+40, each at 8 cycles a sample or fewer.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - core, lanes, registers
+   * - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - register port
+
+The two clocks are asynchronous. The modes are set by case analysis on
+``scan_en``, 0 in ``func`` and 1 in ``shift``. Setup is timed at the slow
+corner (SS, 0.63 V, 100 C) with 5% on-chip variation and hold at the slow and
+fast corners, with 28 ps of setup and 8 ps of hold uncertainty. The macros
+have only a typical view, so their delays take a 10% derate.
+
+The only crossings are in the register port. The ``cfg_clk`` side forwards a
+request level to ``clk`` through ``tfu_sync``, and the ``clk`` side answers
+with an acknowledge level through ``tfu_sync``. Address, write enable and
+write data (held on the ``cfg_clk`` side) and read data (held on the ``clk``
+side) are qualified by the handshake. They are stable whenever the other side
+samples them. The reset inputs and the reset status that the ``cfg_clk`` side
+reads are synchronized in the same way.
+
+
+Resets
+======
+
+Scheme
+------
+
+``rst_n`` and ``cfg_rst_n`` are active-low inputs, asynchronous to every
+clock. Each passes through a ``tfu_sync`` synchronizer of two plain
+flip-flops, so both its assertion and its release are synchronous to the
+domain's clock. The rest of the domain takes a registered copy. In the
+``clk`` domain this is a pipelined reset tree that reaches the top's logic
+and the lanes, whose ``rst_n`` input is synchronous.
+
+Every handshake output of a domain (``sreq_ready``, ``cretN_ready``,
+``creqN_valid`` and ``sres_valid`` in ``clk``, ``cfg_ack`` in ``cfg_clk``) is
+the AND of its output register and a ``port_open`` register of the domain.
+``port_open`` falls at the edge after the synchronizer's output falls. It
+rises only at the edge after every register of the domain, the lanes'
+included, has left reset. The AND gate is the only logic between such a port
+and its register, besides the ready mux on the cache request and result
+ports. No port therefore accepts or offers a transfer while the logic behind
+it is in reset. The port timing that follows is given in the interface
+specification.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum asserted time
+     - condition
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk`` running
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - ``cfg_clk`` running
+
+A reset reaches the deepest register of its domain through the same
+synchronizer and pipeline as its release, and the ports reopen within 8
+cycles of the release. At the minimum length every register of the domain is
+therefore held in reset for at least 8 cycles. For ``rst_n`` this includes
+the two cycles that the synchronous assertion adds. The register port's own
+handshake needs no longer, because its request and acknowledge levels are
+cleared within the synchronizer's delay.
+
+What a reset of one domain does
+-------------------------------
+
+``rst_n`` alone resets the whole ``clk`` domain, the lanes included. Every
+request in flight is discarded and gets no result. Every register returns to
+its reset value, and ``RESULT_COUNT`` and ``STATUS.ERROR`` are cleared. The
+``cfg_clk`` side of the register port is not reset. The texture cache must be
+reset with ``rst_n``, so that no return is outstanding after the reset, and
+the shader core must drop its count of outstanding requests. The reset does
+not clear the macros. A weight load that the reset interrupts leaves the
+banks partly written, so they must be loaded again.
+
+``cfg_rst_n`` alone resets only the ``cfg_clk`` side of the register port.
+The registers, the samples in flight and the ``clk`` side of the handshake
+keep working.
+
+Register access across the reset
+---------------------------------
+
+The two sides of the handshake follow these rules.
+
+* The ``cfg_clk`` side starts an access only when ``cfg_req`` is high, its
+  synchronized acknowledge is low, the port is armed, and the ``clk`` domain is
+  out of reset according to a synchronized status level.
+* The ``cfg_clk`` side is armed when it samples ``cfg_req`` low. It is
+  disarmed by its reset, and it samples ``cfg_req`` in the reset cycles too,
+  so a host that keeps ``cfg_req`` low during ``cfg_rst_n`` finds the port
+  armed when the reset ends.
+* On the ``clk`` side, when the synchronized request is high and the
+  acknowledge is low, an armed side performs the access, loads the read-data
+  holding register on a read and raises the acknowledge. A side that is not
+  armed raises the acknowledge without performing the access. This answers a
+  request that was still pending when ``rst_n`` ended.
+* When the synchronized request is low, the ``clk`` side drops the
+  acknowledge and becomes armed. It is disarmed by ``rst_n``.
+* The holding registers for address, write enable, write data and read data
+  have no reset, so a reset can never turn a held value into another access
+  or another read result.
+
+An access caught by a reset of either domain, alone or together, has only
+these outcomes:
+
+* A write is performed once or not at all. It is never performed twice and
+  never with another address or other data.
+* A read returns the value of the addressed register at some cycle during
+  the access, or the data of an earlier read. Before the first read after
+  power-up that earlier data is undefined.
+* An access that starts while ``rst_n`` is asserted waits until the ``clk``
+  domain has left reset, or is answered without being performed.
+
+The host must hold ``cfg_req`` low while ``cfg_rst_n`` is asserted, in
+practice by being reset with it. An access that the reset interrupted may
+already have taken effect. A write that clears ``STATUS.ERROR`` is the case to
+watch, because a repeated write could clear an error recorded in between.
+
+
+Scan and clock gating
+=====================
+
+Scan is full scan with ASAP7's SDFH flip-flops, inserted by the flow. Their
+only output is QN, so each chain inverts its data at every stage. Chains hold
+at most 1,600 flip-flops and never mix clocks. Because every flip-flop is a
+plain synchronous one, the reset synchronizers are scanned too. No chain ends
+on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - domain
+     - chains
+     - scan ports
+   * - lane k (0 to 3)
+     - 4 each
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+   * - top, ``clk``
+     - 5
+     - ``scan_in[20:16]``, ``scan_out[20:16]``
+   * - top, ``cfg_clk``
+     - 1
+     - ``scan_in[21]``, ``scan_out[21]``
+
+The top's ``clk`` domain holds about 5,000 to 6,000 flip-flops, of which the
+return queues alone hold over 3,000, so five chains are needed at 1,600 each.
+The chain count is checked against the first synthesis (planned). In the RTL
+``scan_out`` is tied low. Clock, ``scan_en`` and scan ports are buffered,
+never registered.
+
+Clock gates use ``tfu_clock_gate`` with its test enable on ``scan_en``. They
+gate:
+
+* the lane's column and accumulator pipeline when no pair is valid,
+* the reciprocal and normalization stages outside the end of a sample,
+* the weight write path,
+* the top's return queues and reorder data path.
+
+A gated register keeps its value, so the design behaves the same with or
+without the gates.
+
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane holds about 28,000 cells, about 4,800 um2 at the lane's planned
+density of 0.17 um2 a cell, and four macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 20 20
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x64`` (weight banks)
+     - 16.72 x 42.0
+     - 2
+     - 1,404
+   * - ``fakeregfile_64x64`` (FIFO)
+     - 8.36 x 28.0
+     - 2
+     - 468
+   * - total
+     -
+     -
+     - 1,872
+
+At 48% utilization (cells, taps and macros over the core) the core needs
+(4,800 + 1,870) / 0.48 = 13,900 um2. A 2:1 rectangle of that area is
+167 x 83 um, so we plan the lane at about 170 x 85 um. The outline is
+recomputed from the first placed area.
+
+The lane's ports lie on one long edge, the one that faces the top's spine,
+on M5 and M3. Texel 0 data and the horizontal weight word (``ret_data[63:0]``)
+are in the west half, texel 1 data and the vertical weight word
+(``ret_data[127:64]``) in the east half, and descriptor, result, credit, clock
+and scan pins in the middle. The edge carries 286 pins, a small fraction of
+its tracks.
+
+The macros stand at the two short ends with their pins facing the lane's
+centre. The horizontal bank and the texel 0 FIFO macro are at the west end,
+the vertical bank and the texel 1 FIFO macro at the east end, with the FIFO
+macros nearer the port edge. Texel 0's four columns sit west of the centre
+and texel 1's east of it. The 2D weight, accumulation, reciprocal,
+normalization and rounding sit in the middle, near the result pins.
+
+Top
+---
+
+Two lanes form the north row (orientation R0, ports facing south) and two
+the south row (MX, ports facing north). The rows are separated by a
+horizontal spine that holds the top's logic and macros.
+
+* The spine is about 40 um high, set by the upright 128x64 macros
+  (8.36 x 33.6 um) with room for their halos.
+* The two lanes of a row are 4 um apart and abut the outer edges, so every
+  plain top channel is under 8 um wide.
+* The die is 2 x 170 + 4, about 345 um wide, and 2 x 85 + 40 = 210 um high.
+* The descriptor FIFO and reorder-buffer macros (about 800 um2) stand at the
+  spine's west end, pins facing east, beside the request and result logic.
+* The walker and the cache request logic sit at the spine's centre under the
+  cache pins. The crossbar is at the centre between the four lanes, and the
+  register block on the south side of the centre.
+
+The top's own 17,000 cells take about 2,900 um2 at the lane's density, and
+the spine offers about 13,000 um2 beside the macros, so the spine is about
+27% full with the macros counted (planned). The spine's height is set by the macros and by its
+horizontal wiring. A vertical cut through the spine at the centre is crossed
+by about 570 lane nets of the two west lanes, against about 1,450 tracks on
+M4 and M6 alone.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 14 38
+
+   * - pins
+     - edge
+     - layers
+     - place
+   * - sample request, result, ``clk``, ``rst_n``
+     - west
+     - M4, M6
+     - at the spine, 206 pins
+   * - cache request and return ports
+     - north
+     - M7
+     - over the inner halves of the north lanes, port 0 to 3 from west to
+       east, 724 pins
+   * - register port, ``cfg_clk``, ``cfg_rst_n``, scan
+     - south
+     - M7
+     - 130 pins
+
+The 724 cache pins at every second M7 track (0.128 um) need about 93 um of
+the 170 um that the inner halves of the north lanes offer. They reach the
+spine by straight M7 runs over the lanes, and the register and scan pins
+reach it over the south lanes in the same way.
+
+Layers and power
+----------------
+
+* Lane signals route on M1 to M6. The lane's grid has M1 rails and M5 and M6
+  straps, and its supply pins are the M6 straps.
+* Top signals route on M1 to M7. M7 over a lane is free for top signals
+  except at the via stacks that feed the lane.
+* The top's grid has M8 straps directly over the lanes' M6 straps, joined to
+  them by via stacks at the M9 strap pitch, and M9 straps across the die.
+  Supply is on M8 and M9.
+
+The block is fed from flip-chip bumps. VDD and VSS bumps each lie on a 50 um
+pitch, interleaved, and each bump is modelled as the M9 strap points under a
+16 um pad. The bump array is aligned to the floorplan so that a bump of each
+rail stands over each seam where two lanes' macro ends meet, and over the
+top's macro group.
+
+The SRAM power used for IR analysis is 3.5 mW per 256x64 macro and 2.5 mW
+per one-read one-write macro. A lane's four macros draw 12 mW, and the top's
+three 7.5 mW. At a seam the east end of one lane and the west end of the
+next put 6 mW each, so the two rows' seams place 24 mW in a column of about
+50 x 170 um, or about 2.8 W/mm2 from the SRAMs alone. That is why the bumps
+are aligned to the seams.
+
+The static IR limit of 2% a rail is split between the levels, because their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - level
+     - share
+     - path
+   * - lane
+     - 0.5%
+     - from its M6 supply pins to its cells and macros
+   * - top
+     - 1.5%
+     - from the bumps to the lane pins and the top's cells
+
+The strap widths and pitches are set from a static IR analysis of the placed
+design with these SRAM figures, before the first routing, and the result is
+recorded with the runs.
+
+Clock
+-----
+
+The clock root is at the spine's centre. Each lane's clock pin is at the
+middle of its port edge. The top's tree allows for the lane's insertion
+delay as given by the lane's timing view.
+
+
+Timing budgets
+==============
+
+Ports
+-----
+
+Top ports are registered with no logic between port and flip-flop beyond a
+buffer, the reset gate on handshake outputs and the ready mux on the two
+output interfaces. Budgets count from the mean clock arrival at the port
+registers, so the tree must keep those registers close to their mean. Each
+budget applies to both directions of its interface (valid and data one way,
+ready the other). Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded
+with 10 fF. The share left inside the block is the period less the outside
+budget and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - outside budget
+     - inside share
+     - edge
+   * - sample request
+     - 380 ps
+     - 535 ps
+     - west
+   * - cache return
+     - 470 ps
+     - 445 ps
+     - north
+   * - cache request
+     - 420 ps
+     - 495 ps
+     - north
+   * - result
+     - 470 ps
+     - 445 ps
+     - west
+   * - register port
+     - 4.0 ns (40%)
+     - 5.97 ns
+     - south
+   * - scan ports in ``shift``
+     - 4.0 ns (40%)
+     - 5.97 ns
+     - south
+
+The cache port registers sit in the spine, so their inside share must also
+carry about 100 um of M7 over a north lane.
+
+Lane boundary
+-------------
+
+The top drives every lane input from a register in the spine and registers
+every lane output there, and the lane registers every input and output next
+to its pin. Each side therefore gets half the period, and the lane's
+constraints set 0.47 ns of input and output delay on every lane port. Flat
+timing across the hierarchy checks the split.
+
+Inside
+------
+
+* The single-cycle loops are the walker step with its credit check and port
+  choice, and each 40-bit accumulate. Everything else is pipelined.
+* SRAM outputs (about 240 ps with the typical-view derate) are registered
+  next to the macro before they fan out.
+* SLVT cells are used only where timing needs them, at most 32% of the cells
+  of each level.
+
+
+Late changes
+============
+
+Two functional changes follow the netlist freeze. Each is a script on the
+frozen, routed database with the clock tree frozen, adds or moves at most
+200 cells at its level, and puts any new flip-flop on an existing clock leaf
+and scan chain. Both the base and the changed revision are delivered. The
+changed revision is the changed lane under the changed top, so there are four
+databases.
+
+ECO 1, lane (planned)
+  The rounding in ``tfu_round`` changes from ties away from zero to ties to
+  even, the reference document's convergent mode:
+
+  .. code-block:: text
+
+     t = N >>> 16
+     r = t + (N[15] & ((N[14:0] != 0) | t[0]))
+     result = min(max(r, -32768), 32767)
+
+  Half away from zero already uses the guard, sticky and sign bits, and ties
+  to even uses the guard, sticky and least significant bits, so the change is
+  a few gates a channel. The base keeps ties away from zero until the
+  customer approves the image pipeline's conformance. Its sign-off
+  configuration is ``tfu_lane_eco1``.
+
+ECO 2, top (planned)
+  ``tfu_credit_check`` issues a step only while the lane holds at least four
+  free FIFO credits, so a step never needs trimming. The walker then stops
+  issuing to a lane that holds fewer than four. The base waits for the
+  texture cache's approval of the late-return protocol of its next stepping.
+  Its sign-off configuration is ``ordesa_tfu_eco2``.
+
+At 48% utilization there is room beside both modules.
