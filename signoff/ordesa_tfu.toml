@@ -1,0 +1,56 @@
+include = "signoff/ordesa_tfu.limits.toml"
+design = "designs/ordesa_tfu.json"
+patience = 3
+
+[files]
+synth = "build/ordesa_tfu/synth/synth.v"
+def = "build/ordesa_tfu/6_final.def"
+gds = "build/ordesa_tfu/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ordesa_tfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ordesa_tfu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "tfu_lane"
+lef = "build/tfu_lane/views/tfu_lane.lef"
+gds = "build/tfu_lane/6_final.gds"
+lib = { slow = "build/tfu_lane/views/tfu_lane_slow.lib", typical = "build/tfu_lane/views/tfu_lane_typical.lib", fast = "build/tfu_lane/views/tfu_lane_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each taken through a two-stage synchronizer that asserts and releases on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops take their scan inputs, so the resets reach no chain until capture"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"

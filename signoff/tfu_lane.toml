@@ -1,0 +1,50 @@
+include = "signoff/tfu_lane.limits.toml"
+design = "designs/tfu_lane.json"
+
+[files]
+synth = "build/tfu_lane/synth/synth.v"
+def = "build/tfu_lane/6_final.def"
+gds = "build/tfu_lane/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tfu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfu_lane_shift.sdc"]
+
+# PORT BUDGETS
+# The top registers both sides of the boundary, so each level gets half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
