@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,log)
+synthesize = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# LAYOUT
+LAYOUT_TOOL := laypnr
+LAYOUT_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
+
+# $(call layout,script,log)
+layout = $(PIN) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@openroad -version
