@@ -177,8 +177,8 @@ high.
 * Once valid is high it stays high, with its data unchanged, until ready is
   high at an edge. The block keeps to this on ``sres`` and ``creqN``, and
   the shader core and the cache must keep to it on ``sreq`` and ``cretN``.
-* The block's ready outputs do not depend on the valid inputs. Ready may be
-  high without valid.
+* The block's ready outputs come from registers and do not wait for valid.
+  Ready may be high without valid.
 * The data outputs ``sres_data``, ``sres_tag``, ``creqN_addr`` and
   ``creqN_tag`` change only when a new transfer is loaded into their output
   register, and they hold the last value while valid is low. This holds
@@ -359,7 +359,7 @@ different ports and a step never uses a port twice.
 
 No two outstanding cache requests carry the same tag. A texel slot is used
 again only after its pair has been consumed, and each weight tag occurs once
-per load. On one port the pairs of one lane appear in slot order. The order
+per load. On one port the pairs of one lane appear in walk order. The order
 between ports, between lanes and between the pairs of a weight load is free.
 
 Weight loads
@@ -374,7 +374,7 @@ Cache returns
 
 Return port N carries the return of every request made on request port N,
 exactly once, with that request's tag, in any order. The cache must return
-only what was requested, and must be reset with ``rst_n``.
+only what was requested.
 
 .. list-table:: ``cretN_data`` for a texel pair
    :header-rows: 1
@@ -582,7 +582,7 @@ Lane interface
 
 The lane is the hardened partition ``tfu_lane``. Every lane input is captured
 in a register next to its pin, and every output is driven from a register,
-except ``clk`` and ``scan_en``. Its interfaces are pulses and credits, with no
+except ``clk``, ``scan_en`` and the scan chains. Its interfaces are pulses and credits, with no
 ready signal, because a register on each side of the boundary would make a
 ready loop two cycles long.
 

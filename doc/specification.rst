@@ -27,16 +27,11 @@ A request passes through the block as follows.
 
 .. code-block:: text
 
-   sample request ──► tfu_request ──► descriptor FIFO ──► tfu_dispatch
-                                                            │      │
-                                  reorder slot, descriptor  │      │ start address
-                                                            ▼      ▼
-                         lane k descriptor queue ◄──────── tfu_walker ──► creq0..3
-                                                                             │
-   cret0..3 ──► tfu_return_crossbar ──► lane k (FIFO, weights, columns,      │
-                                         sums, reciprocal, normalization)   cache
-                                                 │
-   result ◄── tfu_reorder ◄── result queue ◄─────┘
+   sreq --> tfu_request --> descriptor FIFO --> tfu_dispatch --+--> tfu_walker --> creq0..3 --> cache
+                                                               |
+                                                               +--> lane descriptor queues
+
+   cache --> cret0..3 --> tfu_return_crossbar --> lanes 0..3 --> result queues --> tfu_reorder --> sres
 
 * The request is registered at the port and written into the descriptor FIFO.
 * The dispatcher takes the oldest descriptor, allocates a reorder slot,
@@ -68,7 +63,7 @@ ports, the return crossbar, the reorder buffer and the register block.
   It picks the lowest-numbered lane whose walker context is idle and for which
   it holds a descriptor credit, and sends the descriptor to both. It computes
   the footprint's start address in a two-stage pipeline. Weight loads and
-  reserved-mode requests are handled here (see Weight loads and Errors).
+  reserved-mode requests are handled here (see Weight loads and errors).
 * ``tfu_walker`` holds one context per lane and issues one step a cycle. A
   step is up to four consecutive pairs of one footprint row, for one lane. The
   context is chosen round robin among the active contexts whose lane passes
@@ -202,8 +197,9 @@ Arithmetic
 The lane's arithmetic is exact integer arithmetic, and the reference model
 computes the same values bit for bit. Widths are the package's
 (``WEIGHT_W``, ``WEIGHT_2D_W``, ``PRODUCT_W``, ``SUM_W``, ``WSUM_W``,
-``RECIP_W``, ``NORM_W``). Below, ``>>>`` is an arithmetic shift right (a
-floor division by a power of two) and all shifts are exact.
+``RECIP_W``, ``NORM_W``). Below, ``>>>`` is an arithmetic shift right, a
+floor division by a power of two, and every intermediate value is kept at
+full width.
 
 Polyphase weights
 -----------------
@@ -280,9 +276,8 @@ signed. Its range is -16,776,704 to 2^24, and for a box filter 0 to 2^22.
 Errors
 ------
 
-When ``S`` is zero or negative, every channel of the result is 0 and the lane
-flags the result as an error, which sets ``STATUS.ERROR``. A reserved-mode
-request gives the same result from the dispatcher.
+When ``S`` is zero or negative the lane skips the normalization and sends a
+zero result flagged as an error (see Weight loads and errors).
 
 Reciprocal
 ----------
@@ -302,7 +297,7 @@ sample is accumulated.
 
 ``R`` holds 24 significant bits and is never larger than the true reciprocal.
 The relative error of the normalized value is below 2^-23 before the final
-rounding. For a result inside the 16-bit range that error is below 1/256 of
+rounding. For a result inside the 16-bit range that error is below about 1/256 of
 an output step, so the rounded result can differ from the exactly rounded
 average only where that average lies within 1/256 of a rounding boundary. The
 reference model uses the same ``R``, so the block and the model agree bit for
@@ -344,12 +339,6 @@ round to nearest with ties away from zero, and saturation on. Bit for bit:
 
 For example a Q.16 value of 2.5 gives 3, -2.5 gives -3, and -2.5 plus one
 Q.16 step gives -2.
-
-Result
-------
-
-The result is ``{A, B, G, R}`` with R in bits [15:0]. The results of weight
-loads and of errors are 0 on every channel.
 
 
 Throughput and latency
@@ -550,13 +539,16 @@ Minimum lengths
      - 8 ``cfg_clk`` cycles
      - ``cfg_clk`` running
 
-A reset reaches the deepest register of its domain through the same
-synchronizer and pipeline as its release, and the ports reopen within 8
-cycles of the release. At the minimum length every register of the domain is
-therefore held in reset for at least 8 cycles. For ``rst_n`` this includes
-the two cycles that the synchronous assertion adds. The register port's own
-handshake needs no longer, because its request and acknowledge levels are
-cleared within the synchronizer's delay.
+Every register of a domain must be in reset at the same time, so that no
+part leaves reset while another still holds old state (the walker's credit
+counters and a lane's slot counter, for example). A register that the reset
+reaches d cycles after ``rst_n`` falls leaves reset about d cycles after it
+rises. The ports reopen within 8 cycles of the release and ``port_open`` is
+the last register to leave reset, so d is at most 8 for every register, the
+two cycles of synchronous assertion included. A 16-cycle reset therefore
+holds every register of the ``clk`` domain in reset together for at least 8
+cycles. The ``cfg_clk`` side of the register port is a few registers behind
+its synchronizer, and 8 cycles give it the same overlap.
 
 What a reset of one domain does
 -------------------------------
@@ -582,10 +574,12 @@ The two sides of the handshake follow these rules.
 * The ``cfg_clk`` side starts an access only when ``cfg_req`` is high, its
   synchronized acknowledge is low, the port is armed, and the ``clk`` domain is
   out of reset according to a synchronized status level.
-* The ``cfg_clk`` side is armed when it samples ``cfg_req`` low. It is
-  disarmed by its reset, and it samples ``cfg_req`` in the reset cycles too,
-  so a host that keeps ``cfg_req`` low during ``cfg_rst_n`` finds the port
-  armed when the reset ends.
+* The ``cfg_clk`` side is armed once it has sampled ``cfg_req`` low since
+  ``cfg_rst_n`` was asserted. It samples ``cfg_req`` in the reset cycles too,
+  so a host that keeps ``cfg_req`` low during the reset finds the port armed
+  when the reset ends and can start an access in the first cycle after it.
+  A host that held ``cfg_req`` high through the reset must drop it once
+  before its next access starts.
 * On the ``clk`` side, when the synchronized request is high and the
   acknowledge is low, an armed side performs the access, loads the read-data
   holding register on a read and raises the acknowledge. A side that is not
@@ -729,7 +723,7 @@ The top's own 17,000 cells take about 2,900 um2 at the lane's density, and
 the spine offers about 13,000 um2 beside the macros, so the spine is about
 27% full with the macros counted (planned). The spine's height is set by the macros and by its
 horizontal wiring. A vertical cut through the spine at the centre is crossed
-by about 570 lane nets of the two west lanes, against about 1,450 tracks on
+by at most about 570 lane nets of the two west lanes, against about 1,450 tracks on
 M4 and M6 alone.
 
 Pins
