@@ -1,0 +1,79 @@
+TOP := $(BUILD)/ordesa_tfu
+TOP_RTL ?= rtl/tfu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  rtl/ordesa_tfu.sv rtl/lane/tfu_lane.sv
+TOP_SDC ?= constraints/ordesa_tfu_func.sdc
+TOP_TCL := $(COMMON_TCL)
+
+# HARDENED LANE
+# The lane's abstract and timing views, from the lane's own flow.
+LANE_VIEWS ?= $(LANE)/views
+LANE_LEF := $(LANE_VIEWS)/tfu_lane.lef
+LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner).lib)
+
+# Power of one lane for the static drop at the top, SRAMs included, until the
+# lane's placed power report replaces it.
+LANE_POWER_MW ?= 30
+
+TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+  BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
+  BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
+  LANE_POWER_MW=$(LANE_POWER_MW)
+
+# The top runs beside the lane on cores of its own.
+TOP_THREADS ?= 4
+TOP_CPUS ?= 8-11
+$(TOP)/%: PIN := taskset -c $(TOP_CPUS)
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir
+
+top-synth: $(TOP)/synth/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_1_scan.odb
+top-pdn: $(TOP)/3_2_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-ir: $(TOP)/reports/4_place_ir.rpt
+
+# SYNTHESIS
+# The lanes are black boxes timed by their slow view.
+TOP_SYNTH_ENV := SYNTH_TOP=ordesa_tfu SYNTH_DIR=$(TOP)/synth SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_RTL="$(TOP_RTL)" SYNTH_KEEP=tfu_credit_check SYNTH_BLACKBOX=tfu_lane \
+  SYNTH_BLOCK_LIBS=$(LANE_VIEWS)/tfu_lane_slow.lib \
+  SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium THREADS=$(TOP_THREADS)
+
+$(TOP)/stamps/synth: FORCE
+	$(call checksum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TCL) $(LANE_VIEWS)/tfu_lane_slow.lib,$(TOP_SYNTH_ENV))
+
+$(TOP)/synth/synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/logs $(@D)
+	$(TOP_SYNTH_ENV) $(call synthesize,$(TOP)/logs/1_synth.log)
+	@cat $(TOP)/synth/vt.rpt
+
+# LAYOUT STAGES
+$(TOP)/stamps/floorplan: FORCE | $(TOP)/synth/synth.v
+	$(call checksum,flow/top/floorplan.tcl $(TOP_TCL) $(TOP)/synth/synth.v $(TOP_SDC) $(LANE_LEF))
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(TOP)/stamps/scan: FORCE | $(TOP)/2_floorplan.odb
+	$(call checksum,flow/common/scan_swap.tcl $(TOP_TCL) $(TOP)/2_floorplan.odb)
+
+$(TOP)/3_1_scan.odb: $(TOP)/stamps/scan
+	$(TOP_ENV) $(call layout,flow/common/scan_swap.tcl,$(TOP)/logs/3_1_scan.log)
+
+$(TOP)/stamps/pdn: FORCE | $(TOP)/3_1_scan.odb
+	$(call checksum,flow/top/pdn.tcl $(TOP_TCL) $(TOP)/3_1_scan.odb)
+
+$(TOP)/3_2_pdn.odb: $(TOP)/stamps/pdn
+	$(TOP_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/3_2_pdn.log)
+
+$(TOP)/stamps/place: FORCE | $(TOP)/3_2_pdn.odb
+	$(call checksum,flow/top/place.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC))
+
+$(TOP)/4_place.odb: $(TOP)/stamps/place
+	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log)
+
+# STATIC IR AT PLACEMENT
+$(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl
+	$(TOP_ENV) STAGE=4_place $(call layout,flow/top/ir.tcl,$(TOP)/logs/4_place_ir.log)

@@ -1,0 +1,112 @@
+source flow/common/load.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+load_stage $stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LAYER RESISTANCE
+# The kit gives M8 and M9 no resistance, and the drop analysis refuses a grid
+# on them without one. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# MACRO AND LANE POWER
+# The register files draw the specification's 2.5 mW each. Each lane draws
+# its own figure as a block, from the lane's placed power report.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile_* $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 2.5e-3
+  } elseif {$master eq "tfu_lane"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(LANE_POWER_MW) * 1e-3}]
+  }
+}
+
+# BUMPS
+# VDD and VSS bumps stand on a 50 um pitch each and alternate every 25 um in
+# y. The columns stand over the seams between the two lanes of a row, and
+# the rows put a bump of each rail over the spine's register files. Each
+# bump feeds the M9 straps under its 16 um pad.
+set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "tfu_lane" ? $inst : [continue]}}]]
+set west_lane [[lindex $lanes 0] getBBox]
+set east_lane [[lindex $lanes 1] getBBox]
+set seam_x [expr {([$west_lane xMax] + [$east_lane xMin]) / 2.0 / $dbu}]
+set south_lane [[lindex $lanes 2] getBBox]
+set spine_y [expr {([$south_lane yMax] + [$west_lane yMin]) / 2.0 / $dbu}]
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_pitch 50.0
+set pad 16.0
+set supply 0.63
+
+proc bump_positions {first_x first_y} {
+  set positions {}
+  set x [expr {$first_x - floor(($first_x - $::pad / 2.0) / $::bump_pitch) * $::bump_pitch}]
+  for {} {$x + $::pad / 2.0 <= $::die_width} {set x [expr {$x + $::bump_pitch}]} {
+    set y [expr {$first_y - floor(($first_y - $::pad / 2.0) / $::bump_pitch) * $::bump_pitch}]
+    for {} {$y + $::pad / 2.0 <= $::die_height} {set y [expr {$y + $::bump_pitch}]} {
+      lappend positions [list $x $y]
+    }
+  }
+  return $positions
+}
+
+set bumps(VDD) [bump_positions $seam_x [expr {$spine_y - $bump_pitch / 4.0}]]
+set bumps(VSS) [bump_positions $seam_x [expr {$spine_y + $bump_pitch / 4.0}]]
+
+# Sign-off takes the same sources as points on the M9 straps under each pad.
+set sources [open $build/reports/power_sources.txt w]
+foreach net {VDD VSS} {
+  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set vsrc [open $build/reports/bumps_$net.vsrc w]
+  foreach bump $bumps($net) {
+    lassign $bump x y
+    puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad $volts]
+  }
+  close $vsrc
+
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      foreach bump $bumps($net) {
+        lassign $bump x y
+        if {abs($strap_x - $x) <= $pad / 2.0} {
+          puts $sources [format "%s M9 %.3f %.3f" $net $strap_x $y]
+        }
+      }
+    }
+  }
+}
+close $sources
+
+# ANALYSIS
+# The worst drop is read back from the voltage of every supply pin.
+set report [open $build/reports/${stage}_ir.rpt w]
+foreach net {VDD VSS} {
+  set voltages $build/reports/${stage}_ir_$net.csv
+  analyze_power_grid -net $net -vsrc $build/reports/bumps_$net.vsrc -voltage_file $voltages
+  set worst 0.0
+  set worst_line ""
+  set file [open $voltages]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_line $line
+    }
+  }
+  close $file
+  puts $report [format "%s worst drop %.2f mV (%.2f%% of %.2f V) at %s" \
+    $net [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply $worst_line]
+}
+close $report
+report_power > $build/reports/${stage}_power.rpt
