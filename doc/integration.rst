@@ -102,13 +102,15 @@ and M9 over its whole area.
 Power and bumps
 ===============
 
-The block is fed from flip-chip bumps over it. Its IR budget assumes VDD and
-VSS bumps each on a 50 um pitch, interleaved, with 16 um pads, and an array
-aligned to the block so that a bump of each rail stands:
+The block is fed from flip-chip bumps over it. Its IR budget assumes the
+bump array of the specification: VDD and VSS in shared columns 50 um apart,
+alternating every 25 um along a column, with 16 um pads. The chip's array
+must be aligned to the block so that a bump of each rail stands:
 
-* over each seam between the two lanes of a row, near x = 172 um from the
-  block's west edge, in both rows,
-* over the top's macro group at the west end of the spine.
+* over each seam between the two lanes of a row, which is the middle of the
+  4 um gap between them (about 172 um from the block's west edge, planned),
+* over the top's macro group at the west end of the spine, 12.5 um either
+  side of the spine's centre line.
 
 These are the places of highest SRAM power density. The whole static drop
 of 2% a rail is spent inside the block, from the bumps to its cells, so an

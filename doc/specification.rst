@@ -767,11 +767,14 @@ Layers and power
   them by via stacks at the M9 strap pitch, and M9 straps across the die.
   Supply is on M8 and M9.
 
-The block is fed from flip-chip bumps. VDD and VSS bumps each lie on a 50 um
-pitch, interleaved, and each bump is modelled as the M9 strap points under a
-16 um pad. The bump array is aligned to the floorplan so that a bump of each
-rail stands over each seam where two lanes' macro ends meet, and over the
-top's macro group.
+The block is fed from flip-chip bumps. VDD and VSS bumps share columns 50 um
+apart and alternate every 25 um along a column, so each rail has a bump every
+50 um in both directions. Each bump is modelled as the M9 strap points under
+a 16 um pad. The array is aligned to the floorplan so that a bump of each
+rail stands over each seam where two lanes' macro ends meet and over the
+top's macro group. One column runs over the seams between the two lanes of
+each row, and the rows are set so that the two rails' bumps lie 12.5 um
+either side of the spine's centre line.
 
 The SRAM power used for IR analysis is 3.5 mW per 256x64 macro and 2.5 mW
 per one-read one-write macro. A lane's four macros draw 12 mW, and the top's
