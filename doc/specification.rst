@@ -634,9 +634,9 @@ on a synchronizer's first stage.
      - 1
      - ``scan_in[21]``, ``scan_out[21]``
 
-The top's ``clk`` domain holds about 5,000 to 6,000 flip-flops, of which the
-return queues alone hold over 3,000, so five chains are needed at 1,600 each.
-The chain count is checked against the first synthesis (planned). In the RTL
+The top's ``clk`` domain holds about 5,000 to 6,000 flip-flops (planned), of
+which the return queues alone hold over 3,000, so five chains are needed at
+1,600 each. The chain count is checked against the first synthesis. In the RTL
 ``scan_out`` is tied low. Clock, ``scan_en`` and scan ports are buffered,
 never registered.
 
@@ -658,8 +658,8 @@ Floorplan
 Lane
 ----
 
-The lane holds about 28,000 cells, about 4,800 um2 at the lane's planned
-density of 0.17 um2 a cell, and four macros.
+The lane holds about 28,000 cells, about 4,800 um2 at a planned density of
+0.17 um2 a cell, and four macros.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +712,8 @@ horizontal spine that holds the top's logic and macros.
   (8.36 x 33.6 um) with room for their halos.
 * The two lanes of a row are 4 um apart and abut the outer edges, so every
   plain top channel is under 8 um wide.
-* The die is 2 x 170 + 4, about 345 um wide, and 2 x 85 + 40 = 210 um high.
+* The die is 2 x 170 + 4, about 345 um wide, and 2 x 85 + 40 = 210 um high
+  (planned).
 * The descriptor FIFO and reorder-buffer macros (about 800 um2) stand at the
   spine's west end, pins facing east, beside the request and result logic.
 * The walker and the cache request logic sit at the spine's centre under the
