@@ -1,0 +1,26 @@
+BUILD := build
+THREADS ?= 6
+CPUS ?= 0-5
+PIN := taskset -c $(CPUS)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE help
+
+help:
+	@echo "lane:  make lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract"
+	@echo "top:   make top-synth top-floorplan top-place"
+
+include $(sort $(wildcard tools/*.mk))
+
+# STAGE CHECKSUMS
+# A stage is redone when the content of its inputs changes, not their dates.
+# $(call checksum,files,settings) rewrites the stamp only when the sums differ.
+define checksum
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include flow/lane.mk
+-include flow/top.mk

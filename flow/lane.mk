@@ -1,0 +1,75 @@
+LANE := $(BUILD)/tfu_lane
+LANE_RTL ?= rtl/tfu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SDC ?= constraints/tfu_lane_func.sdc
+COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
+
+LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract lane-image
+
+lane-synth: $(LANE)/synth/synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-scan: $(LANE)/3_1_scan.odb
+lane-pdn: $(LANE)/3_2_pdn.odb
+lane-place: $(LANE)/4_place.odb $(LANE)/reports/4_place.png
+lane-ir: $(LANE)/reports/4_place_ir.rpt
+lane-abstract: $(LANE)/views/tfu_lane.lef
+
+# SYNTHESIS
+LANE_SYNTH_ENV := SYNTH_TOP=tfu_lane SYNTH_DIR=$(LANE)/synth SYNTH_SDC=$(LANE_SDC) \
+  SYNTH_RTL="$(LANE_RTL)" SYNTH_KEEP=tfu_round SYNTH_BLACKBOX= SYNTH_BLOCK_LIBS= \
+  SYNTH_LEAK_PRICE=0.15 SYNTH_EFFORT=medium THREADS=$(THREADS)
+
+$(LANE)/stamps/synth: FORCE
+	$(call checksum,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(COMMON_TCL),$(LANE_SYNTH_ENV))
+
+$(LANE)/synth/synth.v: $(LANE)/stamps/synth
+	@mkdir -p $(LANE)/logs $(@D)
+	$(LANE_SYNTH_ENV) $(call synthesize,$(LANE)/logs/1_synth.log)
+	@cat $(LANE)/synth/vt.rpt
+
+# LAYOUT STAGES
+$(LANE)/stamps/floorplan: FORCE | $(LANE)/synth/synth.v
+	$(call checksum,flow/lane/floorplan.tcl $(COMMON_TCL) $(LANE)/synth/synth.v $(LANE_SDC))
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	@mkdir -p $(LANE)/logs $(LANE)/reports
+	$(LANE_ENV) $(call layout,flow/lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+
+$(LANE)/stamps/scan: FORCE | $(LANE)/2_floorplan.odb
+	$(call checksum,flow/common/scan_swap.tcl $(COMMON_TCL) $(LANE)/2_floorplan.odb)
+
+$(LANE)/3_1_scan.odb: $(LANE)/stamps/scan
+	$(LANE_ENV) $(call layout,flow/common/scan_swap.tcl,$(LANE)/logs/3_1_scan.log)
+
+$(LANE)/stamps/pdn: FORCE | $(LANE)/3_1_scan.odb
+	$(call checksum,flow/lane/pdn.tcl $(COMMON_TCL) $(LANE)/3_1_scan.odb)
+
+$(LANE)/3_2_pdn.odb: $(LANE)/stamps/pdn
+	$(LANE_ENV) $(call layout,flow/lane/pdn.tcl,$(LANE)/logs/3_2_pdn.log)
+
+$(LANE)/stamps/place: FORCE | $(LANE)/3_2_pdn.odb
+	$(call checksum,flow/lane/place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) $(LANE)/3_2_pdn.odb $(LANE_SDC))
+
+$(LANE)/4_place.odb: $(LANE)/stamps/place
+	$(LANE_ENV) $(call layout,flow/lane/place.tcl,$(LANE)/logs/4_place.log)
+
+$(LANE)/4_place.def: $(LANE)/4_place.odb
+
+# PICTURE
+$(LANE)/reports/4_place.png: $(LANE)/4_place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/4_place.def IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(LANE)/logs/4_place_image.log 2>&1
+
+# STATIC IR AT PLACEMENT
+$(LANE)/reports/4_place_ir.rpt: $(LANE)/4_place.odb flow/lane/ir.tcl
+	$(LANE_ENV) $(call layout,flow/lane/ir.tcl,$(LANE)/logs/4_place_ir.log)
+
+# VIEWS FOR THE TOP
+# Each corner is written in a session of its own. With several corners loaded
+# the fast view would get the slow clock-to-output.
+LANE_VIEW_SOURCE ?= 4_place
+LANE_CORNERS := slow typical fast
+
+$(LANE)/views/tfu_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/lane/abstract.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) CORNER=$(corner) SOURCE=$(LANE_VIEW_SOURCE) $(call layout,flow/lane/abstract.tcl,$(LANE)/logs/abstract_$(corner).log) &&) true

@@ -1,0 +1,87 @@
+source flow/common/load.tcl
+
+read_verilog $build/synth/synth.v
+link_design $design
+read_sdc $::env(SDC_FUNC)
+source $rc_script
+
+# OUTLINE
+# The core is sized for 48% utilization (cells, taps and macros over the
+# core) after scan, clock tree and repair. The outline is 2:1, on whole sites
+# (0.054 um) and rows (0.27 um).
+set width 170.1
+set height 85.05
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+source $tracks_script
+
+# MACROS
+# The texel FIFO macros sit at the port edge (south) and the weight banks at
+# the north corners, one of each at either end of the lane. Every macro pin is
+# on the macro's west edge, so the west-end macros are mirrored to face the
+# lane centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set size_x [expr {double([$master getWidth]) / $dbu}]
+  set size_y [expr {double([$master getHeight]) / $dbu}]
+  set west [regexp {west|horizontal} $name]
+  set east [regexp {east|vertical} $name]
+  if {$west == $east} {
+    error "cannot tell the end of the lane for macro $name"
+  }
+  switch [$master getName] {
+    fakeregfile_64x64 { set y 0 }
+    fakeram_256x64 { set y [expr {$height - $size_y}] }
+    default { error "unexpected macro [$master getName] ($name)" }
+  }
+  if {$west} {
+    place_macro -macro_name $name -location [list 0 $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list [expr {$width - $size_x}] $y] -orientation R0
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+set macro_halo 2.0
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Ports face the spine on the south edge. The texel 0 half of the return data
+# (also the horizontal weight word) enters in the west half, the texel 1 half
+# (the vertical word) in the east half, and control, result, credit, clock and
+# scan pins in the middle. The clock pin is at the centre of the edge.
+set middle [expr {$width / 2}]
+set control_half_width 20.0
+set macro_clearance 12.0
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
+set west_data {}
+set east_data {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend west_data "ret_data\[$bit\]"
+  lappend east_data "ret_data\[[expr {$bit + 64}]\]"
+}
+set_io_pin_constraint -pin_names $west_data \
+  -region bottom:$macro_clearance-[expr {$middle - $control_half_width}]
+set_io_pin_constraint -pin_names $east_data \
+  -region bottom:[expr {$middle + $control_half_width}]-[expr {$width - $macro_clearance}]
+set control {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ne "clk" && ![string match "ret_data*" $name]} {
+    lappend control $name
+  }
+}
+set_io_pin_constraint -pin_names $control \
+  -region bottom:[expr {$middle - $control_half_width}]-[expr {$middle + $control_half_width}]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# REPORTS
+report_design_area > $build/reports/2_floorplan_area.rpt
+save_stage 2_floorplan

@@ -1,0 +1,48 @@
+source flow/common/load.tcl
+load_stage 3_1_scan
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails follow the rows. M5 straps run north to south in VDD and
+# VSS pairs. The M6 straps are the lane's supply pins, and the top puts its
+# M8 straps right over them, so their places are fixed numbers: one strap of
+# a net every 10.8 um, VSS halfway between two VDD straps, VDD first and last.
+# The pattern is symmetric about the lane's horizontal centre line, so a lane
+# mirrored about x (MX) has its VDD and VSS straps in the same rows as one in
+# R0. With the 85.05 um lane, VDD strap centres lie at 4.725 + 10.8 k um
+# (k = 0..7) and VSS at 10.125 + 10.8 k um (k = 0..6).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_count [expr {int(($height - $m6_width) / $m6_pitch) + 1}]
+set vdd_offset [expr {($height - $m6_width - ($m6_count - 1) * $m6_pitch) / 2}]
+set vss_offset [expr {$vdd_offset + $m6_pitch / 2}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $vdd_offset -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $vss_offset -nets VSS
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The core's M5 straps cross the SRAMs, whose supply pins are M4 bars.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_2_pdn

@@ -1,0 +1,53 @@
+source flow/common/load.tcl
+load_stage 3_2_pdn
+set_routing_layers -signal M2-M6
+set_dont_use $dont_use_cells
+
+# DENSITY
+# The target density is the standard cells' share of the free rows with ten
+# points of room for the buffers and sizing still to come.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set density [expr {min(0.75, $cell_area / $row_area + 0.10)}]
+puts [format "placement density %.3f (cells %.0f um2 over rows %.0f um2)" $density $cell_area $row_area]
+
+# FIRST PLACEMENT AND SCAN
+global_placement -density $density -skip_io
+source flow/common/scan_stitch.tcl
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches.
+buffer_ports -inputs -outputs
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $build/reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/4_place_hold.rpt
+set summary [open $build/reports/4_place_summary.rpt w]
+puts $summary [format "setup wns %.1f ps" [sta::worst_slack_cmd max]]
+puts $summary [format "setup tns %.1f ps" [sta::total_negative_slack_cmd max]]
+close $summary
+report_design_area >> $build/reports/4_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_electrical.rpt
+
+save_stage 4_place
