@@ -501,6 +501,10 @@ Reset at the ports
 * The ports reopen within 8 ``clk`` cycles after ``rst_n`` rises.
   ``sreq_ready`` and every ``cretN_ready`` are then high, because the queues
   behind them are empty.
+* Edges are counted from the first edge after the change of ``rst_n``. When
+  the change falls inside the synchronizer's setup window of that edge, the
+  silicon may take one edge more in either direction, which simulation does
+  not show.
 * Every request accepted before the reset is lost and gets no result. The
   shader core must drop its count of outstanding requests, and the cache,
   reset with ``rst_n``, returns nothing that was requested before.
@@ -513,7 +517,8 @@ The minimum length of each reset is given in the specification.
 -------------
 
 * ``cfg_ack`` can still rise at the first two rising ``cfg_clk`` edges after
-  ``cfg_rst_n`` falls. From the third edge until the reset ends it is low.
+  ``cfg_rst_n`` falls. From the third edge until the reset ends it is low,
+  with edges counted as for ``rst_n``.
 * The host must hold ``cfg_req`` low while ``cfg_rst_n`` is asserted. It may
   start an access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises.
 * The sample, result and cache interfaces are not affected.

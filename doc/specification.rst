@@ -513,14 +513,16 @@ and the lanes, whose ``rst_n`` input is synchronous.
 
 Every handshake output of a domain (``sreq_ready``, ``cretN_ready``,
 ``creqN_valid`` and ``sres_valid`` in ``clk``, ``cfg_ack`` in ``cfg_clk``) is
-the AND of its output register and a ``port_open`` register of the domain.
-``port_open`` falls at the edge after the synchronizer's output falls. It
-rises only at the edge after every register of the domain, the lanes'
-included, has left reset. The AND gate is the only logic between such a port
-and its register, besides the ready mux on the cache request and result
-ports. No port therefore accepts or offers a transfer while the logic behind
-it is in reset. The port timing that follows is given in the interface
-specification.
+its output register gated by the domain's port enable. The enable is the AND
+of the synchronizer's output and a ``port_open`` register, so it comes from
+registers only. It falls at the edge at which the synchronizer's output
+falls, the second edge that samples the reset asserted. ``port_open`` is
+cleared by the reset and rises only at the edge after every register of the
+domain, the lanes' included, has left reset. The gate is the only logic
+between such a port and its register, besides the ready mux on the cache
+request and result ports. No port therefore accepts or offers a transfer
+while the logic behind it is in reset. The port timing that follows is given
+in the interface specification.
 
 Minimum lengths
 ---------------
