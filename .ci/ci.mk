@@ -1,0 +1,46 @@
+# CONTINUOUS INTEGRATION
+# Every step runs even after an earlier one failed, and the last line counts
+# them. A step that needs a file which an earlier step failed to make fails
+# at once, so a failed placement is not retried.
+CI := $(BUILD)/ci
+CI_STEPS := ci-function ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FUNCTION
+ci-function:
+	signoff run signoff/ordesa_tfu.toml --only lock,design,bench,mutants --out $(CI)/function
+
+# LANE THROUGH GLOBAL PLACEMENT
+ci-lane-place: lane-place
+
+ci-lane-equivalence:
+	test -f $(LANE)/4_place.odb
+	$(MAKE) --no-print-directory lane-equivalence
+
+# EARLY SIGN-OFF
+ci-lane-early:
+	test -f $(LANE)/4_place.odb
+	signoff run signoff/tfu_lane.toml --early $(LANE)/4_place.def --out $(CI)/early_lane
+
+ci-top-early: top-synth
+	signoff run signoff/ordesa_tfu.toml --early $(BUILD)/ordesa_tfu/synth/synth.v --out $(CI)/early_top
+
+# FLOORPLAN AND SCAN TARGETS
+ci-lane-floorplan:
+	test -f $(LANE)/4_place.odb
+	LEVEL=tfu_lane DEF=$(LANE)/4_place.def openroad -no_init -exit scripts/check_floorplan.tcl
