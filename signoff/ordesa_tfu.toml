@@ -43,6 +43,16 @@ modes = ["func"]
 reason = "both resets are asynchronous inputs, each taken through a two-stage synchronizer that asserts and releases on its own clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_level", "u_registers.acknowledge", "u_reset.core_open"]
+reason = "the register handshake's request and acknowledge levels and the core's open status, each a register entering a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.access_addr", "u_config.access_write", "u_config.access_wdata", "u_registers.read_data"]
+reason = "holding registers without reset, stable while the request or acknowledge level that enables their use is high"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
