@@ -14,15 +14,15 @@ LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner)
 # lane's placed power report replaces it.
 LANE_POWER_MW ?= 30
 
-TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
-  BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
-  BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
-  LANE_POWER_MW=$(LANE_POWER_MW)
-
 # The top runs beside the lane on cores of its own.
 TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
 $(TOP)/%: PIN := taskset -c $(TOP_CPUS)
+
+TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+  BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
+  BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
+  LANE_POWER_MW=$(LANE_POWER_MW)
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir
 
@@ -30,7 +30,7 @@ top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_1_scan.odb
 top-pdn: $(TOP)/3_2_pdn.odb
-top-place: $(TOP)/4_place.odb
+top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 top-ir: $(TOP)/reports/4_place_ir.rpt
 
 # SYNTHESIS
@@ -69,10 +69,16 @@ $(TOP)/3_2_pdn.odb: $(TOP)/stamps/pdn
 	$(TOP_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/3_2_pdn.log)
 
 $(TOP)/stamps/place: FORCE | $(TOP)/3_2_pdn.odb
-	$(call checksum,flow/top/place.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC))
+	$(call checksum,flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC))
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log)
+
+$(TOP)/4_place.def: $(TOP)/4_place.odb
+
+# PICTURE
+$(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(LANE_LEF) IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(TOP)/logs/4_place_image.log 2>&1
 
 # STATIC IR AT PLACEMENT
 $(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl
