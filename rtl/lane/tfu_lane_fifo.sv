@@ -1,0 +1,120 @@
+// Slot-addressed texel FIFO with a bypass into the read register.
+module tfu_lane_fifo
+  import tfu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // WRITE FROM THE LANE INPUT REGISTER
+  input  logic                  write,
+  input  logic [SLOT_W-1:0]     write_slot,
+  input  logic [CDATA_W-1:0]    write_data,
+
+  // IN-ORDER READ
+  input  logic [SLOT_W-1:0]     read_slot,
+  output logic                  read_ready,           // read_slot holds a pair or is being written
+  input  logic                  read,
+  output logic [CDATA_W-1:0]    read_data             // two cycles after read
+);
+
+  // SLOT VALID BITS
+  logic [FIFO_SLOTS-1:0] slot_valid;
+  logic                  bypass;
+
+  assign bypass = write && (write_slot == read_slot);
+  assign read_ready = slot_valid[read_slot] || bypass;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < FIFO_SLOTS; slot++) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (read && (read_slot == SLOT_W'(slot))) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (write && (write_slot == SLOT_W'(slot))) begin
+        slot_valid[slot] <= 1'b1;
+      end
+    end
+  end
+
+  // MACROS
+  // A slot is read whenever it is valid, selected or not, because the read
+  // register loads only for a selected pair and the macro holds no other state.
+  logic [TEXEL_W-1:0] west_rdata;
+  logic [TEXEL_W-1:0] east_rdata;
+
+  tfu_sram_64x64 u_fifo_west (
+    .clk(clk),
+    .write(write),
+    .waddr(write_slot),
+    .wdata(write_data[TEXEL_W-1:0]),
+    .read(slot_valid[read_slot]),
+    .raddr(read_slot),
+    .rdata(west_rdata)
+  );
+
+  tfu_sram_64x64 u_fifo_east (
+    .clk(clk),
+    .write(write),
+    .waddr(write_slot),
+    .wdata(write_data[CDATA_W-1:TEXEL_W]),
+    .read(slot_valid[read_slot]),
+    .raddr(read_slot),
+    .rdata(east_rdata)
+  );
+
+  // BYPASS REGISTER
+  // The macro returns old data for a read of the slot written in the same
+  // cycle, so such a pair is taken from the write port instead.
+  logic                  bypass_load;
+  logic                  bypass_clk;
+  logic [CDATA_W-1:0]    bypass_data;
+
+  assign bypass_load = read && bypass;
+
+  tfu_clock_gate u_gate_bypass (
+    .clk(clk),
+    .enable(bypass_load),
+    .test_enable(scan_en),
+    .gated_clk(bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    if (bypass_load) begin
+      bypass_data <= write_data;
+    end
+  end
+
+  // READ REGISTER
+  logic read_pending;
+  logic read_from_bypass;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_from_bypass <= bypass;
+    end
+  end
+
+  tfu_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_pending) begin
+      read_data <= read_from_bypass ? bypass_data : {east_rdata, west_rdata};
+    end
+  end
+
+endmodule

@@ -1,0 +1,160 @@
+// Channel sums times the reciprocal, aligned to Q20.16 with a sticky bit and clamped.
+module tfu_normalize
+  import tfu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // SAMPLE ENTERING NORMALIZATION
+  input  logic                      start,
+  input  logic signed [SUM_W-1:0]   sum [4],
+  input  logic [RECIP_W-1:0]        reciprocal,
+  input  logic [4:0]                exponent,
+  input  logic                      error,
+  input  logic [ROB_W-1:0]          slot,
+
+  // NORMALIZED CHANNELS
+  output logic                      norm_valid,
+  output logic signed [NORM_W-1:0]  norm [4],
+  output logic                      norm_error,
+  output logic [ROB_W-1:0]          norm_slot
+);
+
+  localparam int CHANNELS = 4;
+  localparam int SPLIT = 12;                                // low part of the reciprocal
+  localparam int HIGH_W = SUM_W + RECIP_W - SPLIT + 1;
+  localparam int LOW_W = SUM_W + SPLIT + 1;
+  localparam int FULL_W = SUM_W + RECIP_W;
+  localparam int SHIFTED_W = FULL_W - 8;
+  localparam logic signed [NORM_W-1:0] NORM_MAX = {1'b0, {(NORM_W-1){1'b1}}};
+  localparam logic signed [NORM_W-1:0] NORM_MIN = {1'b1, {(NORM_W-1){1'b0}}};
+
+  // PARTIAL PRODUCTS
+  logic signed [RECIP_W-SPLIT:0] reciprocal_high;
+  logic signed [SPLIT:0]         reciprocal_low;
+  logic                          partial_valid;
+  logic                          partial_clk;
+  logic signed [HIGH_W-1:0]      partial_high [CHANNELS];
+  logic signed [LOW_W-1:0]       partial_low [CHANNELS];
+  logic [4:0]                    partial_exponent;
+  logic                          partial_error;
+  logic [ROB_W-1:0]              partial_slot;
+
+  assign reciprocal_high = {1'b0, reciprocal[RECIP_W-1:SPLIT]};
+  assign reciprocal_low = {1'b0, reciprocal[SPLIT-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= start;
+    end
+  end
+
+  tfu_clock_gate u_gate_partial (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (start) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        partial_high[channel] <= sum[channel] * reciprocal_high;
+        partial_low[channel] <= sum[channel] * reciprocal_low;
+      end
+      partial_exponent <= exponent;
+      partial_error <= error;
+      partial_slot <= slot;
+    end
+  end
+
+  // FULL PRODUCT
+  logic                     product_valid;
+  logic                     product_clk;
+  logic signed [FULL_W-1:0] product [CHANNELS];
+  logic [4:0]               product_exponent;
+  logic                     product_error;
+  logic [ROB_W-1:0]         product_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+    end
+  end
+
+  tfu_clock_gate u_gate_product (
+    .clk(clk),
+    .enable(partial_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (partial_valid) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        product[channel] <= (FULL_W'(partial_high[channel]) <<< SPLIT) + FULL_W'(partial_low[channel]);
+      end
+      product_exponent <= partial_exponent;
+      product_error <= partial_error;
+      product_slot <= partial_slot;
+    end
+  end
+
+  // ALIGN, JAM AND CLAMP
+  // The shift is exponent + 8: the fixed 8 is taken by wiring, the rest by a
+  // shifter, and every bit shifted out is ORed into bit 0.
+  logic [SHIFTED_W-1:0]         low_mask;
+  logic signed [NORM_W-1:0]     aligned [CHANNELS];
+
+  assign low_mask = ~({SHIFTED_W{1'b1}} << product_exponent);
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic signed [SHIFTED_W-1:0] coarse;
+      logic signed [SHIFTED_W-1:0] shifted;
+      logic                        sticky;
+      coarse = product[channel][FULL_W-1:8];
+      shifted = coarse >>> product_exponent;
+      sticky = (|product[channel][7:0]) || (|(coarse & low_mask));
+      if (!shifted[SHIFTED_W-1] && (shifted[SHIFTED_W-2:NORM_W-1] != '0)) begin
+        aligned[channel] = NORM_MAX;
+      end else if (shifted[SHIFTED_W-1] && (shifted[SHIFTED_W-2:NORM_W-1] != '1)) begin
+        aligned[channel] = NORM_MIN;
+      end else begin
+        aligned[channel] = {shifted[NORM_W-1:1], shifted[0] || sticky};
+      end
+    end
+  end
+
+  // NORMALIZED REGISTER
+  logic norm_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= product_valid;
+    end
+  end
+
+  tfu_clock_gate u_gate_norm (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(scan_en),
+    .gated_clk(norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    if (product_valid) begin
+      norm <= aligned;
+      norm_error <= product_error;
+      norm_slot <= product_slot;
+    end
+  end
+
+endmodule
