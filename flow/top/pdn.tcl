@@ -28,13 +28,15 @@ set m9_width 1.6
 set m9_offset [expr {fmod($seam_x - $m9_pitch / 4.0, $m9_pitch)}]
 
 # CORE GRID
-# Rails on M1 and M2 and straps on M5 and M6 feed the spine's cells. M7
+# Rails on M1 and M2 and straps on M5 and M6 feed the spine's cells. Most
+# of the spine's drop lay between the rails and M6: M5 pairs every 2.16 um
+# in place of 5.4 took the placed top from 1.98% to 0.97% on VSS. M7
 # straps run under every M9 strap, so the via stacks down to the lanes' M6
 # straps stand at the M9 pitch and M7 is otherwise free for signals.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$m9_pitch / 2.0 - 0.288}] \
   -pitch $m9_pitch -offset $m9_offset
