@@ -12,8 +12,7 @@ module tfu_accumulate
   input  logic                          texel_last,
 
   // COLUMN PRODUCTS, COLUMN = TEXEL x 4 + CHANNEL
-  input  logic signed [CHANNEL_W+8:0]   product_high [LANE_COLUMNS],
-  input  logic signed [CHANNEL_W+8:0]   product_low [LANE_COLUMNS],
+  input  logic signed [CHANNEL_W+6:0]   product [LANE_COLUMNS][3],
 
   // HELD SUMS
   output logic                          held_valid,
@@ -50,10 +49,12 @@ module tfu_accumulate
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      pair_next[channel] = (PAIR_W'(product_high[channel]) <<< 9)
-                         + PAIR_W'(product_low[channel])
-                         + (PAIR_W'(product_high[channel + CHANNELS]) <<< 9)
-                         + PAIR_W'(product_low[channel + CHANNELS]);
+      pair_next[channel] = '0;
+      for (int texel = 0; texel < 2; texel++) begin
+        for (int part = 0; part < 3; part++) begin
+          pair_next[channel] += PAIR_W'(product[texel * CHANNELS + channel][part]) <<< (6 * part);
+        end
+      end
     end
   end
 

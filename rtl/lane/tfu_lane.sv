@@ -220,8 +220,7 @@ module tfu_lane
 
   // MULTIPLIER COLUMNS
   // Column texel x 4 + channel takes channel bits [16c+15:16c] of that texel.
-  logic signed [CHANNEL_W+8:0] product_high [LANE_COLUMNS];
-  logic signed [CHANNEL_W+8:0] product_low [LANE_COLUMNS];
+  logic signed [CHANNEL_W+6:0] product [LANE_COLUMNS][3];
 
   for (genvar column = 0; column < LANE_COLUMNS; column++) begin : g_column
     tfu_mac_column u_column (
@@ -231,8 +230,7 @@ module tfu_lane
       .weight_in(column < CHANNELS ? selected_weight0 : selected_weight1),
       .enable(texel_valid),
       .channel(texel_data[CHANNEL_W*column +: CHANNEL_W]),
-      .product_high(product_high[column]),
-      .product_low(product_low[column])
+      .product(product[column])
     );
   end
 
@@ -247,8 +245,7 @@ module tfu_lane
     .texel_valid(texel_valid),
     .texel_first(texel_first),
     .texel_last(texel_last),
-    .product_high(product_high),
-    .product_low(product_low),
+    .product(product),
     .held_valid(held_valid),
     .held_sum(held_sum),
     .held_pop(normalize_start)

@@ -1,4 +1,4 @@
-// One channel of one texel times its 2D weight, as two registered partial products.
+// One channel of one texel times its 2D weight, as three registered partial products.
 module tfu_mac_column
   import tfu_pkg::*;
 (
@@ -8,8 +8,7 @@ module tfu_mac_column
   input  logic signed [WEIGHT_2D_W-1:0] weight_in,
   input  logic                          enable,
   input  logic signed [CHANNEL_W-1:0]   channel,
-  output logic signed [CHANNEL_W+8:0]   product_high,    // channel x weight[17:9]
-  output logic signed [CHANNEL_W+8:0]   product_low      // channel x weight[8:0]
+  output logic signed [CHANNEL_W+6:0]   product [3]      // channel x weight[6p+5:6p]
 );
 
   // WEIGHT REGISTER
@@ -31,12 +30,13 @@ module tfu_mac_column
   end
 
   // PARTIAL PRODUCTS
-  logic signed [9:0]  weight_low;                        // low nine bits, unsigned
-  logic signed [8:0]  weight_high;
+  // The weight is cut into three 6-bit parts to keep each product short.
+  logic signed [6:0]  weight_part [3];
   logic               column_clk;
 
-  assign weight_low = {1'b0, weight[8:0]};
-  assign weight_high = weight[WEIGHT_2D_W-1:9];
+  assign weight_part[0] = {1'b0, weight[5:0]};
+  assign weight_part[1] = {1'b0, weight[11:6]};
+  assign weight_part[2] = {weight[WEIGHT_2D_W-1], weight[WEIGHT_2D_W-1:12]};
 
   tfu_clock_gate u_gate_column (
     .clk(clk),
@@ -47,8 +47,9 @@ module tfu_mac_column
 
   always_ff @(posedge column_clk) begin
     if (enable) begin
-      product_high <= channel * weight_high;
-      product_low <= channel * weight_low;
+      for (int part = 0; part < 3; part++) begin
+        product[part] <= channel * weight_part[part];
+      end
     end
   end
 

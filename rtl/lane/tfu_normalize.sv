@@ -22,27 +22,25 @@ module tfu_normalize
 );
 
   localparam int CHANNELS = 4;
-  localparam int SPLIT = 12;                                // low part of the reciprocal
-  localparam int HIGH_W = SUM_W + RECIP_W - SPLIT + 1;
-  localparam int LOW_W = SUM_W + SPLIT + 1;
+  localparam int PART_W = SUM_W + 10;                      // sum x 9-bit part with its sign
   localparam int FULL_W = SUM_W + RECIP_W;
   localparam int SHIFTED_W = FULL_W - 8;
   localparam logic signed [NORM_W-1:0] NORM_MAX = {1'b0, {(NORM_W-1){1'b1}}};
   localparam logic signed [NORM_W-1:0] NORM_MIN = {1'b1, {(NORM_W-1){1'b0}}};
 
   // PARTIAL PRODUCTS
-  logic signed [RECIP_W-SPLIT:0] reciprocal_high;
-  logic signed [SPLIT:0]         reciprocal_low;
-  logic                          partial_valid;
-  logic                          partial_clk;
-  logic signed [HIGH_W-1:0]      partial_high [CHANNELS];
-  logic signed [LOW_W-1:0]       partial_low [CHANNELS];
-  logic [4:0]                    partial_exponent;
-  logic                          partial_error;
-  logic [ROB_W-1:0]              partial_slot;
+  // The reciprocal is cut into bytes [7:0] and [15:8] and the rest [24:16].
+  logic signed [9:0]         reciprocal_part [3];
+  logic                      partial_valid;
+  logic                      partial_clk;
+  logic signed [PART_W-1:0]  partial [CHANNELS][3];
+  logic [4:0]                partial_exponent;
+  logic                      partial_error;
+  logic [ROB_W-1:0]          partial_slot;
 
-  assign reciprocal_high = {1'b0, reciprocal[RECIP_W-1:SPLIT]};
-  assign reciprocal_low = {1'b0, reciprocal[SPLIT-1:0]};
+  assign reciprocal_part[0] = {2'b00, reciprocal[7:0]};
+  assign reciprocal_part[1] = {2'b00, reciprocal[15:8]};
+  assign reciprocal_part[2] = {1'b0, reciprocal[RECIP_W-1:16]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,8 +60,9 @@ module tfu_normalize
   always_ff @(posedge partial_clk) begin
     if (start) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        partial_high[channel] <= sum[channel] * reciprocal_high;
-        partial_low[channel] <= sum[channel] * reciprocal_low;
+        for (int part = 0; part < 3; part++) begin
+          partial[channel][part] <= sum[channel] * reciprocal_part[part];
+        end
       end
       partial_exponent <= exponent;
       partial_error <= error;
@@ -97,7 +96,9 @@ module tfu_normalize
   always_ff @(posedge product_clk) begin
     if (partial_valid) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        product[channel] <= (FULL_W'(partial_high[channel]) <<< SPLIT) + FULL_W'(partial_low[channel]);
+        product[channel] <= (FULL_W'(partial[channel][2]) <<< 16)
+                          + (FULL_W'(partial[channel][1]) <<< 8)
+                          + FULL_W'(partial[channel][0]);
       end
       product_exponent <= partial_exponent;
       product_error <= partial_error;
