@@ -28,6 +28,7 @@ module tfu_config (
   logic        acknowledge_sync;
   logic        core_ready;
   logic        armed;
+  logic        running;
   logic        start;
 
   // PORT REGISTERS
@@ -52,19 +53,26 @@ module tfu_config (
   );
 
   // HANDSHAKE
-  // An access starts only after cfg_req was seen low since reset, so that a request
-  // held across a reset of this side alone is never performed twice.
+  // An access starts only after cfg_req was seen low since the last reset began, so a
+  // request held across a reset of this side alone is never performed twice. The host
+  // may raise cfg_req before the reset pipeline has released, so the low level is
+  // looked for from the first reset cycle on.
   assign start = req_in && armed && !acknowledge_sync && core_ready && !request_level && !ack;
 
   always_ff @(posedge cfg_clk) begin
+    running <= rst_n;
+    if (!rst_n && running) begin
+      armed <= !req_in;
+    end else if (!req_in) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
       request_level <= 1'b0;
       ack <= 1'b0;
     end else begin
-      if (!req_in) begin
-        armed <= 1'b1;
-      end
       if (start) begin
         request_level <= 1'b1;
       end else if (request_level && acknowledge_sync) begin
