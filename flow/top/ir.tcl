@@ -25,9 +25,12 @@ foreach inst [$block getInsts] {
 
 # BUMPS
 # VDD and VSS bumps stand on a 50 um pitch each and alternate every 25 um in
-# y. The columns stand over the seams between the two lanes of a row, and
-# the rows put a bump of each rail over the spine's register files. Each
-# bump feeds the M9 straps under its 16 um pad.
+# y. The columns stand over the seams between the two lanes of a row. A VDD
+# row runs along the spine's centre, over the register files, so every lane
+# has two rows of each rail. With the rows at 12.5 um either side of the
+# centre, one rail of each lane had a single row, and the worst drop on the
+# lanes' pins rose from 0.8% to 1.0% at 30 mW a lane (2.5% to 4.0% at 123).
+# A pad near the die's edge feeds only the straps inside the die.
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "tfu_lane" ? $inst : [continue]}}]]
 set west_lane [[lindex $lanes 0] getBBox]
@@ -45,18 +48,18 @@ set supply 0.63
 
 proc bump_positions {first_x first_y} {
   set positions {}
-  set x [expr {$first_x - floor(($first_x - $::pad / 2.0) / $::bump_pitch) * $::bump_pitch}]
-  for {} {$x + $::pad / 2.0 <= $::die_width} {set x [expr {$x + $::bump_pitch}]} {
-    set y [expr {$first_y - floor(($first_y - $::pad / 2.0) / $::bump_pitch) * $::bump_pitch}]
-    for {} {$y + $::pad / 2.0 <= $::die_height} {set y [expr {$y + $::bump_pitch}]} {
+  set x [expr {$first_x - floor($first_x / $::bump_pitch) * $::bump_pitch}]
+  for {} {$x <= $::die_width} {set x [expr {$x + $::bump_pitch}]} {
+    set y [expr {$first_y - floor($first_y / $::bump_pitch) * $::bump_pitch}]
+    for {} {$y <= $::die_height} {set y [expr {$y + $::bump_pitch}]} {
       lappend positions [list $x $y]
     }
   }
   return $positions
 }
 
-set bumps(VDD) [bump_positions $seam_x [expr {$spine_y - $bump_pitch / 4.0}]]
-set bumps(VSS) [bump_positions $seam_x [expr {$spine_y + $bump_pitch / 4.0}]]
+set bumps(VDD) [bump_positions $seam_x $spine_y]
+set bumps(VSS) [bump_positions $seam_x [expr {$spine_y + $bump_pitch / 2.0}]]
 
 # Sign-off takes the same sources as points on the M9 straps under each pad.
 set sources [open $build/reports/power_sources.txt w]
