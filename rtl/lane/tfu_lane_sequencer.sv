@@ -63,7 +63,7 @@ module tfu_lane_sequencer
 );
 
   localparam int DSC_DEPTH = DSC_CREDITS;
-  localparam int WEIGHT_DEPTH = 8;                 // 2D weights queued ahead of the texels
+  localparam int WEIGHT_DEPTH = 10;                // 2D weights queued ahead of the texels
   localparam int RECORDS = 4;                      // weight sums between walk and normalization
   localparam int HELD_SUMS = 2;                    // channel sums waiting for normalization
   localparam logic [8:0] FULL_COVER = 9'd256;
@@ -267,7 +267,7 @@ module tfu_lane_sequencer
   end
 
   // 2D WEIGHT QUEUE
-  localparam int WEIGHT_PTR_W = 3;                 // queue index of WEIGHT_DEPTH entries
+  localparam int WEIGHT_PTR_W = 4;                 // queue index of WEIGHT_DEPTH entries
 
   logic signed [WEIGHT_2D_W-1:0] queue_weight0 [WEIGHT_DEPTH];
   logic signed [WEIGHT_2D_W-1:0] queue_weight1 [WEIGHT_DEPTH];
@@ -302,10 +302,10 @@ module tfu_lane_sequencer
       weight_reserved <= '0;
     end else begin
       if (weight_valid) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= queue_write == WEIGHT_PTR_W'(WEIGHT_DEPTH - 1) ? '0 : queue_write + 1'b1;
       end
       if (read) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= queue_read == WEIGHT_PTR_W'(WEIGHT_DEPTH - 1) ? '0 : queue_read + 1'b1;
       end
       queue_count <= queue_count + (WEIGHT_PTR_W + 1)'(weight_valid) - (WEIGHT_PTR_W + 1)'(read);
       weight_reserved <= weight_reserved + 4'(issue) - 4'(read);
