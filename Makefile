@@ -24,3 +24,4 @@ endef
 
 include flow/lane.mk
 -include flow/top.mk
+-include .ci/ci.mk

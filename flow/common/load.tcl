@@ -24,9 +24,16 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
+# A constraint that matches nothing stops the run.
 proc load_stage {name} {
   read_db $::build/$name.odb
-  read_sdc $::env(SDC_FUNC)
+  with_output_to_variable messages {
+    read_sdc $::env(SDC_FUNC)
+  }
+  puts -nonewline $messages
+  if {[regexp {not found|does nothing} $messages]} {
+    error "$::env(SDC_FUNC) names objects that the design lacks"
+  }
   source $::rc_script
 }
 

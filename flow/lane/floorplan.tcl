@@ -7,10 +7,17 @@ source $rc_script
 
 # OUTLINE
 # The core is sized for 48% utilization (cells, taps and macros over the
-# core) after scan, clock tree and repair. The outline is 2:1, on whole sites
-# (0.054 um) and rows (0.27 um).
-set width 170.1
-set height 85.05
+# core) after scan, clock tree and repair. From the first synthesis:
+#   standard cells                        4,410 um2
+#   scan flops, 3,880 at 0.073 um2 more     280 um2
+#   taps and end caps                       110 um2
+#   clock tree and repair, 15%              660 um2
+#   four SRAMs                            1,870 um2
+#   total                                 7,330 um2, at 48% 15,270 um2
+# A 2:1 outline on whole sites (0.054 um) and rows (0.27 um) gives
+# 174.96 x 87.48 um (3,240 sites by 324 rows, 15,306 um2).
+set width 174.96
+set height 87.48
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $tracks_script
 
@@ -60,7 +67,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 set middle [expr {$width / 2}]
 set control_half_width 20.0
 set macro_clearance 12.0
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.084} -force_to_die_boundary
 set west_data {}
 set east_data {}
 for {set bit 0} {$bit < 64} {incr bit} {

@@ -11,24 +11,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails follow the rows. M5 straps run north to south in VDD and
 # VSS pairs. The M6 straps are the lane's supply pins, and the top puts its
 # M8 straps right over them, so their places are fixed numbers: one strap of
-# a net every 10.8 um, VSS halfway between two VDD straps, VDD first and last.
+# a net every 5.4 um, VSS halfway between two VDD straps, VDD first and last.
 # The pattern is symmetric about the lane's horizontal centre line, so a lane
 # mirrored about x (MX) has its VDD and VSS straps in the same rows as one in
-# R0. With the 85.05 um lane, VDD strap centres lie at 4.725 + 10.8 k um
-# (k = 0..7) and VSS at 10.125 + 10.8 k um (k = 0..6).
+# R0. With the 87.48 um lane, VDD strap centres lie at 0.54 + 5.4 k um
+# (k = 0..16) and VSS at 3.24 + 5.4 k um (k = 0..15).
+#
+# Static IR at placement set the M5 width and both pitches. With the
+# vectorless 92 mW of the placed lane, stock 0.12 um M5 pairs every 5.4 um
+# dropped 8.5 mV, and 0.216 um pairs every 2.7 um with M6 straps every
+# 2.7 um drop 3.3 mV (0.47% of 0.7 V, within the lane's 0.5%).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set height [expr {double([[$block getCoreArea] dy]) / $dbu}]
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m6_count [expr {int(($height - $m6_width) / $m6_pitch) + 1}]
-set vdd_offset [expr {($height - $m6_width - ($m6_count - 1) * $m6_pitch) / 2}]
+set vdd_offset [expr {($height - ($m6_count - 1) * $m6_pitch) / 2}]
 set vss_offset [expr {$vdd_offset + $m6_pitch / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $vdd_offset -nets VDD
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $vss_offset -nets VSS
 add_pdn_connect -grid core -layers {M1 M2}

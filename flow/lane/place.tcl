@@ -43,11 +43,31 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $build/reports/4_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/4_place_hold.rpt
-set summary [open $build/reports/4_place_summary.rpt w]
-puts $summary [format "setup wns %.1f ps" [sta::worst_slack_cmd max]]
-puts $summary [format "setup tns %.1f ps" [sta::total_negative_slack_cmd max]]
-close $summary
-report_design_area >> $build/reports/4_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_electrical.rpt
+report_worst_slack -max -digits 1 > $build/reports/4_place_summary.rpt
+report_tns -digits 1 >> $build/reports/4_place_summary.rpt
+report_design_area >> $build/reports/4_place_summary.rpt
 
+set vt_count [dict create R 0 L 0 SL 0]
+set total 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAP* [$inst getName]]} {
+    dict incr vt_count $vt
+    incr total
+  }
+}
+set summary [open $build/reports/4_place_summary.rpt a]
+dict for {vt count} $vt_count {
+  puts $summary [format "%-3s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $summary
+
+# CHECKS
+with_output_to_variable unconstrained {
+  check_setup -unconstrained_endpoints -verbose
+}
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints after placement"
+}
 save_stage 4_place
