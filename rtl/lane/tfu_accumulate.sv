@@ -88,8 +88,8 @@ module tfu_accumulate
   end
 
   // ACCUMULATE
-  // The only single-cycle loop of the lane: a 40-bit add with a clear on the
-  // first pair of a sample.
+  // This 40-bit add with a clear on the first pair is the only single-cycle
+  // loop of the lane.
   logic signed [SUM_W-1:0] total [CHANNELS];
   logic signed [SUM_W-1:0] total_next [CHANNELS];
   logic                    total_clk;

@@ -39,7 +39,7 @@ module tfu_lane_fifo
 
   // MACROS
   // A slot is read whenever it is valid, selected or not, because the read
-  // register loads only for a selected pair and the macro holds no other state.
+  // register loads only for a selected pair.
   logic [TEXEL_W-1:0] west_rdata;
   logic [TEXEL_W-1:0] east_rdata;
 

@@ -69,7 +69,9 @@ module tfu_lane_sequencer
   localparam logic [8:0] FULL_COVER = 9'd256;
 
   // DESCRIPTOR QUEUE
-  // Entry 0 is the sample being walked. It leaves when its last pair is issued.
+  // Entry 0 is the sample being walked. It leaves, and its credit returns, when
+  // its last pair is issued, because the texel side needs only the queued 2D
+  // weights and the banks are no longer read for it.
   logic [TFU_DSC_W-1:0] dsc_queue [DSC_DEPTH];
   logic [2:0]           dsc_count;
   logic                 dsc_pop;

@@ -22,7 +22,7 @@ module tfu_normalize
 );
 
   localparam int CHANNELS = 4;
-  localparam int PART_W = SUM_W + 10;                      // sum x 9-bit part with its sign
+  localparam int PART_W = SUM_W + 10;                      // sum x 10-bit signed part
   localparam int FULL_W = SUM_W + RECIP_W;
   localparam int SHIFTED_W = FULL_W - 8;
   localparam logic signed [NORM_W-1:0] NORM_MAX = {1'b0, {(NORM_W-1){1'b1}}};
@@ -107,8 +107,8 @@ module tfu_normalize
   end
 
   // ALIGN, JAM AND CLAMP
-  // The shift is exponent + 8: the fixed 8 is taken by wiring, the rest by a
-  // shifter, and every bit shifted out is ORed into bit 0.
+  // The fixed 8 of the shift by exponent + 8 is taken by wiring and the rest
+  // by a shifter. Every bit shifted out is ORed into bit 0.
   logic [SHIFTED_W-1:0]         low_mask;
   logic signed [NORM_W-1:0]     aligned [CHANNELS];
 

@@ -22,7 +22,7 @@ module tfu_round
       guard = norm[index][NORM_FRAC-1];
       sticky = |norm[index][NORM_FRAC-2:0];
 
-      // Half away from zero: a tie rounds up only for a positive value
+      // A tie rounds up only for a positive value, half away from zero
       round_up = guard && (sticky || !norm[index][NORM_W-1]);
 
       rounded = (WHOLE_W + 1)'(whole) + (WHOLE_W + 1)'(round_up);
