@@ -10,9 +10,10 @@ LANE_VIEWS ?= $(LANE)/views
 LANE_LEF := $(LANE_VIEWS)/tfu_lane.lef
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner).lib)
 
-# Power of one lane for the static drop at the top, SRAMs included, until the
-# lane's placed power report replaces it.
-LANE_POWER_MW ?= 30
+# Power of one lane for the static drop at the top, SRAMs included, from the
+# lane's placed power report, or the plan's estimate before that exists.
+LANE_POWER_REPORT := $(LANE)/reports/4_place_power.rpt
+LANE_POWER_MW ?= $(or $(shell awk '$$1 == "Total" { printf "%.1f", $$5 * 1000 }' $(LANE_POWER_REPORT) 2>/dev/null),30)
 
 # The top runs beside the lane on cores of its own.
 TOP_THREADS ?= 4
@@ -81,5 +82,5 @@ $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(LANE_LEF) IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(TOP)/logs/4_place_image.log 2>&1
 
 # STATIC IR AT PLACEMENT
-$(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl
+$(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl $(wildcard $(LANE_POWER_REPORT))
 	$(TOP_ENV) STAGE=4_place $(call layout,flow/top/ir.tcl,$(TOP)/logs/4_place_ir.log)

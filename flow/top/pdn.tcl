@@ -32,13 +32,15 @@ set m9_offset [expr {fmod($seam_x - $m9_pitch / 4.0, $m9_pitch)}]
 # of the spine's drop lay between the rails and M6: M5 pairs every 2.16 um
 # in place of 5.4 took the placed top from 1.98% to 0.97% on VSS. M7
 # straps run under every M9 strap, so the via stacks down to the lanes' M6
-# straps stand at the M9 pitch and M7 is otherwise free for signals.
+# straps stand at the M9 pitch and M7 is otherwise free for signals. At the
+# lanes' own power figure (123 mW each) the stacks bound the drop: M7 at
+# 0.544 um and M8 at 2.0 um over the lanes took VDD from 2.5% to 1.8%.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$m9_pitch / 2.0 - 0.288}] \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m9_pitch / 2.0 - 0.544}] \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
@@ -71,7 +73,7 @@ proc strap_centres {inst net} {
   return [lsort -real -unique $centres]
 }
 
-set m8_lane_width 1.6
+set m8_lane_width 2.0
 foreach lane $lanes {
   set vdd [strap_centres $lane VDD]
   set vss [strap_centres $lane VSS]
