@@ -2,6 +2,9 @@ include = "signoff/ordesa_tfu.limits.toml"
 design = "designs/ordesa_tfu.json"
 patience = 3
 
+[vars]
+lane = "build/tfu_lane"
+
 [files]
 synth = "build/ordesa_tfu/synth/synth.v"
 def = "build/ordesa_tfu/6_final.def"
@@ -19,9 +22,9 @@ sdc = ["constraints/ordesa_tfu_shift.sdc"]
 # MACROS
 [[macro]]
 name = "tfu_lane"
-lef = "build/tfu_lane/views/tfu_lane.lef"
-gds = "build/tfu_lane/6_final.gds"
-lib = { slow = "build/tfu_lane/views/tfu_lane_slow.lib", typical = "build/tfu_lane/views/tfu_lane_typical.lib", fast = "build/tfu_lane/views/tfu_lane_fast.lib" }
+lef = "$lane/views/tfu_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/views/tfu_lane_slow.lib", typical = "$lane/views/tfu_lane_typical.lib", fast = "$lane/views/tfu_lane_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
