@@ -81,8 +81,7 @@ module tfu_dispatch
   logic [1:0]        product_tex;
   logic [15:0]       product_pitch;
   logic [14:0]       product_column;                  // floor(x0 / 2)
-  logic [23:0]       product_low;                     // y0 * pitch[7:0]
-  logic [23:0]       product_high;                    // y0 * pitch[15:8]
+  logic [3:0][19:0]  product;                         // y0 times each four bits of the pitch
   logic [3:0]        pairs_m1;
 
   // queue
@@ -140,7 +139,7 @@ module tfu_dispatch
   end
 
   // PRODUCT STAGE
-  // The row offset y0 * pitch is split into two 16 x 8 products to fit the cycle.
+  // The row offset y0 * pitch is split into four 16 x 4 products to fit the cycle.
   assign pairs_m1 = 4'(read_shape.width_m1[3:1]) + 4'(read_shape.width_m1[0] & read_shape.x0_odd);
 
   always_ff @(posedge clk) begin
@@ -157,14 +156,17 @@ module tfu_dispatch
     product_tex <= read_tex;
     product_pitch <= read_pitch;
     product_column <= read_column;
-    product_low <= 24'($signed(read_y0) * $signed({1'b0, read_pitch[7:0]}));
-    product_high <= 24'($signed(read_y0) * $signed({1'b0, read_pitch[15:8]}));
+    for (int part = 0; part < 4; part++) begin
+      product[part] <= 20'($signed(read_y0) * $signed({1'b0, read_pitch[4 * part +: 4]}));
+    end
   end
 
   // START ADDRESS
   assign start = tex_base[product_tex]
-               + ADDR_W'($signed(product_low))
-               + (ADDR_W'($signed(product_high)) << 8)
+               + ADDR_W'($signed(product[0]))
+               + (ADDR_W'($signed(product[1])) << 4)
+               + (ADDR_W'($signed(product[2])) << 8)
+               + (ADDR_W'($signed(product[3])) << 12)
                + ADDR_W'($signed(product_column));
   assign entry_new = {product_shape, product_pairs_m1, product_pitch, start};
 

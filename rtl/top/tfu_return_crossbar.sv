@@ -38,7 +38,6 @@ module tfu_return_crossbar
   logic [LANES-1:0][SLOT_W-1:0]    oldest;            // slot the lane frees next
   logic [LANES-1:0][PORTS-1:0]     lane_select;
   logic [LANES-1:0]                lane_load;
-  logic [LANES-1:0]                lane_clk;
   logic [LANES-1:0][CDATA_W-1:0]   lane_data;
   logic [LANES-1:0][7:0]           lane_tag;
 
@@ -135,24 +134,11 @@ module tfu_return_crossbar
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    tfu_clock_gate u_gate (
-      .clk(clk),
-      .enable(lane_load[lane]),
-      .test_enable(scan_en),
-      .gated_clk(lane_clk[lane])
-    );
-
-    logic [CDATA_W-1:0] data_stored;
-    logic [7:0]         tag_stored;
-
-    always_ff @(posedge lane_clk[lane]) begin
-      data_stored <= lane_data[lane];
-      tag_stored <= lane_tag[lane];
-    end
-
-    assign ret_data[lane] = data_stored;
-    assign ret_tag[lane] = tag_stored;
+  // The data registers load every cycle: a clock gate here would put its enable
+  // after the whole grant.
+  always_ff @(posedge clk) begin
+    ret_data <= lane_data;
+    ret_tag <= lane_tag;
   end
 
   assign weight_written = ret_valid[0] & ret_weight[0];

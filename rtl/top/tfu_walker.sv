@@ -225,24 +225,23 @@ module tfu_walker
   end
 
   // PORT REQUESTS
+  // The grants are one-hot, so every field is an AND-OR of the contexts' candidates.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       weight_offset[port] = 2'(port) - weight_addr[1:0];
       request_valid[port] = weight_grant;
-      request_addr[port] = '0;
-      request_tag[port] = '0;
-      if (weight_grant) begin
-        request_addr[port][ADDR_W-1:2] = (2'(port) < weight_addr[1:0]) ? weight_high_inc : weight_addr[ADDR_W-1:2];
-        request_tag[port] = {1'b1, weight_index + 8'(weight_offset[port])};
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (grant[lane] && port_mask[lane][port]) begin
-          request_valid[port] = 1'b1;
-          request_addr[port][ADDR_W-1:2] = (2'(port) < next_addr[lane][1:0]) ? high_inc[lane] : next_addr[lane][ADDR_W-1:2];
-          request_tag[port] = {1'b0, 2'(lane), slot[lane] + SLOT_W'(pair_offset[lane][port])};
-        end
-      end
       request_addr[port][1:0] = 2'(port);
+      request_addr[port][ADDR_W-1:2] = {HIGH_W{weight_grant}}
+                                     & ((2'(port) < weight_addr[1:0]) ? weight_high_inc : weight_addr[ADDR_W-1:2]);
+      request_tag[port] = {CTAG_W{weight_grant}} & {1'b1, weight_index + 8'(weight_offset[port])};
+      for (int lane = 0; lane < LANES; lane++) begin
+        request_valid[port] = request_valid[port] | (grant[lane] & port_mask[lane][port]);
+        request_addr[port][ADDR_W-1:2] = request_addr[port][ADDR_W-1:2]
+                                       | ({HIGH_W{grant[lane]}}
+                                          & ((2'(port) < next_addr[lane][1:0]) ? high_inc[lane] : next_addr[lane][ADDR_W-1:2]));
+        request_tag[port] = request_tag[port]
+                          | ({CTAG_W{grant[lane]}} & {1'b0, 2'(lane), slot[lane] + SLOT_W'(pair_offset[lane][port])});
+      end
     end
   end
 
