@@ -37,7 +37,9 @@ ci-lane-early:
 	test -f $(LANE)/4_place.odb
 	signoff run signoff/tfu_lane.toml --early $(LANE)/4_place.def --out $(CI)/early_lane
 
-ci-top-early: top-synth
+ci-top-early:
+	test -f $(LANE)/4_place.odb
+	$(MAKE) --no-print-directory lane-abstract top-synth
 	signoff run signoff/ordesa_tfu.toml --early $(BUILD)/ordesa_tfu/synth/synth.v --out $(CI)/early_top
 
 # FLOORPLAN AND SCAN TARGETS
