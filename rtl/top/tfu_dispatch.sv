@@ -78,9 +78,8 @@ module tfu_dispatch
   logic              product_valid;
   shape_t            product_shape;
   logic [3:0]        product_pairs_m1;
-  logic [1:0]        product_tex;
+  logic [ADDR_W-1:0] product_base;                    // texture base + floor(x0 / 2)
   logic [15:0]       product_pitch;
-  logic [14:0]       product_column;                  // floor(x0 / 2)
   logic [3:0][19:0]  product;                         // y0 times each four bits of the pitch
   logic [3:0]        pairs_m1;
 
@@ -153,21 +152,19 @@ module tfu_dispatch
   always_ff @(posedge clk) begin
     product_shape <= read_shape;
     product_pairs_m1 <= pairs_m1;
-    product_tex <= read_tex;
+    product_base <= tex_base[read_tex] + ADDR_W'($signed(read_column));
     product_pitch <= read_pitch;
-    product_column <= read_column;
     for (int part = 0; part < 4; part++) begin
       product[part] <= 20'($signed(read_y0) * $signed({1'b0, read_pitch[4 * part +: 4]}));
     end
   end
 
   // START ADDRESS
-  assign start = tex_base[product_tex]
+  assign start = product_base
                + ADDR_W'($signed(product[0]))
                + (ADDR_W'($signed(product[1])) << 4)
                + (ADDR_W'($signed(product[2])) << 8)
-               + (ADDR_W'($signed(product[3])) << 12)
-               + ADDR_W'($signed(product_column));
+               + (ADDR_W'($signed(product[3])) << 12);
   assign entry_new = {product_shape, product_pairs_m1, product_pitch, start};
 
   // DESCRIPTOR QUEUE
