@@ -1,4 +1,4 @@
-// Cache return port: port register and a six-entry queue with a registered ready.
+// Cache return port: holding input register and a five-entry queue with a registered ready.
 module tfu_return_queue
   import tfu_pkg::*;
 (
@@ -20,67 +20,72 @@ module tfu_return_queue
   output logic [CTAG_W-1:0]  head_tag
 );
 
-  // Four entries hold the staggered steady state and two cover the cycle by which
-  // the registered ready lags.
-  localparam int DEPTH = 6;
+  // The input register holds a return until the queue has room, so the port holds
+  // six returns in all: four for the staggered steady state and two for the cycle
+  // by which the registered ready lags.
+  localparam int DEPTH = 5;
 
-  logic               valid_in;
+  logic               input_clk;
+  logic               held;                         // input register holds a return
   logic [CDATA_W-1:0] data_in;
   logic [CTAG_W-1:0]  tag_in;
-  logic               ready_shown;
-  logic               accepted;
+  logic               move;
+  logic               reserved;
+  logic               room;
   logic [2:0]         write_ptr;
   logic [2:0]         read_ptr;
   logic [2:0]         count;
-  logic [2:0]         count_next;
-  logic [3:0]         reserved_next;
   logic [DEPTH-1:0]   entry_write;
   logic [DEPTH-1:0]   entry_clk;
   logic [CDATA_W-1:0] entry_data [DEPTH];
   logic [CTAG_W-1:0]  entry_tag [DEPTH];
 
-  // PORT REGISTER
-  always_ff @(posedge clk) begin
-    valid_in <= cret_valid;
+  // INPUT REGISTER
+  // It loads whenever ready is high. Ready is raised only when the register will be
+  // empty or will move into the queue at that edge, whether or not the head pops.
+  tfu_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ready),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     data_in <= cret_data;
     tag_in <= cret_tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_shown <= 1'b0;
-    end else begin
-      ready_shown <= ready & port_enable;
-    end
-  end
+  // A held return moves only while the queue is not full, so the entry writes
+  // never wait on the grant.
+  assign move = held && count != 3'(DEPTH);
 
-  assign accepted = valid_in & ready_shown;
-
-  // POINTERS AND READY
-  assign count_next = count + 3'(accepted) - 3'(pop);
-  assign reserved_next = 4'(count_next) + 4'(ready & port_enable);
+  // An open ready counts as a return arriving, which keeps cretN_valid off the path to ready.
+  assign reserved = (ready & port_enable) || (held && !move);
+  assign room = count + 3'(move) < 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held <= 1'b0;
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
       ready <= 1'b0;
     end else begin
-      if (accepted) begin
+      held <= (ready & port_enable) ? cret_valid : held && !move;
+      if (move) begin
         write_ptr <= (write_ptr == 3'(DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
       end
       if (pop) begin
         read_ptr <= (read_ptr == 3'(DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;
       end
-      count <= count_next;
-      ready <= reserved_next < 4'(DEPTH);
+      count <= count + 3'(move) - 3'(pop);
+      ready <= !reserved || room || pop;
     end
   end
 
   // ENTRIES
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    assign entry_write[entry] = accepted && write_ptr == 3'(entry);
+    assign entry_write[entry] = move && write_ptr == 3'(entry);
 
     tfu_clock_gate u_gate (
       .clk(clk),
