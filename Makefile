@@ -10,8 +10,6 @@ help:
 	@echo "lane:  make lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract"
 	@echo "top:   make top-synth top-floorplan top-place"
 
-include $(sort $(wildcard tools/*.mk))
-
 # STAGE CHECKSUMS
 # A stage is redone when the content of its inputs changes, not their dates.
 # $(call checksum,files,settings) rewrites the stamp only when the sums differ.
@@ -24,4 +22,5 @@ endef
 
 include flow/lane.mk
 -include flow/top.mk
+include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk
