@@ -21,7 +21,8 @@ module tfu_accumulate
 );
 
   localparam int CHANNELS = 4;
-  localparam int PAIR_W = PRODUCT_W + 1;
+  localparam int TEXELS = LANE_COLUMNS / CHANNELS;
+  localparam int PAIR_W = PRODUCT_W + TEXELS - 1;
   localparam int HELD_SUMS = 2;
 
   // PRODUCT STAGE FLAGS
@@ -45,12 +46,13 @@ module tfu_accumulate
   end
 
   // PAIR ADD
+  // At 4 columns this adds the three parts of a single texel.
   logic signed [PAIR_W-1:0] pair_next [CHANNELS];
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       pair_next[channel] = '0;
-      for (int texel = 0; texel < 2; texel++) begin
+      for (int texel = 0; texel < TEXELS; texel++) begin
         for (int part = 0; part < 3; part++) begin
           pair_next[channel] += PAIR_W'(product[texel * CHANNELS + channel][part]) <<< (6 * part);
         end

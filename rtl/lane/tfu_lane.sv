@@ -102,9 +102,8 @@ module tfu_lane
   logic [SLOT_W-1:0]             read_slot;
   logic                          read_ready;
   logic                          read;
-  logic                          selected_valid;
-  logic signed [WEIGHT_2D_W-1:0] selected_weight0;
-  logic signed [WEIGHT_2D_W-1:0] selected_weight1;
+  logic                          column_load;
+  logic signed [WEIGHT_2D_W-1:0] column_weight [LANE_COLUMNS/CHANNELS];
   logic                          texel_valid;
   logic                          texel_first;
   logic                          texel_last;
@@ -146,9 +145,8 @@ module tfu_lane
     .read_slot(read_slot),
     .read_ready(read_ready),
     .read(read),
-    .selected_valid(selected_valid),
-    .selected_weight0(selected_weight0),
-    .selected_weight1(selected_weight1),
+    .column_load(column_load),
+    .column_weight(column_weight),
     .texel_valid(texel_valid),
     .texel_first(texel_first),
     .texel_last(texel_last),
@@ -156,7 +154,7 @@ module tfu_lane
   );
 
   // TEXEL FIFO
-  logic [CDATA_W-1:0] texel_data;
+  logic [TEXEL_W*LANE_COLUMNS/CHANNELS-1:0] texel_data;
 
   tfu_lane_fifo u_fifo (
     .clk(clk),
@@ -220,14 +218,19 @@ module tfu_lane
 
   // MULTIPLIER COLUMNS
   // Column texel x 4 + channel takes channel bits [16c+15:16c] of that texel.
+  // Eight columns take a pair a cycle and four take one texel a cycle.
   logic signed [CHANNEL_W+6:0] product [LANE_COLUMNS][3];
+
+  if (LANE_COLUMNS != 4 && LANE_COLUMNS != 8) begin : g_columns_check
+    $error("LANE_COLUMNS must be 4 or 8");
+  end
 
   for (genvar column = 0; column < LANE_COLUMNS; column++) begin : g_column
     tfu_mac_column u_column (
       .clk(clk),
       .scan_en(scan_en),
-      .weight_load(selected_valid),
-      .weight_in(column < CHANNELS ? selected_weight0 : selected_weight1),
+      .weight_load(column_load),
+      .weight_in(column_weight[column / CHANNELS]),
       .enable(texel_valid),
       .channel(texel_data[CHANNEL_W*column +: CHANNEL_W]),
       .product(product[column])

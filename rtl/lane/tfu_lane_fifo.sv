@@ -15,8 +15,10 @@ module tfu_lane_fifo
   input  logic [SLOT_W-1:0]     read_slot,
   output logic                  read_ready,           // read_slot holds a pair or is being written
   input  logic                  read,
-  output logic [CDATA_W-1:0]    read_data             // two cycles after read
+  output logic [TEXEL_W*LANE_COLUMNS/4-1:0] read_data  // two cycles after read
 );
+
+  localparam int TEXELS = LANE_COLUMNS / 4;        // texels a cycle into the columns
 
   // SLOT VALID BITS
   logic [FIFO_SLOTS-1:0] slot_valid;
@@ -39,9 +41,13 @@ module tfu_lane_fifo
 
   // MACROS
   // A slot is read whenever it is valid, selected or not, because the read
-  // register loads only for a selected pair.
+  // register loads only for a selected pair. At 4 columns the east macro skips
+  // the cycle after a selection, so it still holds texel 1 when the read
+  // register takes it.
   logic [TEXEL_W-1:0] west_rdata;
   logic [TEXEL_W-1:0] east_rdata;
+  logic               read_pending;
+  logic               east_read;
 
   tfu_sram_64x64 u_fifo_west (
     .clk(clk),
@@ -58,7 +64,7 @@ module tfu_lane_fifo
     .write(write),
     .waddr(write_slot),
     .wdata(write_data[CDATA_W-1:TEXEL_W]),
-    .read(slot_valid[read_slot]),
+    .read(east_read),
     .raddr(read_slot),
     .rdata(east_rdata)
   );
@@ -86,8 +92,8 @@ module tfu_lane_fifo
   end
 
   // READ REGISTER
-  logic read_pending;
   logic read_from_bypass;
+  logic read_load;
   logic read_clk;
 
   always_ff @(posedge clk) begin
@@ -106,14 +112,42 @@ module tfu_lane_fifo
 
   tfu_clock_gate u_gate_read (
     .clk(clk),
-    .enable(read_pending),
+    .enable(read_load),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    if (read_pending) begin
-      read_data <= read_from_bypass ? bypass_data : {east_rdata, west_rdata};
+  if (TEXELS == 2) begin : g_pair_read
+    assign east_read = slot_valid[read_slot];
+    assign read_load = read_pending;
+
+    always_ff @(posedge read_clk) begin
+      if (read_load) begin
+        read_data <= read_from_bypass ? bypass_data : {east_rdata, west_rdata};
+      end
+    end
+  end else begin : g_texel_read
+    // The register is one texel wide. Texel 0 is loaded the cycle after the
+    // selection and texel 1 the cycle after that.
+    logic read_second;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_second <= 1'b0;
+      end else begin
+        read_second <= read_pending;
+      end
+    end
+
+    assign east_read = slot_valid[read_slot] && !read_pending;
+    assign read_load = read_pending || read_second;
+
+    always_ff @(posedge read_clk) begin
+      if (read_pending) begin
+        read_data <= read_from_bypass ? bypass_data[TEXEL_W-1:0] : west_rdata;
+      end else if (read_second) begin
+        read_data <= read_from_bypass ? bypass_data[CDATA_W-1:TEXEL_W] : east_rdata;
+      end
     end
   end
 

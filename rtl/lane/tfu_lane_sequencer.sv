@@ -50,10 +50,11 @@ module tfu_lane_sequencer
   input  logic                          read_ready,
   output logic                          read,
 
-  // PAIR TO THE COLUMNS, WITH THE FIFO READ DATA
-  output logic                          selected_valid,
-  output logic signed [WEIGHT_2D_W-1:0] selected_weight0,
-  output logic signed [WEIGHT_2D_W-1:0] selected_weight1,
+  // COLUMN WEIGHTS, THE CYCLE BEFORE THE FIFO READ DATA
+  output logic                          column_load,
+  output logic signed [WEIGHT_2D_W-1:0] column_weight [LANE_COLUMNS/4],
+
+  // TEXELS INTO THE COLUMNS, WITH THE FIFO READ DATA
   output logic                          texel_valid,
   output logic                          texel_first,
   output logic                          texel_last,
@@ -63,9 +64,11 @@ module tfu_lane_sequencer
 );
 
   localparam int DSC_DEPTH = DSC_CREDITS;
-  localparam int WEIGHT_DEPTH = 10;                // 2D weights queued ahead of the texels
+  localparam int WEIGHT_DEPTH = 10 * LANE_COLUMNS / 8;   // ten cycles of 2D weights ahead of the texels
+  localparam int WEIGHT_COUNT_W = $clog2(WEIGHT_DEPTH + 1);
   localparam int RECORDS = 4;                      // weight sums between walk and normalization
   localparam int HELD_SUMS = 2;                    // channel sums waiting for normalization
+  localparam int TEXELS = LANE_COLUMNS / 4;        // texels a cycle into the columns
   localparam logic [8:0] FULL_COVER = 9'd256;
 
   // DESCRIPTOR QUEUE
@@ -141,7 +144,7 @@ module tfu_lane_sequencer
   logic       row_end;
   logic       sample_end;
   logic       issue;
-  logic [3:0] weight_reserved;
+  logic [WEIGHT_COUNT_W-1:0] weight_reserved;
   logic [2:0] record_reserved;
 
   assign pairs_m1 = 4'(({1'b0, width_m1} + 5'(x0_odd)) >> 1);
@@ -149,7 +152,7 @@ module tfu_lane_sequencer
   assign sample_end = row_end && (walk_row == height_m1);
 
   assign issue = (dsc_count != 3'd0)
-              && (weight_reserved != 4'(WEIGHT_DEPTH))
+              && (weight_reserved != WEIGHT_COUNT_W'(WEIGHT_DEPTH))
               && (!sample_end || (record_reserved != 3'(RECORDS)));
   assign dsc_pop = issue && sample_end;
 
@@ -269,7 +272,7 @@ module tfu_lane_sequencer
   end
 
   // 2D WEIGHT QUEUE
-  localparam int WEIGHT_PTR_W = 4;                 // queue index of WEIGHT_DEPTH entries
+  localparam int WEIGHT_PTR_W = $clog2(WEIGHT_DEPTH);   // queue index
 
   logic signed [WEIGHT_2D_W-1:0] queue_weight0 [WEIGHT_DEPTH];
   logic signed [WEIGHT_2D_W-1:0] queue_weight1 [WEIGHT_DEPTH];
@@ -310,7 +313,7 @@ module tfu_lane_sequencer
         queue_read <= queue_read == WEIGHT_PTR_W'(WEIGHT_DEPTH - 1) ? '0 : queue_read + 1'b1;
       end
       queue_count <= queue_count + (WEIGHT_PTR_W + 1)'(weight_valid) - (WEIGHT_PTR_W + 1)'(read);
-      weight_reserved <= weight_reserved + 4'(issue) - 4'(read);
+      weight_reserved <= weight_reserved + WEIGHT_COUNT_W'(issue) - WEIGHT_COUNT_W'(read);
     end
   end
 
@@ -319,11 +322,14 @@ module tfu_lane_sequencer
   // never has to stall behind a normalization that waits for its reciprocal.
   logic       head_last;
   logic [1:0] held_free;
+  logic       selected_valid;
+  logic       read_spacing;
 
   assign head_last = queue_last[queue_read];
   assign read = (queue_count != '0)
              && read_ready
-             && (!head_last || (held_free != 2'd0));
+             && (!head_last || (held_free != 2'd0))
+             && !read_spacing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,14 +349,14 @@ module tfu_lane_sequencer
   logic                          selected_clk;
   logic                          selected_first;
   logic                          selected_last;
+  logic signed [WEIGHT_2D_W-1:0] selected_weight0;
+  logic signed [WEIGHT_2D_W-1:0] selected_weight1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       selected_valid <= 1'b0;
-      texel_valid <= 1'b0;
     end else begin
       selected_valid <= read;
-      texel_valid <= selected_valid;
     end
   end
 
@@ -370,10 +376,51 @@ module tfu_lane_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (selected_valid) begin
-      texel_first <= selected_first;
-      texel_last <= selected_last;
+  if (TEXELS == 2) begin : g_pair_columns
+    assign read_spacing = 1'b0;
+    assign column_load = selected_valid;
+    assign column_weight[0] = selected_weight0;
+    assign column_weight[1] = selected_weight1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        texel_valid <= 1'b0;
+      end else begin
+        texel_valid <= selected_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (selected_valid) begin
+        texel_first <= selected_first;
+        texel_last <= selected_last;
+      end
+    end
+  end else begin : g_texel_columns
+    // A pair is selected at most every other cycle and enters the columns as
+    // texel 0, then texel 1. The first flag goes with texel 0 and the last
+    // flag with texel 1.
+    logic selected_second;
+
+    assign read_spacing = selected_valid;
+    assign column_load = selected_valid || selected_second;
+    assign column_weight[0] = selected_second ? selected_weight1 : selected_weight0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        selected_second <= 1'b0;
+        texel_valid <= 1'b0;
+      end else begin
+        selected_second <= selected_valid;
+        texel_valid <= column_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (column_load) begin
+        texel_first <= selected_first && selected_valid;
+        texel_last <= selected_last && selected_second;
+      end
     end
   end
 
