@@ -72,6 +72,8 @@ module ordesa_tfu
   logic                              core_rst_n;
   logic [LANES-1:0]                  lane_rst_n;
   logic                              core_port_enable;
+  logic                              core_sync_n;
+  logic [9:0]                        core_gate_open;
   logic                              core_open;
   logic                              cfg_core_rst_n;
   logic                              cfg_port_enable;
@@ -157,23 +159,26 @@ module ordesa_tfu
     .core_rst_n(core_rst_n),
     .lane_rst_n(lane_rst_n),
     .core_port_enable(core_port_enable),
+    .core_sync_n(core_sync_n),
+    .core_gate_open(core_gate_open),
     .core_open(core_open),
     .cfg_core_rst_n(cfg_core_rst_n),
     .cfg_port_enable(cfg_port_enable)
   );
 
   // HANDSHAKE OUTPUTS
-  // Each is its register ANDed with the port enable of its domain, and nothing else.
-  assign sreq_ready = request_ready & core_port_enable;
-  assign sres_valid = result_valid & core_port_enable;
-  assign creq0_valid = creq_valid[0] & core_port_enable;
-  assign creq1_valid = creq_valid[1] & core_port_enable;
-  assign creq2_valid = creq_valid[2] & core_port_enable;
-  assign creq3_valid = creq_valid[3] & core_port_enable;
-  assign cret0_ready = cret_ready[0] & core_port_enable;
-  assign cret1_ready = cret_ready[1] & core_port_enable;
-  assign cret2_ready = cret_ready[2] & core_port_enable;
-  assign cret3_ready = cret_ready[3] & core_port_enable;
+  // Each is its register ANDed with the synchronizer output and its own port_open copy,
+  // and nothing else.
+  assign sreq_ready = request_ready & core_sync_n & core_gate_open[0];
+  assign sres_valid = result_valid & core_sync_n & core_gate_open[1];
+  assign creq0_valid = creq_valid[0] & core_sync_n & core_gate_open[2];
+  assign creq1_valid = creq_valid[1] & core_sync_n & core_gate_open[3];
+  assign creq2_valid = creq_valid[2] & core_sync_n & core_gate_open[4];
+  assign creq3_valid = creq_valid[3] & core_sync_n & core_gate_open[5];
+  assign cret0_ready = cret_ready[0] & core_sync_n & core_gate_open[6];
+  assign cret1_ready = cret_ready[1] & core_sync_n & core_gate_open[7];
+  assign cret2_ready = cret_ready[2] & core_sync_n & core_gate_open[8];
+  assign cret3_ready = cret_ready[3] & core_sync_n & core_gate_open[9];
   assign cfg_ack = cfg_ack_out & cfg_port_enable;
 
   // REQUEST PORT AND DESCRIPTOR FIFO
