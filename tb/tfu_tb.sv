@@ -1,0 +1,1181 @@
+module tfu_tb;
+  import tfu_pkg::*;
+  import tfu_model_pkg::*;
+  import tfu_stimulus_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  int cache_latency = 25;
+  real period_ns = 0.943;
+  real cfg_period_ns = 10.0;
+  longint time_limit_ns = 200000;
+  bit started = 0;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic check_enable = 1'b0;
+
+  // SAMPLE AND RESULT PORTS
+  logic sreq_valid = 1'b0;
+  wire sreq_ready;
+  logic [REQ_W-1:0] sreq_data = '0;
+  wire sres_valid;
+  logic sres_ready = 1'b1;
+  wire [RES_W-1:0] sres_data;
+  wire [RTAG_W-1:0] sres_tag;
+
+  // CACHE PORTS
+  wire [PORTS-1:0] creq_valid;
+  wire [PORTS-1:0] creq_ready;
+  wire [PORTS-1:0][ADDR_W-1:0] creq_addr;
+  wire [PORTS-1:0][CTAG_W-1:0] creq_tag;
+  wire [PORTS-1:0] cret_valid;
+  wire [PORTS-1:0] cret_ready;
+  wire [PORTS-1:0][CDATA_W-1:0] cret_data;
+  wire [PORTS-1:0][CTAG_W-1:0] cret_tag;
+
+  // REGISTER PORT AND SCAN
+  wire cfg_req;
+  wire cfg_we;
+  wire [15:0] cfg_addr;
+  wire [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  ordesa_tfu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_data(sreq_data),
+    .sres_valid(sres_valid),
+    .sres_ready(sres_ready),
+    .sres_data(sres_data),
+    .sres_tag(sres_tag),
+    .creq0_valid(creq_valid[0]),
+    .creq0_ready(creq_ready[0]),
+    .creq0_addr(creq_addr[0]),
+    .creq0_tag(creq_tag[0]),
+    .creq1_valid(creq_valid[1]),
+    .creq1_ready(creq_ready[1]),
+    .creq1_addr(creq_addr[1]),
+    .creq1_tag(creq_tag[1]),
+    .creq2_valid(creq_valid[2]),
+    .creq2_ready(creq_ready[2]),
+    .creq2_addr(creq_addr[2]),
+    .creq2_tag(creq_tag[2]),
+    .creq3_valid(creq_valid[3]),
+    .creq3_ready(creq_ready[3]),
+    .creq3_addr(creq_addr[3]),
+    .creq3_tag(creq_tag[3]),
+    .cret0_valid(cret_valid[0]),
+    .cret0_ready(cret_ready[0]),
+    .cret0_data(cret_data[0]),
+    .cret0_tag(cret_tag[0]),
+    .cret1_valid(cret_valid[1]),
+    .cret1_ready(cret_ready[1]),
+    .cret1_data(cret_data[1]),
+    .cret1_tag(cret_tag[1]),
+    .cret2_valid(cret_valid[2]),
+    .cret2_ready(cret_ready[2]),
+    .cret2_data(cret_data[2]),
+    .cret2_tag(cret_tag[2]),
+    .cret3_valid(cret_valid[3]),
+    .cret3_ready(cret_ready[3]),
+    .cret3_data(cret_data[3]),
+    .cret3_tag(cret_tag[3]),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tfu_cache u_cache (
+    .clk(clk),
+    .rst_n(rst_n),
+    .check_enable(check_enable),
+    .creq_valid(creq_valid),
+    .creq_ready(creq_ready),
+    .creq_addr(creq_addr),
+    .creq_tag(creq_tag),
+    .cret_valid(cret_valid),
+    .cret_ready(cret_ready),
+    .cret_data(cret_data),
+    .cret_tag(cret_tag)
+  );
+
+  tfu_host u_host (
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .check_enable(check_enable),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // OUTPUT STABILITY
+  tfu_stream_check u_check_creq0 (.clk(clk), .rst_n(rst_n), .check_enable(check_enable), .stream(3'd0),
+    .valid(creq_valid[0]), .ready(creq_ready[0]), .data({32'd0, creq_addr[0], creq_tag[0]}));
+  tfu_stream_check u_check_creq1 (.clk(clk), .rst_n(rst_n), .check_enable(check_enable), .stream(3'd1),
+    .valid(creq_valid[1]), .ready(creq_ready[1]), .data({32'd0, creq_addr[1], creq_tag[1]}));
+  tfu_stream_check u_check_creq2 (.clk(clk), .rst_n(rst_n), .check_enable(check_enable), .stream(3'd2),
+    .valid(creq_valid[2]), .ready(creq_ready[2]), .data({32'd0, creq_addr[2], creq_tag[2]}));
+  tfu_stream_check u_check_creq3 (.clk(clk), .rst_n(rst_n), .check_enable(check_enable), .stream(3'd3),
+    .valid(creq_valid[3]), .ready(creq_ready[3]), .data({32'd0, creq_addr[3], creq_tag[3]}));
+  tfu_stream_check u_check_sres (.clk(clk), .rst_n(rst_n), .check_enable(check_enable), .stream(3'd4),
+    .valid(sres_valid), .ready(sres_ready), .data({sres_tag, sres_data}));
+
+  // BENCH STATE
+  tfu_model model;
+  tfu_stimulus stim;
+  longint cycle = 0;
+  int errors = 0;
+  string first_error = "";
+
+  // Shader core
+  request_t send_queue [$];
+  result_t expected [$];
+  int request_valid_percent = 100;
+  int result_ready_percent = 100;
+  longint last_progress = 0;
+  longint accepted = 0;
+  logic [31:0] result_count = '0;
+  bit error_seen = 0;
+  int error_requests = 0;
+
+  // Measurement
+  longint first_result_cycle = 0;
+  longint last_result_cycle = 0;
+  int measured_results = 0;
+  bit measuring = 0;
+
+  // Coverage of directed cases
+  int tie_positive = 0;
+  int tie_negative = 0;
+  int saturate_positive = 0;
+  int saturate_negative = 0;
+  int weight_over_two = 0;
+  int error_results = 0;
+
+  // Reset windows
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  bit core_waiting_open = 0;
+
+  // Register reads for the reset outcomes
+  logic [31:0] read_history [$];
+
+  // UTILITIES
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    $error("%s", message);
+  endfunction
+
+
+  task automatic wait_random_phase(real span_ns);
+    #(span_ns * (0.05 + 0.9 * real'(stim.next_random() % 1000) / 1000.0));
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    int period_ps;
+    int high_ps;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1416;
+    forever begin
+      cfg_clk = ~cfg_clk;
+      #(cfg_period_ns / 2.0);
+    end
+  end
+
+  // SHADER CORE
+  function automatic void accept_request(request_t request);
+    result_t result;
+    fields_t fields;
+    pair_addr_t addrs [$];
+
+    fields = decode(request);
+    if (fields.mode == MODE_POLYPHASE && !model.banks_valid) begin
+      fail("bench sent a polyphase request before a weight load");
+    end
+    result = model.expect_result(request);
+    if (fields.mode == MODE_WEIGHT_LOAD) begin
+      model.load_weights();
+      u_cache.expect_weight_load(model.weight_base);
+    end else if (fields.mode != MODE_RESERVED) begin
+      model.footprint(request, addrs);
+      u_cache.expect_texels(addrs);
+    end
+    if (result.error) error_requests++;
+    expected.push_back(result);
+    accepted++;
+  endfunction
+
+  function automatic void check_result();
+    result_t result;
+
+    if (expected.size() == 0) begin
+      fail($sformatf("result with tag %h and no request outstanding", sres_tag));
+      return;
+    end
+    result = expected.pop_front();
+    if (sres_tag !== result.tag || sres_data !== result.data) begin
+      fail($sformatf("result %0d: tag %h data %h, expected tag %h data %h (pairs %0d, weight sum %0d, error %0b)",
+                     result_count, sres_tag, sres_data, result.tag, result.data, result.pairs, result.weight_sum,
+                     result.error));
+    end
+    result_count++;
+    if (result.error) begin
+      error_seen = 1;
+      error_results++;
+    end
+    if (result.tie_positive) tie_positive++;
+    if (result.tie_negative) tie_negative++;
+    if (result.saturate_positive) saturate_positive++;
+    if (result.saturate_negative) saturate_negative++;
+    if (result.weight_over_two) weight_over_two++;
+    if (measuring && !result.weight_load) begin
+      if (measured_results == 0) first_result_cycle = cycle;
+      last_result_cycle = cycle;
+      measured_results++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      send_queue.delete();
+      expected.delete();
+      sreq_valid <= 1'b0;
+      sres_ready <= 1'b1;
+      last_progress = cycle;
+    end else begin
+      if (check_enable && $isunknown({sreq_ready, sres_valid})) begin
+        fail($sformatf("sreq_ready %b or sres_valid %b unknown", sreq_ready, sres_valid));
+      end
+      if (sreq_valid && sreq_ready === 1'b1) begin
+        accept_request(send_queue.pop_front());
+        last_progress = cycle;
+      end
+      if (sres_valid === 1'b1 && sres_ready) begin
+        check_result();
+        last_progress = cycle;
+      end
+      if (!sreq_valid || sreq_ready === 1'b1) begin
+        if (send_queue.size() > 0 && stim.chance(request_valid_percent)) begin
+          sreq_valid <= 1'b1;
+          sreq_data <= send_queue[0];
+        end else begin
+          sreq_valid <= 1'b0;
+        end
+      end
+      sres_ready <= stim.chance(result_ready_percent);
+      if ((send_queue.size() > 0 || expected.size() > 0) && cycle - last_progress > 5000) begin
+        fail($sformatf("no progress for 5000 cycles, %0d results outstanding", expected.size()));
+        finish_bench();
+      end
+    end
+  end
+
+  // RESET WINDOW OF THE CLK DOMAIN
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      core_waiting_open = 1;
+      if (core_reset_edges >= 3) begin
+        if (sreq_ready !== 1'b0 || sres_valid !== 1'b0 || creq_valid !== '0 || cret_ready !== '0) begin
+          fail($sformatf("edge %0d of rst_n: sreq_ready %b sres_valid %b creq_valid %b cret_ready %b",
+                         core_reset_edges, sreq_ready, sres_valid, creq_valid, cret_ready));
+        end
+      end
+    end else begin
+      core_reset_edges = 0;
+      if (core_waiting_open) begin
+        core_release_edges++;
+        if (sreq_ready === 1'b1 && cret_ready === '1) begin
+          core_waiting_open = 0;
+        end else if (core_release_edges > 9) begin
+          fail($sformatf("ports closed %0d cycles after rst_n rose (sreq_ready %b cret_ready %b)",
+                         core_release_edges - 1, sreq_ready, cret_ready));
+          core_waiting_open = 0;
+        end
+      end
+    end
+  end
+
+  // REQUESTS
+
+  task automatic send(request_t request);
+    send_queue.push_back(request);
+  endtask
+
+  task automatic wait_idle();
+    while (send_queue.size() > 0 || sreq_valid || expected.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // WEIGHT TABLES
+
+  // REGISTER ACCESS
+  task automatic register_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+
+    u_host.access(1'b1, addr, data, unused, completed);
+    if (!completed) fail($sformatf("write to %h cut off", addr));
+    model.write_register(addr, data);
+    if ({addr[15:2], 2'b00} == REG_STATUS && data[0]) begin
+      error_seen = 0;
+      error_requests = 0;
+    end
+  endtask
+
+  task automatic register_read(logic [15:0] addr, output logic [31:0] data);
+    bit completed;
+
+    u_host.access(1'b0, addr, 32'd0, data, completed);
+    if (!completed) fail($sformatf("read of %h cut off", addr));
+    read_history.push_back(data);
+    if (read_history.size() > 8) void'(read_history.pop_front());
+  endtask
+
+  // Exact check of any register while the block is idle
+  task automatic check_register_idle(logic [15:0] addr);
+    logic [31:0] data;
+    logic [31:0] value;
+
+    register_read(addr, data);
+    value = model.register_value(addr, error_seen, 1'b1, result_count);
+    if (data !== value) begin
+      fail($sformatf("register %h reads %h, expected %h", addr, data, value));
+    end
+  endtask
+
+  // Check of a register read while results flow
+  task automatic check_register_busy(logic [15:0] addr);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    bit error_before;
+    int error_requests_before;
+    logic [15:0] word;
+
+    count_before = result_count;
+    error_before = error_seen;
+    error_requests_before = error_requests;
+    register_read(addr, data);
+    word = {addr[15:2], 2'b00};
+    if (word == REG_RESULT_COUNT) begin
+      if (data - count_before > result_count - count_before) begin
+        fail($sformatf("RESULT_COUNT reads %0d, outside %0d to %0d", data, count_before, result_count));
+      end
+    end else if (word == REG_STATUS) begin
+      if (error_before && data[0] !== 1'b1) fail("STATUS.ERROR clear after an error result");
+      if (error_requests == 0 && data[0] !== 1'b0) fail("STATUS.ERROR set without an error request");
+      if ($isunknown(data) || data[31:2] != 0) fail($sformatf("STATUS reads %h", data));
+    end else begin
+      value = model.register_value(addr, error_seen, 1'b1, result_count);
+      if (data !== value) begin
+        fail($sformatf("register %h reads %h during traffic, expected %h", addr, data, value));
+      end
+    end
+  endtask
+
+  task automatic configure(bit random_layout);
+    logic [30:0] base;
+
+    for (int tex = 0; tex < 4; tex++) begin
+      if (random_layout) begin
+        base = 31'h0100_0000 + 31'(stim.next_random() % 31'h0400_0000);
+        model.tex_pitch[tex] = 16'(stim.random_range(0, 300));
+      end else begin
+        base = 31'h0100_0000 + 31'(tex * 31'h0080_0000) + 31'(tex * 3);
+        model.tex_pitch[tex] = 16'(96 + 13 * tex);
+      end
+      model.tex_base[tex] = base;
+    end
+    if (random_layout) begin
+      model.tex_pitch[1] = 16'd0;
+      model.tex_base[3] = 31'h7FFF_FF80;
+    end
+    model.weight_base = model.table_base;
+    register_write(REG_WEIGHT_BASE, {1'b0, model.weight_base});
+    for (int tex = 0; tex < 4; tex++) begin
+      register_write(REG_TEX_BASE0 + 16'(8 * tex), {1'b0, model.tex_base[tex]});
+      register_write(REG_TEX_BASE0 + 16'(8 * tex + 4), {16'd0, model.tex_pitch[tex]});
+    end
+  endtask
+
+  task automatic check_all_registers_idle();
+    check_register_idle(REG_ID);
+    check_register_idle(REG_STATUS);
+    check_register_idle(REG_WEIGHT_BASE);
+    for (int tex = 0; tex < 4; tex++) begin
+      check_register_idle(REG_TEX_BASE0 + 16'(8 * tex));
+      check_register_idle(REG_TEX_BASE0 + 16'(8 * tex + 4));
+    end
+    check_register_idle(REG_RESULT_COUNT);
+  endtask
+
+  task automatic load_table();
+    wait_idle();
+    send(stim.weight_load());
+    wait_idle();
+  endtask
+
+  // RESETS
+  task automatic wait_ports_open();
+    int waited;
+
+    waited = 0;
+    while (sreq_ready !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic start_bench(bit cfg_first);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    if (cfg_first) begin
+      repeat (9) @(posedge cfg_clk);
+      wait_random_phase(cfg_period_ns);
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      wait_random_phase(period_ns);
+      rst_n = 1'b1;
+    end else begin
+      wait_random_phase(period_ns);
+      rst_n = 1'b1;
+      repeat (9) @(posedge cfg_clk);
+      wait_random_phase(cfg_period_ns);
+      cfg_rst_n = 1'b1;
+    end
+    wait_ports_open();
+    repeat (2) @(posedge cfg_clk);
+    check_enable = 1'b1;
+  endtask
+
+  // What rst_n clears in the bench's view of the block
+  function automatic void core_reset_state();
+    model.reset_registers();
+    model.banks_valid = 0;
+    result_count = '0;
+    error_seen = 0;
+    error_requests = 0;
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    core_reset_state();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // THROUGHPUT STREAM
+  task automatic stream_8x8(int samples, bit odd, output real cycles_per_sample);
+    wait_idle();
+    measuring = 1;
+    measured_results = 0;
+    for (int sample = 0; sample < samples; sample++) begin
+      send(stim.polyphase(8, 8, stim.random_range(0, 63), stim.random_range(0, 63),
+                     2 * stim.random_range(-20, 100) + int'(odd), stim.random_range(-10, 60), stim.random_range(0, 3)));
+    end
+    wait_idle();
+    measuring = 0;
+    if (measured_results > 1) begin
+      cycles_per_sample = real'(last_result_cycle - first_result_cycle) / real'(measured_results - 1);
+    end else begin
+      cycles_per_sample = 1.0e6;
+    end
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    real figure;
+
+    start_bench(0);
+    configure(0);
+    model.table_smooth();
+    load_table();
+    stream_8x8(160, 0, figure);
+    $display("FIGURE cycles_per_sample %0.2f", figure);
+    $display("FIGURE mult_columns %0d", LANE_COLUMNS);
+    if (figure > 8.0) fail($sformatf("cycles_per_sample %0.2f above 8", figure));
+    check_all_registers_idle();
+  endtask
+
+  task automatic run_throughput();
+    real figure;
+
+    u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
+    start_bench(1);
+    configure(0);
+    model.table_smooth();
+    load_table();
+    stream_8x8(120, 0, figure);
+    $display("FIGURE cycles_per_sample %0.2f", figure);
+    if (figure > 8.0) fail($sformatf("cycles_per_sample %0.2f above 8 at cache latency %0d", figure, cache_latency));
+  endtask
+
+  task automatic run_unaligned();
+    real figure;
+
+    start_bench(0);
+    configure(0);
+    model.table_smooth();
+    load_table();
+    stream_8x8(80, 1, figure);
+    $display("FIGURE unaligned_cycles_per_sample %0.2f", figure);
+    if (figure > 16.0) fail($sformatf("unaligned cycles_per_sample %0.2f above 16", figure));
+  endtask
+
+  task automatic latency_sample(request_t request, inout int worst);
+    int latency;
+
+    send(request);
+    wait_idle();
+    latency = int'(last_result_cycle - u_cache.last_texel_return);
+    if (latency > worst) worst = latency;
+    if (latency > 26) begin
+      fail($sformatf("latency %0d cycles for %0dx%0d x0 %0d", latency, decode(request).width,
+                     decode(request).height, decode(request).x0));
+    end
+  endtask
+
+  task automatic run_latency();
+    int worst;
+
+    start_bench(0);
+    configure(0);
+    model.table_smooth();
+    load_table();
+    measuring = 1;
+    worst = 0;
+    for (int size = 1; size <= 16; size++) begin
+      latency_sample(stim.polyphase(size, size, size, 2 * size, 2 * size, size, 0), worst);
+      latency_sample(stim.polyphase(size, size, 3 * size, size, 2 * size + 1, size, 1), worst);
+    end
+    for (int size = 1; size <= 16; size += 3) begin
+      latency_sample(stim.polyphase(size, 17 - size, 5, 9, 4, 2, 2), worst);
+      latency_sample(stim.box(17 - size, size, -7, 3, 3, 8'd77, 8'd200, 8'd255, 8'd31), worst);
+    end
+    measuring = 0;
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  task automatic run_corner();
+    result_t result;
+
+    start_bench(0);
+    configure(0);
+    model.tex_base[2] = 31'h6000_0000;
+    model.tex_pitch[2] = 16'd64;
+    model.tex_base[3] = 31'h7000_0000;
+    model.tex_pitch[3] = 16'd32;
+    register_write(REG_TEX_BASE0 + 16'd16, {1'b0, model.tex_base[2]});
+    register_write(REG_TEX_BASE0 + 16'd20, {16'd0, model.tex_pitch[2]});
+    register_write(REG_TEX_BASE0 + 16'd24, {1'b0, model.tex_base[3]});
+    register_write(REG_TEX_BASE0 + 16'd28, {16'd0, model.tex_pitch[3]});
+    model.table_corner();
+    load_table();
+
+    // Full-coverage box over 32767, 0, 0, 32767
+    result = model.expect_result(stim.box(4, 1, 0, 0, 3, 8'd255, 8'd255, 8'd255, 8'd255));
+    if (result.data[15:0] != 16'd16384) begin
+      fail($sformatf("model gives %0d for the full-coverage box, not 16384", result.data[15:0]));
+    end
+    send(stim.box(4, 1, 0, 0, 3, 8'd255, 8'd255, 8'd255, 8'd255));
+    send(stim.box(4, 1, 4, 2, 3, 8'd255, 8'd255, 8'd255, 8'd255));
+
+    // Sharpening kernel on both axes
+    for (int x0 = -3; x0 <= 4; x0++) begin
+      send(stim.polyphase(3, 3, 0, 0, x0, 1, 3));
+      send(stim.polyphase(3, 3, 0, 0, x0, x0 + 5, 0));
+      send(stim.polyphase(3, 3, 0, 0, x0, 2, 2));
+    end
+
+    // Rounding ties
+    for (int y0 = 0; y0 < 12; y0++) begin
+      send(stim.polyphase(2, 1, 1, 1, 2 * y0, y0, 2));
+      send(stim.box(2, 1, 2 * y0 + 8, y0, 2, 8'd255, 8'd255, 8'd255, 8'd255));
+    end
+
+    // One texel wide and one texel tall
+    send(stim.box(1, 5, 3, 0, 0, 8'd200, 8'd100, 8'd255, 8'd10));
+    send(stim.box(1, 1, -5, 7, 1, 8'd255, 8'd255, 8'd255, 8'd255));
+    send(stim.box(1, 3, 6, 1, 2, 8'd128, 8'd128, 8'd64, 8'd200));
+    send(stim.box(7, 1, -1, 4, 0, 8'd17, 8'd240, 8'd180, 8'd180));
+    send(stim.box(16, 1, -9, 0, 3, 8'd1, 8'd254, 8'd255, 8'd255));
+    send(stim.box(1, 16, 11, -3, 1, 8'd255, 8'd129, 8'd0, 8'd127));
+    send(stim.box(1, 1, 0, 0, 0, 8'd50, 8'd50, 8'd255, 8'd255));
+
+    // Negative odd x0
+    send(stim.polyphase(4, 2, 2, 2, -3, -1, 0));
+    send(stim.polyphase(1, 1, 2, 2, -1, -1, 1));
+    send(stim.box(16, 4, -15, -2, 0, 8'd90, 8'd30, 8'd255, 8'd1));
+    send(stim.box(5, 5, -7, 3, 1, 8'd0, 8'd255, 8'd128, 8'd127));
+
+    // Saturation with full-scale weights
+    for (int x0 = 0; x0 < 4; x0++) begin
+      send(stim.polyphase(16, 16, 5, 5, x0 - 2, 0, 3));
+      send(stim.polyphase(2, 2, 5, 5, x0, 1, 3));
+      send(stim.polyphase(3, 1, 0, 2, x0, 0, 3));
+    end
+
+    // Errors
+    send(stim.reserved());
+    send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
+    send(stim.polyphase(3, 3, 4, 2, 1, 1, 1));
+    send(stim.polyphase(2, 2, 4, 4, 1, 1, 1));
+    send(stim.polyphase(16, 16, 1, 1, 0, 0, 0));
+    wait_idle();
+
+    if (tie_positive == 0 || tie_negative == 0) fail("rounding ties of both signs not reached");
+    if (saturate_positive == 0 || saturate_negative == 0) fail("saturation of both signs not reached");
+    if (weight_over_two == 0) fail("no 2D weight above 2.0");
+    if (error_results < 3) fail("error results not reached");
+    $display("corner: ties %0d/%0d saturation %0d/%0d over two %0d errors %0d", tie_positive, tie_negative,
+             saturate_positive, saturate_negative, weight_over_two, error_results);
+
+    check_register_idle(REG_STATUS);
+    register_write(REG_STATUS, 32'd1);
+    check_register_idle(REG_STATUS);
+    check_register_idle(REG_RESULT_COUNT);
+  endtask
+
+  task automatic random_burst(int count);
+    for (int index = 0; index < count; index++) begin
+      send(stim.random_request(1));
+    end
+  endtask
+
+  task automatic run_random();
+    u_cache.set_timing(0, 60, 1, 75, 80);
+    request_valid_percent = 80;
+    result_ready_percent = 70;
+    start_bench(seed % 2);
+    configure(1);
+    check_all_registers_idle();
+    stim.table_random();
+    load_table();
+    for (int burst = 0; burst < 6; burst++) begin
+      random_burst(stim.random_range(20, 40));
+      repeat (stim.random_range(50, 300)) @(posedge clk);
+      check_register_busy(REG_RESULT_COUNT);
+      check_register_busy(REG_STATUS);
+      check_register_busy(REG_ID);
+      check_register_busy(tex_pitch_address(stim.random_range(0, 3)));
+      wait_idle();
+      check_register_idle(REG_STATUS);
+      check_register_idle(REG_RESULT_COUNT);
+      if (burst % 2 == 1) begin
+        register_write(REG_STATUS, 32'd1);
+        check_register_idle(REG_STATUS);
+        stim.table_random();
+        send(stim.weight_load());
+      end
+      if (burst == 3) begin
+        configure(1);
+        register_write(16'h000C, 32'hFFFF_FFFF);
+        register_write(16'h0034, 32'h1234_5678);
+        register_write(REG_ID, 32'h0);
+        register_write(REG_RESULT_COUNT, 32'h0);
+        check_register_idle(16'h000C);
+        check_register_idle(16'h0034);
+        check_register_idle(16'hFFFC);
+        check_register_idle(16'h0009);
+        check_register_idle(16'h0017);
+        check_all_registers_idle();
+      end
+    end
+    wait_idle();
+  endtask
+
+  function automatic logic [15:0] tex_pitch_address(int tex);
+    return REG_TEX_BASE0 + 16'(8 * tex + 4);
+  endfunction
+
+  task automatic run_weights();
+    real figure;
+
+    start_bench(0);
+    configure(0);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) model.table_smooth();
+      else stim.table_random();
+      load_table();
+      stream_8x8(48, 0, figure);
+      $display("weights: round %0d cycles_per_sample %0.2f", round, figure);
+      if (figure > 8.0) fail($sformatf("cycles_per_sample %0.2f above 8 after weight load %0d", figure, round));
+      random_burst(12);
+      wait_idle();
+    end
+    // Two loads back to back, then from a base on another port
+    send(stim.weight_load());
+    send(stim.weight_load());
+    send(stim.polyphase(8, 8, 7, 9, 0, 0, 0));
+    wait_idle();
+    model.table_base = model.table_base + 31'd1;
+    model.table_smooth();
+    model.weight_base = model.table_base;
+    register_write(REG_WEIGHT_BASE, {1'b0, model.weight_base});
+    load_table();
+    stream_8x8(48, 0, figure);
+    if (figure > 8.0) fail($sformatf("cycles_per_sample %0.2f above 8 after the third load", figure));
+    check_all_registers_idle();
+  endtask
+
+  // Reset outcomes: a written register holds its old or its new value
+  task automatic check_write_outcome(logic [15:0] addr, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] data;
+
+    register_read(addr, data);
+    if (data !== old_value && data !== new_value) begin
+      fail($sformatf("register %h reads %h after a reset, expected %h or %h", addr, data, old_value, new_value));
+    end
+    model.write_register(addr, data);
+  endtask
+
+  function automatic bit allowed_read(logic [31:0] data, logic [31:0] value, logic [31:0] other);
+    if (data === value || data === other) return 1;
+    foreach (read_history[index]) begin
+      if (data === read_history[index]) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic core_reset_during_access(bit write, int step);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit completed;
+    logic [15:0] addr;
+
+    addr = REG_TEX_BASE0 + 16'd12;
+    old_value = {16'd0, model.tex_pitch[1]};
+    new_value = {16'd0, 16'(stim.next_random())};
+    fork
+      u_host.access(write, addr, new_value, data, completed);
+      begin
+        u_host.wait_started();
+        #(real'(step) * 4.1 + real'(stim.next_random() % 1000) / 1000.0);
+        core_reset(16.0 * period_ns);
+      end
+    join
+    if (!completed) fail("register access cut off by rst_n");
+    if (!write) begin
+      if (!allowed_read(data, old_value, 32'd0)) begin
+        fail($sformatf("read across rst_n returned %h, expected %h, 0 or an earlier read", data, old_value));
+      end
+      read_history.push_back(data);
+    end
+    wait_ports_open();
+    check_write_outcome(addr, 32'd0, write ? new_value : 32'd0);
+    check_register_idle(REG_WEIGHT_BASE);
+    register_write(addr, {16'd0, 16'(step * 7 + 1)});
+  endtask
+
+  task automatic run_reset_core();
+    request_t request;
+
+    request_valid_percent = 90;
+    result_ready_percent = 85;
+    u_cache.set_timing(5, 40, 1, 90, 90);
+    start_bench(0);
+    for (int round = 0; round < 6; round++) begin
+      configure(round % 2);
+      stim.table_random();
+      load_table();
+      random_burst(stim.random_range(15, 30));
+      repeat (stim.random_range(10, 250)) @(posedge clk);
+      wait_random_phase(period_ns);
+      core_reset(16.0 * period_ns);
+      // Access in the first cycle after the reset
+      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9), stim.random_range(-9, 9),
+                    stim.random_range(0, 3), stim.random_code(), stim.random_code(), stim.random_code(), stim.random_code());
+      send_queue.push_back(request);
+      sreq_valid = 1'b1;
+      sreq_data = request;
+      begin
+        logic [31:0] data;
+
+        register_read(REG_ID, data);
+        if (data !== ID_VALUE && !allowed_read(data, ID_VALUE, ID_VALUE)) begin
+          fail($sformatf("first read after rst_n returned %h", data));
+        end
+      end
+      wait_idle();
+      check_register_idle(REG_RESULT_COUNT);
+    end
+
+    // rst_n in each cycle of a register read and write
+    configure(0);
+    for (int step = 0; step < 24; step++) begin
+      core_reset_during_access(step % 2, step);
+    end
+    configure(0);
+    model.table_smooth();
+    load_table();
+    random_burst(20);
+    wait_idle();
+    check_all_registers_idle();
+  endtask
+
+  task automatic cfg_reset(real length_ns);
+    cfg_rst_n = 1'b0;
+    #(length_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // cfg_rst_n in one cycle of a flag-clearing write
+  task automatic cfg_reset_during_clear(int step);
+    logic [31:0] data;
+    bit completed;
+    logic [31:0] pitch;
+
+    wait_idle();
+    send(stim.reserved());
+    wait_idle();
+    fork
+      u_host.access(1'b1, REG_STATUS, 32'd1, data, completed);
+      begin
+        u_host.wait_started();
+        #(real'(step) * cfg_period_ns + real'(stim.next_random() % 9000) / 1000.0);
+        cfg_reset(8.0 * cfg_period_ns);
+      end
+    join
+    // A write in the first cycle after cfg_rst_n
+    pitch = {16'd0, 16'(step * 11 + 3)};
+    u_host.access(1'b1, tex_pitch_address(3), pitch, data, completed);
+    if (!completed) fail("first write after cfg_rst_n cut off");
+    model.tex_pitch[3] = pitch[15:0];
+    repeat (stim.random_range(5, 12)) @(posedge cfg_clk);
+    error_seen = 0;
+    error_requests = 0;
+    send(stim.reserved());
+    wait_idle();
+    repeat (20) @(posedge cfg_clk);
+    check_register_idle(REG_STATUS);
+    check_register_idle(tex_pitch_address(3));
+    register_write(REG_STATUS, 32'd1);
+    check_register_idle(REG_STATUS);
+  endtask
+
+  task automatic cfg_reset_during_access(bit write, int step);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit completed;
+    logic [15:0] addr;
+
+    addr = REG_WEIGHT_BASE;
+    old_value = {1'b0, model.weight_base};
+    new_value = {1'b0, 31'(stim.next_random())};
+    fork
+      u_host.access(write, addr, new_value, data, completed);
+      begin
+        u_host.wait_started();
+        #(real'(step) * cfg_period_ns / 2.0 + real'(stim.next_random() % 4000) / 1000.0);
+        cfg_reset(8.0 * cfg_period_ns);
+      end
+    join
+    if (completed && !write && data !== old_value) begin
+      fail($sformatf("read finished across cfg_rst_n with %h, expected %h", data, old_value));
+    end
+    if (write) check_write_outcome(addr, old_value, new_value);
+    else check_register_idle(addr);
+    check_register_idle(REG_TEX_BASE0);
+    check_register_idle(REG_ID);
+  endtask
+
+  task automatic run_reset_cfg();
+    request_valid_percent = 70;
+    result_ready_percent = 80;
+    u_cache.set_timing(0, 30, 1, 85, 85);
+    start_bench(1);
+    configure(0);
+    model.table_smooth();
+    load_table();
+    for (int step = 0; step < 12; step++) begin
+      cfg_reset_during_clear(step);
+    end
+    fork
+      begin
+        for (int round = 0; round < 6; round++) begin
+          for (int index = 0; index < 15; index++) send(stim.random_request(0));
+          repeat (200) @(posedge clk);
+        end
+      end
+      begin
+        for (int step = 0; step < 20; step++) begin
+          cfg_reset_during_access(step % 2, step);
+        end
+      end
+    join
+    wait_idle();
+    check_all_registers_idle();
+  endtask
+
+  // Both resets, in the order given by the case
+  task automatic both_resets(int order);
+    case (order)
+      0: begin
+        rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        core_reset_state();
+        #(8.0 * cfg_period_ns);
+        rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+      1: begin
+        rst_n = 1'b0;
+        core_reset_state();
+        wait_random_phase(20.0);
+        cfg_rst_n = 1'b0;
+        wait_random_phase(10.0);
+        rst_n = 1'b1;
+        #(8.0 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+      2: begin
+        cfg_rst_n = 1'b0;
+        wait_random_phase(30.0);
+        rst_n = 1'b0;
+        core_reset_state();
+        #(8.0 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+        wait_random_phase(10.0);
+        rst_n = 1'b1;
+      end
+      default: begin
+        cfg_rst_n = 1'b0;
+        wait_random_phase(30.0);
+        rst_n = 1'b0;
+        core_reset_state();
+        #(16.0 * period_ns);
+        rst_n = 1'b1;
+        #(8.0 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_both();
+    request_t request;
+    logic [31:0] data;
+    bit completed;
+    logic [31:0] new_value;
+
+    request_valid_percent = 90;
+    result_ready_percent = 90;
+    u_cache.set_timing(2, 30, 1, 90, 90);
+    start_bench(seed % 2);
+    for (int round = 0; round < 8; round++) begin
+      configure(0);
+      model.table_smooth();
+      load_table();
+      random_burst(stim.random_range(10, 25));
+      repeat (stim.random_range(10, 150)) @(posedge clk);
+      new_value = {16'd0, 16'(stim.next_random())};
+      fork
+        u_host.access(round % 2, tex_pitch_address(0), new_value, data, completed);
+        begin
+          u_host.wait_started();
+          wait_random_phase(60.0);
+          both_resets(round % 4);
+        end
+      join
+      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9), stim.random_range(-9, 9),
+                    stim.random_range(0, 3), stim.random_code(), stim.random_code(), stim.random_code(), stim.random_code());
+      send_queue.push_back(request);
+      sreq_valid = 1'b1;
+      sreq_data = request;
+      u_host.access(1'b0, REG_ID, 32'd0, data, completed);
+      if (!completed || !allowed_read(data, ID_VALUE, ID_VALUE)) begin
+        fail($sformatf("first read after both resets returned %h", data));
+      end
+      wait_idle();
+      check_write_outcome(tex_pitch_address(0), 32'd0, (round % 2) ? new_value : 32'd0);
+      check_register_idle(REG_RESULT_COUNT);
+      check_register_idle(REG_STATUS);
+    end
+    configure(1);
+    stim.table_random();
+    load_table();
+    random_burst(30);
+    wait_idle();
+    check_all_registers_idle();
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    wait_idle();
+    finish_bench();
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    string reason;
+
+    repeat (10) @(posedge clk);
+    total = errors + u_cache.errors + u_host.errors + u_check_creq0.errors + u_check_creq1.errors
+            + u_check_creq2.errors + u_check_creq3.errors + u_check_sres.errors;
+    if (total == 0 && u_cache.outstanding() != 0) begin
+      fail($sformatf("%0d cache requests expected but never made", u_cache.outstanding()));
+      total++;
+    end
+    $display("run %s: %0d requests, %0d results, %0d texel pairs, %0d weight words, %0d cycles",
+             test_name, accepted, result_count, u_cache.texel_requests, u_cache.weight_requests, cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      reason = first_error;
+      if (reason == "") reason = u_cache.first_error;
+      if (reason == "") reason = u_host.first_error;
+      if (reason == "") reason = "output stability";
+      $display("BENCH FAIL: %0d errors, first: %s", total, reason);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(real'(time_limit_ns));
+    fail($sformatf("watchdog: run %s still going at %0d ns", test_name, time_limit_ns));
+    finish_bench();
+  end
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("latency=%d", cache_latency));
+    stim = new(model, 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9));
+    u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
+    u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
+    if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
+                             "reset_core", "reset_cfg", "reset_both"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    started = 1;
+  end
+
+  // One process a run keeps each run's code apart
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "throughput") begin
+      run_throughput();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "unaligned") begin
+      run_unaligned();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "weights") begin
+      run_weights();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "corner") begin
+      run_corner();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_cfg") begin
+      run_reset_cfg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+endmodule
