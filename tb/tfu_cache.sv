@@ -159,7 +159,7 @@ module tfu_cache
   function automatic void choose_return(int port);
     int candidates [$];
 
-    foreach (pending[port][index]) begin
+    for (int index = 0; index < pending[port].size(); index++) begin
       if (pending[port][index].due <= cycle) begin
         candidates.push_back(index);
         if (!reorder) break;
