@@ -230,6 +230,7 @@ module ordesa_tfu
   tfu_walker u_walker (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .context_load(context_load),
     .load_addr(load_addr),
     .load_pitch(load_pitch),

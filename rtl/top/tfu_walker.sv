@@ -4,6 +4,7 @@ module tfu_walker
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // DISPATCH
   input  logic [LANES-1:0]                  context_load,
@@ -36,6 +37,7 @@ module tfu_walker
   // lane contexts
   logic [LANES-1:0]              active;
   logic [LANES-1:0][ADDR_W-1:0]  next_addr;
+  logic [LANES-1:0][1:0]         first_port;          // copy of next_addr[1:0] for the grant alone
   logic [LANES-1:0][ADDR_W-1:0]  row_addr;
   logic [LANES-1:0][15:0]        pitch;
   logic [LANES-1:0][3:0]         pairs_m1;
@@ -44,11 +46,13 @@ module tfu_walker
   logic [LANES-1:0][6:0]         credits;
   logic [LANES-1:0][SLOT_W-1:0]  slot;
   logic [LANES-1:0][2:0]         pace;
+  logic [LANES-1:0][HIGH_W-1:0]  high_inc;            // next_addr[ADDR_W-1:2] + 1
 
   // weight context
   logic                          weight_active;
   logic [ADDR_W-1:0]             weight_addr;
   logic [7:0]                    weight_index;
+  high_t                         weight_high_inc;     // weight_addr[ADDR_W-1:2] + 1
   logic [2:0]                    weight_pace;
 
   // step
@@ -67,8 +71,10 @@ module tfu_walker
   logic [LANES-1:0][ADDR_W-1:0]  row_next;
   logic [LANES-1:0][ADDR_W-1:0]  addr_next;
   logic [LANES-1:0]              high_carry;
-  logic [LANES-1:0][HIGH_W-1:0]  high_inc;
-  high_t                         weight_high_inc;
+  logic [LANES-1:0][HIGH_W-1:0]  row_high_inc;
+  logic [LANES-1:0][HIGH_W-1:0]  high_inc_next;
+  logic [LANES-1:0][6:0]         credits_kept;
+  logic [LANES-1:0][6:0]         credits_taken;
 
   // RETURNED CREDITS
   always_ff @(posedge clk) begin
@@ -97,7 +103,7 @@ module tfu_walker
     for (int lane = 0; lane < LANES; lane++) begin
       for (int port = 0; port < PORTS; port++) begin
         pair_offset[lane][port] = 2'(port) - next_addr[lane][1:0];
-        port_mask[lane][port] = {1'b0, pair_offset[lane][port]} < pairs[lane];
+        port_mask[lane][port] = {1'b0, 2'(port) - first_port[lane]} < pairs[lane];
       end
       eligible[lane] = active[lane]
                     && pace[lane] == 3'd0
@@ -139,7 +145,10 @@ module tfu_walker
     for (int lane = 0; lane < LANES; lane++) begin
       ends_row[lane] = {1'b0, pairs[lane]} == row_left[lane];
       row_next[lane] = row_addr[lane] + ADDR_W'(pitch[lane]);
-      high_inc[lane] = next_addr[lane][ADDR_W-1:2] + high_t'(1);
+      row_high_inc[lane] = row_next[lane][ADDR_W-1:2] + high_t'(1);
+      high_inc_next[lane] = high_inc[lane] + high_t'(1);
+      credits_kept[lane] = credits[lane] + 7'(credit_returned[lane]);
+      credits_taken[lane] = credits_kept[lane] - 7'(pairs[lane]);
       {high_carry[lane], addr_next[lane][1:0]} = 3'(next_addr[lane][1:0]) + pairs[lane];
       addr_next[lane][ADDR_W-1:2] = high_carry[lane] ? high_inc[lane] : next_addr[lane][ADDR_W-1:2];
     end
@@ -158,7 +167,7 @@ module tfu_walker
         end else if (grant[lane] && ends_row[lane] && rows_left[lane] == 4'd0) begin
           active[lane] <= 1'b0;
         end
-        credits[lane] <= credits[lane] - (grant[lane] ? 7'(pairs[lane]) : 7'd0) + 7'(credit_returned[lane]);
+        credits[lane] <= grant[lane] ? credits_taken[lane] : credits_kept[lane];
         if (grant[lane]) begin
           slot[lane] <= slot[lane] + SLOT_W'(pairs[lane]);
           pace[lane] <= 3'(PACE - 1);
@@ -169,33 +178,77 @@ module tfu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // CONTEXT REGISTERS
+  // Each context is clock gated by its load or its grant, so that the late grant
+  // drives one gate enable rather than the select of every context register.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_context
+    logic              step_clk;
+    logic              shape_clk;
+    logic [ADDR_W-1:0] next_addr_q;
+    logic [1:0]        first_port_q;
+    logic [HIGH_W-1:0] high_inc_q;
+    logic [ADDR_W-1:0] row_addr_q;
+    logic [15:0]       pitch_q;
+    logic [3:0]        pairs_m1_q;
+    logic [3:0]        row_left_q;
+    logic [3:0]        rows_left_q;
+
+    tfu_clock_gate u_step_gate (
+      .clk(clk),
+      .enable(context_load[lane] | grant[lane]),
+      .test_enable(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    tfu_clock_gate u_shape_gate (
+      .clk(clk),
+      .enable(context_load[lane]),
+      .test_enable(scan_en),
+      .gated_clk(shape_clk)
+    );
+
+    always_ff @(posedge shape_clk) begin
+      pitch_q <= load_pitch;
+      pairs_m1_q <= load_pairs_m1;
+    end
+
+    always_ff @(posedge step_clk) begin
       if (context_load[lane]) begin
-        next_addr[lane] <= load_addr;
-        row_addr[lane] <= load_addr;
-        pitch[lane] <= load_pitch;
-        pairs_m1[lane] <= load_pairs_m1;
-        row_left[lane] <= load_pairs_m1 + 4'd1;
-        rows_left[lane] <= load_rows_m1;
-      end else if (grant[lane] && ends_row[lane]) begin
-        next_addr[lane] <= row_next[lane];
-        row_addr[lane] <= row_next[lane];
-        row_left[lane] <= pairs_m1[lane] + 4'd1;
-        rows_left[lane] <= rows_left[lane] - 4'd1;
-      end else if (grant[lane]) begin
-        next_addr[lane] <= addr_next[lane];
-        row_left[lane] <= row_left[lane] - 4'(pairs[lane]);
+        next_addr_q <= load_addr;
+        first_port_q <= load_addr[1:0];
+        high_inc_q <= load_addr[ADDR_W-1:2] + high_t'(1);
+        row_addr_q <= load_addr;
+        row_left_q <= load_pairs_m1 + 4'd1;
+        rows_left_q <= load_rows_m1;
+      end else if (ends_row[lane]) begin
+        next_addr_q <= row_next[lane];
+        first_port_q <= row_next[lane][1:0];
+        high_inc_q <= row_high_inc[lane];
+        row_addr_q <= row_next[lane];
+        row_left_q <= pairs_m1_q + 4'd1;
+        rows_left_q <= rows_left_q - 4'd1;
+      end else begin
+        next_addr_q <= addr_next[lane];
+        first_port_q <= addr_next[lane][1:0];
+        high_inc_q <= high_carry[lane] ? high_inc_next[lane] : high_inc_q;
+        row_left_q <= row_left_q - 4'(pairs[lane]);
       end
     end
+
+    assign next_addr[lane] = next_addr_q;
+    assign first_port[lane] = first_port_q;
+    assign high_inc[lane] = high_inc_q;
+    assign row_addr[lane] = row_addr_q;
+    assign pitch[lane] = pitch_q;
+    assign pairs_m1[lane] = pairs_m1_q;
+    assign row_left[lane] = row_left_q;
+    assign rows_left[lane] = rows_left_q;
   end
 
   assign context_active = active;
 
   // WEIGHT CONTEXT
   // Pair i of the table is fetched from WEIGHT_BASE + i with tag {1, i}.
-  assign weight_high_inc = weight_addr[ADDR_W-1:2] + high_t'(1);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_active <= 1'b0;
@@ -217,9 +270,11 @@ module tfu_walker
   always_ff @(posedge clk) begin
     if (weight_start) begin
       weight_addr <= weight_base;
+      weight_high_inc <= weight_base[ADDR_W-1:2] + high_t'(1);
       weight_index <= '0;
     end else if (weight_grant) begin
       weight_addr <= {weight_high_inc, weight_addr[1:0]};
+      weight_high_inc <= weight_high_inc + high_t'(1);
       weight_index <= weight_index + 8'd4;
     end
   end
