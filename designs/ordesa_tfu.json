@@ -5,10 +5,10 @@
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}, {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "tfu_tb", "files": ["model/tfu_model_pkg.sv", "tb/tfu_stimulus.sv", "tb/tfu_cache.sv", "tb/tfu_host.sv", "tb/tfu_stream_check.sv", "tb/tfu_tb.sv"], "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=latency", "+test=throughput +latency=10", "+test=throughput +latency=40", "+test=unaligned", "+test=random +seed=1", "+test=random +seed=2", "+test=weights", "+test=corner", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]},
+  "bench": {"top": "tfu_tb", "files": ["model/tfu_model_pkg.sv", "tb/tfu_stimulus.sv", "tb/tfu_cache.sv", "tb/tfu_host.sv", "tb/tfu_stream_check.sv", "tb/tfu_tb.sv"], "inc": [], "data": [], "seconds": 10, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=latency", "+test=throughput +latency=10", "+test=throughput +latency=40", "+test=unaligned", "+test=random +seed=1", "+test=random +seed=2", "+test=weights", "+test=corner", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]},
   "spec": "doc/specification.rst",
   "model": "model/tfu_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["tfu_lane", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/top.mk", "sdc": ["constraints/ordesa_tfu_func.sdc", "constraints/ordesa_tfu_shift.sdc"]},
   "goal": {"figure": "bench_cycles_per_sample", "claimed": null},

@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "tfu_tb", "files": ["rtl/top/tfu_cache_request.sv", "rtl/top/tfu_config.sv", "rtl/top/tfu_credit_check.sv", "rtl/top/tfu_dispatch.sv", "rtl/top/tfu_registers.sv", "rtl/top/tfu_reorder.sv", "rtl/top/tfu_request.sv", "rtl/top/tfu_reset.sv", "rtl/top/tfu_result_queue.sv", "rtl/top/tfu_return_crossbar.sv", "rtl/top/tfu_return_queue.sv", "rtl/top/tfu_walker.sv", "rtl/ordesa_tfu.sv", "model/tfu_model_pkg.sv", "tb/tfu_stimulus.sv", "tb/tfu_cache.sv", "tb/tfu_host.sv", "tb/tfu_stream_check.sv", "tb/tfu_tb.sv"], "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "instance": "dut.u_lane0", "plusargs": ["+test=workload", "+test=latency", "+test=throughput +latency=10", "+test=throughput +latency=40", "+test=unaligned", "+test=random +seed=1", "+test=random +seed=2", "+test=weights", "+test=corner", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]},
+  "bench": {"top": "tfu_tb", "files": ["rtl/top/tfu_cache_request.sv", "rtl/top/tfu_config.sv", "rtl/top/tfu_credit_check.sv", "rtl/top/tfu_dispatch.sv", "rtl/top/tfu_registers.sv", "rtl/top/tfu_reorder.sv", "rtl/top/tfu_request.sv", "rtl/top/tfu_reset.sv", "rtl/top/tfu_result_queue.sv", "rtl/top/tfu_return_crossbar.sv", "rtl/top/tfu_return_queue.sv", "rtl/top/tfu_walker.sv", "rtl/ordesa_tfu.sv", "model/tfu_model_pkg.sv", "tb/tfu_stimulus.sv", "tb/tfu_cache.sv", "tb/tfu_host.sv", "tb/tfu_stream_check.sv", "tb/tfu_tb.sv"], "inc": [], "data": [], "seconds": 10, "timescale": "1ns/1ps", "instance": "dut.u_lane0", "plusargs": ["+test=workload", "+test=latency", "+test=throughput +latency=10", "+test=throughput +latency=40", "+test=unaligned", "+test=random +seed=1", "+test=random +seed=2", "+test=weights", "+test=corner", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]},
   "spec": "doc/specification.rst",
   "model": "model/tfu_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
