@@ -62,7 +62,8 @@ module tfu_cache
   function automatic void fail(string message);
     errors++;
     if (first_error == "") first_error = message;
-    $display("cache: cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL: cache: cycle %0d: %s", cycle, message);
+    $error("cache: %s", message);
   endfunction
 
   function automatic void attach(tfu_model shared_model, logic [31:0] seed);

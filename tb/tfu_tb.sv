@@ -158,6 +158,7 @@ module tfu_tb;
   longint accepted = 0;
   logic [31:0] result_count = '0;
   bit error_seen = 0;
+  bit empty_seen = 0;
   int error_requests = 0;
 
   // Measurement
@@ -308,6 +309,36 @@ module tfu_tb;
     end
   end
 
+  // READY AND TIED OUTPUTS
+  // The descriptor FIFO holds 128 requests, so the port must take a request
+  // while fewer than that are outstanding. A return queue with no traffic
+  // for 32 cycles has drained into its lane.
+  int return_quiet [PORTS];
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) return_quiet[port] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (expected.size() == 0) empty_seen = 1;
+    if (check_enable && scan_out !== '0) begin
+      fail($sformatf("scan_out is %h outside scan", scan_out));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      return_quiet[port] = (cret_valid[port] === 1'b1) ? 0 : return_quiet[port] + 1;
+    end
+    if (check_enable && rst_n === 1'b1 && !core_waiting_open) begin
+      if (expected.size() < 120 && sreq_ready !== 1'b1) begin
+        fail($sformatf("sreq_ready low with %0d requests outstanding", expected.size()));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (return_quiet[port] > 32 && cret_ready[port] !== 1'b1) begin
+          fail($sformatf("cret%0d_ready low after %0d cycles without a return", port, return_quiet[port]));
+        end
+      end
+    end
+  end
+
   // RESET WINDOW OF THE CLK DOMAIN
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -397,6 +428,7 @@ module tfu_tb;
     count_before = result_count;
     error_before = error_seen;
     error_requests_before = error_requests;
+    empty_seen = (expected.size() == 0);
     register_read(addr, data);
     word = {addr[15:2], 2'b00};
     if (word == REG_RESULT_COUNT) begin
@@ -407,6 +439,7 @@ module tfu_tb;
       if (error_before && data[0] !== 1'b1) fail("STATUS.ERROR clear after an error result");
       if (error_requests == 0 && data[0] !== 1'b0) fail("STATUS.ERROR set without an error request");
       if ($isunknown(data) || data[31:2] != 0) fail($sformatf("STATUS reads %h", data));
+      if (!empty_seen && data[1] !== 1'b0) fail("STATUS.IDLE set while results were outstanding");
     end else begin
       value = model.register_value(addr, error_seen, 1'b1, result_count);
       if (data !== value) begin
@@ -708,6 +741,13 @@ module tfu_tb;
       if (burst % 2 == 1) begin
         register_write(REG_STATUS, 32'd1);
         check_register_idle(REG_STATUS);
+        for (int index = 0; index < 12; index++) begin
+          send(stim.box(stim.random_size(), stim.random_size(), stim.random_range(-20, 20), stim.random_range(-9, 9),
+                        stim.random_range(0, 3), 8'd255, 8'd255, 8'd255, 8'd255));
+        end
+        repeat (20) @(posedge clk);
+        check_register_busy(REG_STATUS);
+        wait_idle();
         stim.table_random();
         send(stim.weight_load());
       end
@@ -725,6 +765,17 @@ module tfu_tb;
         check_all_registers_idle();
       end
     end
+    wait_idle();
+
+    // Results held back until the request port closes
+    result_ready_percent = 0;
+    for (int index = 0; index < 220; index++) begin
+      send(stim.box(stim.random_range(1, 2), 1, stim.random_range(-9, 9), 0, 0, 8'd255, 8'd255, 8'd255, 8'd255));
+    end
+    repeat (1500) @(posedge clk);
+    if (send_queue.size() == 0) fail("request port still open with 220 results held back");
+    $display("random: %0d requests outstanding with results held back", expected.size());
+    result_ready_percent = 70;
     wait_idle();
   endtask
 
