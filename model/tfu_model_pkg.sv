@@ -369,6 +369,15 @@ package tfu_model_pkg;
         set_tap(vertical, 0, 1, 24576);
         set_tap(vertical, 0, 2, -4096);
       end
+      // Weights of 4.0 and -4.0 that sum to 2, so the normalized value leaves
+      // the 36-bit range
+      for (int vertical = 0; vertical < 2; vertical++) begin
+        for (int tap = 0; tap < 16; tap++) begin
+          set_tap(vertical, 6, tap, 0);
+        end
+        set_tap(vertical, 6, 0, -32768);
+      end
+      set_tap(0, 6, 1, 32767);
       // Two equal horizontal taps, one vertical tap
       set_tap(0, 1, 0, 8192);
       set_tap(0, 1, 1, 8192);

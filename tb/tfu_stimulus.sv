@@ -41,7 +41,9 @@ package tfu_stimulus_pkg;
 
     function request_t weight_load();
       next_tag++;
-      return make_request(next_tag, MODE_WEIGHT_LOAD, 1, 1, 0, 0, 0, 0, 0);
+      return make_request(next_tag, MODE_WEIGHT_LOAD, random_range(1, 16), random_range(1, 16), random_range(0, 63),
+                          random_range(0, 63), random_range(-99, 99), random_range(-99, 99), random_range(0, 3),
+                          random_code(), random_code(), random_code(), random_code());
     endfunction
 
     function request_t reserved();
@@ -69,10 +71,12 @@ package tfu_stimulus_pkg;
       return 8'(next_random());
     endfunction
 
+    // Fields that the mode ignores carry random values
     function request_t random_request(bit allow_special);
       int pick;
       int width;
       int height;
+      request_t request;
 
       pick = random_range(0, 99);
       width = random_size();
@@ -80,11 +84,15 @@ package tfu_stimulus_pkg;
       if (allow_special && pick < 3) return reserved();
       if (allow_special && pick < 5) return weight_load();
       if (pick < 52) begin
-        return polyphase(width, height, random_range(0, 63), random_range(0, 63),
-                         random_range(-40, 40), random_range(-20, 20), random_range(0, 3));
+        request = polyphase(width, height, random_range(0, 63), random_range(0, 63),
+                            random_range(-40, 40), random_range(-20, 20), random_range(0, 3));
+        request[REQ_COV_LEFT_LSB +: 32] = next_random();
+        return request;
       end
-      return box(width, height, random_range(-40, 40), random_range(-20, 20), random_range(0, 3),
-                 random_code(), random_code(), random_code(), random_code());
+      request = box(width, height, random_range(-40, 40), random_range(-20, 20), random_range(0, 3),
+                    random_code(), random_code(), random_code(), random_code());
+      request[REQ_HPHASE_LSB +: 12] = 12'(next_random());
+      return request;
     endfunction
 
     function int random_tap();

@@ -692,6 +692,12 @@ module tfu_tb;
       send(stim.polyphase(3, 1, 0, 2, x0, 0, 3));
     end
 
+    // Normalized values beyond 36 bits, spread over the lanes by longer samples between them
+    for (int round = 0; round < 16; round++) begin
+      send(stim.polyphase(stim.random_range(1, 16), stim.random_range(1, 8), 7, 8, round, round, 0));
+      send(stim.polyphase(2, 1 + round % 3, 6, 6, 2 * round + (round / 8), round, 3));
+    end
+
     // Errors
     send(stim.reserved());
     send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
