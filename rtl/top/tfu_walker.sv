@@ -40,7 +40,6 @@ module tfu_walker
   logic [LANES-1:0][1:0]         first_port;          // copy of next_addr[1:0] for the grant alone
   logic [LANES-1:0][ADDR_W-1:0]  row_addr;
   logic [LANES-1:0][15:0]        pitch;
-  logic [LANES-1:0][3:0]         pairs_m1;
   logic [LANES-1:0][3:0]         row_left;            // pairs left in the current row
   logic [LANES-1:0][3:0]         rows_left;           // rows after the current one
   logic [LANES-1:0][6:0]         credits;
@@ -240,7 +239,6 @@ module tfu_walker
     assign high_inc[lane] = high_inc_q;
     assign row_addr[lane] = row_addr_q;
     assign pitch[lane] = pitch_q;
-    assign pairs_m1[lane] = pairs_m1_q;
     assign row_left[lane] = row_left_q;
     assign rows_left[lane] = rows_left_q;
   end
