@@ -151,9 +151,12 @@ module tfu_lane_sequencer
   assign row_end = walk_pair == pairs_m1;
   assign sample_end = row_end && (walk_row == height_m1);
 
+  // At 4 columns the 2D weight unit takes a pair every other cycle, which is
+  // the rate of the texel side.
   assign issue = (dsc_count != 3'd0)
               && (weight_reserved != WEIGHT_COUNT_W'(WEIGHT_DEPTH))
-              && (!sample_end || (record_reserved != 3'(RECORDS)));
+              && (!sample_end || (record_reserved != 3'(RECORDS)))
+              && (TEXELS == 2 || !pair_valid);
   assign dsc_pop = issue && sample_end;
 
   always_ff @(posedge clk) begin

@@ -38,6 +38,7 @@ module tfu_weight_2d
   localparam int WEIGHT_FRAC = 14;
   localparam int HALF_W = WEIGHT_W + 8;                      // 16 x 8 partial product
   localparam int FULL_W = 2 * WEIGHT_W;
+  localparam int TEXELS = LANE_COLUMNS / 4;                 // texels a cycle into the columns
 
   // TAP STAGE
   logic            tap_valid;
@@ -174,61 +175,135 @@ module tfu_weight_2d
   // PARTIAL PRODUCTS
   logic signed [8:0]         vertical_low;               // low byte, unsigned
   logic signed [7:0]         vertical_high;
-  logic signed [HALF_W-1:0]  partial0_low;
-  logic signed [HALF_W-1:0]  partial0_high;
-  logic signed [HALF_W-1:0]  partial1_low;
-  logic signed [HALF_W-1:0]  partial1_high;
 
   assign vertical_low = {1'b0, vertical[7:0]};
   assign vertical_high = vertical[WEIGHT_W-1:8];
-  assign partial0_low = horizontal0 * vertical_low;
-  assign partial0_high = horizontal0 * vertical_high;
-  assign partial1_low = horizontal1 * vertical_low;
-  assign partial1_high = horizontal1 * vertical_high;
 
-  // PRODUCT STAGE
-  logic                      product_clk;
-  logic signed [HALF_W-1:0]  product0_low;
-  logic signed [HALF_W-1:0]  product0_high;
-  logic signed [HALF_W-1:0]  product1_low;
-  logic signed [HALF_W-1:0]  product1_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      weight_valid <= 1'b0;
-    end else begin
-      weight_valid <= operand_valid;
-    end
-  end
-
-  tfu_clock_gate u_gate_product (
-    .clk(clk),
-    .enable(operand_valid),
-    .test_enable(scan_en),
-    .gated_clk(product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    if (operand_valid) begin
-      weight_first <= operand_first;
-      weight_last <= operand_last;
-      weight_slot <= operand_slot;
-      product0_low <= partial0_low;
-      product0_high <= partial0_high;
-      product1_low <= partial1_low;
-      product1_high <= partial1_high;
-    end
-  end
-
-  // ROUNDED Q4.14 WEIGHTS
   localparam logic signed [FULL_W-1:0] HALF_LSB = FULL_W'(1) <<< (WEIGHT_FRAC - 1);
 
-  logic signed [FULL_W-1:0] full0;
-  logic signed [FULL_W-1:0] full1;
+  if (TEXELS == 2) begin : g_pair_weights
+    logic signed [HALF_W-1:0]  partial0_low;
+    logic signed [HALF_W-1:0]  partial0_high;
+    logic signed [HALF_W-1:0]  partial1_low;
+    logic signed [HALF_W-1:0]  partial1_high;
 
-  assign full0 = (FULL_W'(product0_high) <<< 8) + FULL_W'(product0_low) + HALF_LSB;
-  assign full1 = (FULL_W'(product1_high) <<< 8) + FULL_W'(product1_low) + HALF_LSB;
-  assign weight0 = WEIGHT_2D_W'(full0 >>> WEIGHT_FRAC);
-  assign weight1 = WEIGHT_2D_W'(full1 >>> WEIGHT_FRAC);
+    assign partial0_low = horizontal0 * vertical_low;
+    assign partial0_high = horizontal0 * vertical_high;
+    assign partial1_low = horizontal1 * vertical_low;
+    assign partial1_high = horizontal1 * vertical_high;
+
+    // PRODUCT STAGE
+    logic                      product_clk;
+    logic signed [HALF_W-1:0]  product0_low;
+    logic signed [HALF_W-1:0]  product0_high;
+    logic signed [HALF_W-1:0]  product1_low;
+    logic signed [HALF_W-1:0]  product1_high;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        weight_valid <= 1'b0;
+      end else begin
+        weight_valid <= operand_valid;
+      end
+    end
+
+    tfu_clock_gate u_gate_product (
+      .clk(clk),
+      .enable(operand_valid),
+      .test_enable(scan_en),
+      .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      if (operand_valid) begin
+        weight_first <= operand_first;
+        weight_last <= operand_last;
+        weight_slot <= operand_slot;
+        product0_low <= partial0_low;
+        product0_high <= partial0_high;
+        product1_low <= partial1_low;
+        product1_high <= partial1_high;
+      end
+    end
+
+    // ROUNDED Q4.14 WEIGHTS
+    logic signed [FULL_W-1:0] full0;
+    logic signed [FULL_W-1:0] full1;
+
+    assign full0 = (FULL_W'(product0_high) <<< 8) + FULL_W'(product0_low) + HALF_LSB;
+    assign full1 = (FULL_W'(product1_high) <<< 8) + FULL_W'(product1_low) + HALF_LSB;
+    assign weight0 = WEIGHT_2D_W'(full0 >>> WEIGHT_FRAC);
+    assign weight1 = WEIGHT_2D_W'(full1 >>> WEIGHT_FRAC);
+  end else begin : g_texel_weights
+    // One multiplier takes texel 0 in the cycle after the operands are loaded
+    // and texel 1 in the next. Texel 0's weight waits in a register for the
+    // pair to leave together.
+    logic                      operand_second;
+    logic signed [WEIGHT_W-1:0] horizontal;
+    logic signed [HALF_W-1:0]  partial_low;
+    logic signed [HALF_W-1:0]  partial_high;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        operand_second <= 1'b0;
+        weight_valid <= 1'b0;
+      end else begin
+        operand_second <= operand_valid;
+        weight_valid <= operand_second;
+      end
+    end
+
+    assign horizontal = operand_second ? horizontal1 : horizontal0;
+    assign partial_low = horizontal * vertical_low;
+    assign partial_high = horizontal * vertical_high;
+
+    // PRODUCT STAGE
+    logic                      product_clk;
+    logic                      product_load;
+    logic signed [HALF_W-1:0]  product_low;
+    logic signed [HALF_W-1:0]  product_high;
+
+    assign product_load = operand_valid || operand_second;
+
+    tfu_clock_gate u_gate_product (
+      .clk(clk),
+      .enable(product_load),
+      .test_enable(scan_en),
+      .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      if (product_load) begin
+        product_low <= partial_low;
+        product_high <= partial_high;
+      end
+    end
+
+    // ROUNDED Q4.14 WEIGHTS
+    logic signed [FULL_W-1:0]      full;
+    logic signed [WEIGHT_2D_W-1:0] rounded;
+    logic                          held_clk;
+
+    assign full = (FULL_W'(product_high) <<< 8) + FULL_W'(product_low) + HALF_LSB;
+    assign rounded = WEIGHT_2D_W'(full >>> WEIGHT_FRAC);
+
+    tfu_clock_gate u_gate_held (
+      .clk(clk),
+      .enable(operand_second),
+      .test_enable(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (operand_second) begin
+        weight_first <= operand_first;
+        weight_last <= operand_last;
+        weight_slot <= operand_slot;
+        weight0 <= rounded;
+      end
+    end
+
+    assign weight1 = rounded;
+  end
 
 endmodule
