@@ -191,7 +191,6 @@ module tfu_tb;
     $error("%s", message);
   endfunction
 
-
   task automatic wait_random_phase(real span_ns);
     #(span_ns * (0.05 + 0.9 * real'(stim.next_random() % 1000) / 1000.0));
   endtask
@@ -367,7 +366,6 @@ module tfu_tb;
   end
 
   // REQUESTS
-
   task automatic send(request_t request);
     send_queue.push_back(request);
   endtask
@@ -378,8 +376,6 @@ module tfu_tb;
     end
     repeat (4) @(posedge clk);
   endtask
-
-  // WEIGHT TABLES
 
   // REGISTER ACCESS
   task automatic register_write(logic [15:0] addr, logic [31:0] data);
