@@ -7,7 +7,7 @@ PIN := taskset -c $(CPUS)
 .PHONY: FORCE help
 
 help:
-	@echo "lane:  make lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract"
+	@echo "lane:  make lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract lane-equivalence"
 	@echo "top:   make top-synth top-floorplan top-place"
 
 # STAGE CHECKSUMS

@@ -7,13 +7,13 @@ source $rc_script
 
 # OUTLINE
 # The core is sized for 48% utilization (cells, taps and macros over the
-# core) after scan, clock tree and repair. From the first synthesis:
-#   standard cells                        4,410 um2
-#   scan flops, 3,880 at 0.073 um2 more     280 um2
-#   taps and end caps                       110 um2
-#   clock tree and repair, 15%              660 um2
+# core) after scan, clock tree and repair:
+#   synthesized cells                     4,660 um2
+#   scan flops, 4,430 at 0.073 um2 more     320 um2
+#   taps, end caps, port buffers, repair    280 um2
 #   four SRAMs                            1,870 um2
-#   total                                 7,330 um2, at 48% 15,270 um2
+#   placed                                7,130 um2, 46.6% of the core
+#   clock tree and hold buffers, about      300 um2, 48.5% of the core
 # A 2:1 outline on whole sites (0.054 um) and rows (0.27 um) gives
 # 174.96 x 87.48 um (3,240 sites by 324 rows, 15,306 um2).
 set width 174.96
