@@ -418,12 +418,10 @@ module tfu_tb;
     logic [31:0] value;
     logic [31:0] count_before;
     bit error_before;
-    int error_requests_before;
     logic [15:0] word;
 
     count_before = result_count;
     error_before = error_seen;
-    error_requests_before = error_requests;
     empty_seen = (expected.size() == 0);
     register_read(addr, data);
     word = {addr[15:2], 2'b00};
@@ -544,7 +542,8 @@ module tfu_tb;
     measured_results = 0;
     for (int sample = 0; sample < samples; sample++) begin
       send(stim.polyphase(8, 8, stim.random_range(0, 63), stim.random_range(0, 63),
-                     2 * stim.random_range(-20, 100) + int'(odd), stim.random_range(-10, 60), stim.random_range(0, 3)));
+                          2 * stim.random_range(-20, 100) + int'(odd), stim.random_range(-10, 60),
+                          stim.random_range(0, 3)));
     end
     wait_idle();
     measuring = 0;
@@ -881,8 +880,9 @@ module tfu_tb;
       wait_random_phase(period_ns);
       core_reset(16.0 * period_ns);
       // Access in the first cycle after the reset
-      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9), stim.random_range(-9, 9),
-                    stim.random_range(0, 3), stim.random_code(), stim.random_code(), stim.random_code(), stim.random_code());
+      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9),
+                         stim.random_range(-9, 9), stim.random_range(0, 3), stim.random_code(), stim.random_code(),
+                         stim.random_code(), stim.random_code());
       send_queue.push_back(request);
       sreq_valid = 1'b1;
       sreq_data = request;
@@ -890,7 +890,7 @@ module tfu_tb;
         logic [31:0] data;
 
         register_read(REG_ID, data);
-        if (data !== ID_VALUE && !allowed_read(data, ID_VALUE, ID_VALUE)) begin
+        if (!allowed_read(data, ID_VALUE, ID_VALUE)) begin
           fail($sformatf("first read after rst_n returned %h", data));
         end
       end
@@ -1075,8 +1075,9 @@ module tfu_tb;
           both_resets(round % 4);
         end
       join
-      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9), stim.random_range(-9, 9),
-                    stim.random_range(0, 3), stim.random_code(), stim.random_code(), stim.random_code(), stim.random_code());
+      request = stim.box(stim.random_range(1, 6), stim.random_range(1, 6), stim.random_range(-9, 9),
+                         stim.random_range(-9, 9), stim.random_range(0, 3), stim.random_code(), stim.random_code(),
+                         stim.random_code(), stim.random_code());
       send_queue.push_back(request);
       sreq_valid = 1'b1;
       sreq_data = request;
