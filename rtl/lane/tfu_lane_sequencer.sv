@@ -282,7 +282,7 @@ module tfu_lane_sequencer
   logic                          queue_first [WEIGHT_DEPTH];
   logic                          queue_last [WEIGHT_DEPTH];
   logic [WEIGHT_PTR_W-1:0]       queue_write;
-  logic [WEIGHT_PTR_W-1:0]       queue_read;
+  logic [WEIGHT_DEPTH-1:0]       queue_read;                 // one-hot
   logic [WEIGHT_PTR_W:0]         queue_count;
   logic                          queue_clk;
 
@@ -305,7 +305,7 @@ module tfu_lane_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
-      queue_read <= '0;
+      queue_read <= WEIGHT_DEPTH'(1);
       queue_count <= '0;
       weight_reserved <= '0;
     end else begin
@@ -313,22 +313,42 @@ module tfu_lane_sequencer
         queue_write <= queue_write == WEIGHT_PTR_W'(WEIGHT_DEPTH - 1) ? '0 : queue_write + 1'b1;
       end
       if (read) begin
-        queue_read <= queue_read == WEIGHT_PTR_W'(WEIGHT_DEPTH - 1) ? '0 : queue_read + 1'b1;
+        queue_read <= {queue_read[WEIGHT_DEPTH-2:0], queue_read[WEIGHT_DEPTH-1]};
       end
       queue_count <= queue_count + (WEIGHT_PTR_W + 1)'(weight_valid) - (WEIGHT_PTR_W + 1)'(read);
       weight_reserved <= weight_reserved + WEIGHT_COUNT_W'(issue) - WEIGHT_COUNT_W'(read);
     end
   end
 
+  // QUEUE HEAD
+  // The read pointer is one-hot, so no read can pass the last entry. A binary
+  // index into a queue that is not a power of two deep could, as far as
+  // synthesis and equivalence can tell, and would leave the read undefined.
+  logic signed [WEIGHT_2D_W-1:0] head_weight0;
+  logic signed [WEIGHT_2D_W-1:0] head_weight1;
+  logic                          head_first;
+  logic                          head_last;
+
+  always_comb begin
+    head_weight0 = '0;
+    head_weight1 = '0;
+    head_first = 1'b0;
+    head_last = 1'b0;
+    for (int entry = 0; entry < WEIGHT_DEPTH; entry++) begin
+      head_weight0 |= queue_read[entry] ? queue_weight0[entry] : '0;
+      head_weight1 |= queue_read[entry] ? queue_weight1[entry] : '0;
+      head_first |= queue_read[entry] && queue_first[entry];
+      head_last |= queue_read[entry] && queue_last[entry];
+    end
+  end
+
   // TEXEL SELECTION
   // A last pair needs a free channel-sum holding entry, so the accumulator
   // never has to stall behind a normalization that waits for its reciprocal.
-  logic       head_last;
   logic [1:0] held_free;
   logic       selected_valid;
   logic       read_spacing;
 
-  assign head_last = queue_last[queue_read];
   assign read = (queue_count != '0)
              && read_ready
              && (!head_last || (held_free != 2'd0))
@@ -372,10 +392,10 @@ module tfu_lane_sequencer
 
   always_ff @(posedge selected_clk) begin
     if (read) begin
-      selected_first <= queue_first[queue_read];
+      selected_first <= head_first;
       selected_last <= head_last;
-      selected_weight0 <= queue_weight0[queue_read];
-      selected_weight1 <= queue_weight1[queue_read];
+      selected_weight0 <= head_weight0;
+      selected_weight1 <= head_weight1;
     end
   end
 
