@@ -45,6 +45,8 @@ module tfu_cache
   longint texel_requests = 0;
   longint texel_returns = 0;
   longint weight_requests = 0;
+  int lane_of_pair [pair_addr_t];                     // lane in the tag of the last request for a pair
+  longint lane_requests [LANES];
   int errors = 0;
   string first_error = "";
 
@@ -139,6 +141,8 @@ module tfu_cache
       end
     end else begin
       texel_requests++;
+      lane_of_pair[addr] = int'(tag[7:6]);
+      lane_requests[tag[7:6]]++;
       if (!texel_expected.exists(addr)) begin
         fail($sformatf("port %0d texel pair %h not expected or fetched twice (tag %h)", port, addr, tag));
       end else begin

@@ -693,6 +693,29 @@ module tfu_tb;
       send(stim.polyphase(2, 1 + round % 3, 6, 6, 2 * round + (round / 8), round, 3));
     end
 
+    // Beyond the 36-bit range with both signs in every lane. Each lane below the
+    // target is kept walking a 16 x 16 sample, so the target goes to the lowest
+    // lane left. Region 7 makes every channel overflow, with the sign set by the
+    // pair address parity.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        request_t target;
+        pair_addr_t addrs [$];
+
+        wait_idle();
+        for (int filler = 0; filler < lane; filler++) begin
+          send(stim.polyphase(16, 16, 2, 2, 8 * filler, 40, 0));
+        end
+        target = stim.polyphase(2, 1, 6, 6, 32 + 4 * lane + 2 * parity, 3, 3);
+        send(target);
+        wait_idle();
+        model.footprint(target, addrs);
+        if (u_cache.lane_of_pair[addrs[0]] != lane) begin
+          fail($sformatf("overflow sample went to lane %0d, not lane %0d", u_cache.lane_of_pair[addrs[0]], lane));
+        end
+      end
+    end
+
     // Errors
     send(stim.reserved());
     send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
