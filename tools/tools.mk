@@ -12,6 +12,10 @@ LAYOUT_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 # $(call layout,script,log)
 layout = $(PIN) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# TREE BUILDER
+# The tree builder spends skew on timing unless -max_skew bounds it.
+CTS_ARGS := -max_skew 20
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_TOOL) --version
