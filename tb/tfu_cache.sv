@@ -45,6 +45,8 @@ module tfu_cache
   longint texel_requests = 0;
   longint texel_returns = 0;
   longint weight_requests = 0;
+  int hold_next = 0;                                  // extra latency of the next texel request
+  int hold_lane = 0;                                  // for this lane
   int lane_of_pair [pair_addr_t];                     // lane in the tag of the last request for a pair
   longint lane_requests [LANES];
   int errors = 0;
@@ -157,6 +159,10 @@ module tfu_cache
     entry.due = cycle + longint'(latency_min);
     if (latency_max > latency_min) begin
       entry.due += longint'(next_random() % (latency_max - latency_min + 1));
+    end
+    if (!tag[8] && hold_next > 0 && int'(tag[7:6]) == hold_lane) begin
+      entry.due += longint'(hold_next);
+      hold_next = 0;
     end
     pending[port].push_back(entry);
   endfunction

@@ -716,6 +716,30 @@ module tfu_tb;
       end
     end
 
+    // FIFO credits used up behind a late first pair. The lane frees no slot while
+    // the pair of its oldest slot is missing, so the walker must stop with exactly
+    // the 64 credits in use, its last step trimmed from four pairs to two. Lanes
+    // below the one under test walk 16 x 16 samples meanwhile.
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint requests_before;
+
+      wait_idle();
+      requests_before = u_cache.lane_requests[lane];
+      for (int filler = 0; filler < lane; filler++) begin
+        send(stim.polyphase(16, 16, 2, 2, 8 * filler, 40, 0));
+      end
+      u_cache.hold_lane = lane;
+      u_cache.hold_next = 500;
+      send(stim.polyphase(4, 1, 2, 2, 0, 0, 0));
+      repeat (30) @(posedge clk);
+      send(stim.polyphase(16, 16, 2, 2, 0, 8, 0));
+      repeat (300) @(posedge clk);
+      if (u_cache.lane_requests[lane] - requests_before != FIFO_CREDITS) begin
+        fail($sformatf("%0d pairs requested for lane %0d behind a missing pair, not %0d",
+                       u_cache.lane_requests[lane] - requests_before, lane, FIFO_CREDITS));
+      end
+    end
+
     // Errors
     send(stim.reserved());
     send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
