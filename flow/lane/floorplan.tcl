@@ -65,7 +65,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # (the vertical word) in the east half, and control, result, credit, clock and
 # scan pins in the middle. The clock pin is at the centre of the edge.
 set middle [expr {$width / 2}]
-set control_half_width 20.0
+set control_half_width 30.0
 set macro_clearance 12.0
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.084} -force_to_die_boundary
 set west_data {}
@@ -87,7 +87,19 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $control \
   -region bottom:[expr {$middle - $control_half_width}]-[expr {$middle + $control_half_width}]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# Pins keep 0.2 um clear of the power grid's M5 strap pairs (VSS centres at
+# 1.35 + 2.7 k um, VDD 0.288 um east of them), which reach the south edge with
+# their via stacks. Pins stand at least 0.3 um apart on each layer. At two
+# tracks an M3 and an M5 pin came 33 nm apart, and their M4 access wires broke
+# spacing at the edge.
+set strap_clearance 0.2
+set excluded {}
+for {set vss 1.35} {$vss < $width} {set vss [expr {$vss + 2.7}]} {
+  set west [expr {max(0.0, $vss - 0.108 - $strap_clearance)}]
+  set east [expr {min($width, $vss + 0.288 + 0.108 + $strap_clearance)}]
+  lappend excluded -exclude bottom:$west-$east
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.3 {*}$excluded
 
 # REPORTS
 report_design_area > $build/reports/2_floorplan_area.rpt
