@@ -5,7 +5,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-abstract lane-image
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-abstract
 
 lane-synth: $(LANE)/synth/synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -13,6 +13,8 @@ lane-scan: $(LANE)/3_1_scan.odb
 lane-pdn: $(LANE)/3_2_pdn.odb
 lane-place: $(LANE)/4_place.odb $(LANE)/reports/4_place.png
 lane-ir: $(LANE)/reports/4_place_ir.rpt
+lane-cts: $(LANE)/5_cts.odb
+lane-route: $(LANE)/6_route.odb $(LANE)/reports/6_route.png
 lane-abstract: $(LANE)/views/tfu_lane.lef
 
 # SYNTHESIS
@@ -56,9 +58,26 @@ $(LANE)/4_place.odb: $(LANE)/stamps/place
 
 $(LANE)/4_place.def: $(LANE)/4_place.odb
 
-# PICTURE
-$(LANE)/reports/4_place.png: $(LANE)/4_place.odb flow/common/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/4_place.def IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(LANE)/logs/4_place_image.log 2>&1
+# CLOCK TREE AND ROUTING
+# Every later stage reads the corners' libraries together (slow, typical and
+# fast), so that repair sees setup and hold at once.
+LANE_LATE_TCL := flow/common/corners.tcl flow/common/reports.tcl $(COMMON_TCL)
+
+$(LANE)/stamps/cts: FORCE | $(LANE)/4_place.odb
+	$(call checksum,flow/lane/cts.tcl $(LANE_LATE_TCL) $(LANE)/4_place.odb $(LANE_SDC),$(CTS_ARGS))
+
+$(LANE)/5_cts.odb: $(LANE)/stamps/cts
+	$(LANE_ENV) CTS_ARGS="$(CTS_ARGS)" $(call layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log)
+
+$(LANE)/stamps/route: FORCE | $(LANE)/5_cts.odb
+	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC))
+
+$(LANE)/6_route.odb: $(LANE)/stamps/route
+	$(LANE_ENV) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)
+
+# PICTURES
+$(LANE)/reports/%.png: $(LANE)/%.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/$*.def IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(LANE)/logs/$*_image.log 2>&1
 
 # STATIC IR AT PLACEMENT
 $(LANE)/reports/4_place_ir.rpt: $(LANE)/4_place.odb flow/lane/ir.tcl
@@ -70,6 +89,6 @@ $(LANE)/reports/4_place_ir.rpt: $(LANE)/4_place.odb flow/lane/ir.tcl
 LANE_VIEW_SOURCE ?= 4_place
 LANE_CORNERS := slow typical fast
 
-$(LANE)/views/tfu_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/lane/abstract.tcl
+$(LANE)/views/tfu_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/lane/views.tcl
 	@mkdir -p $(@D)
-	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) CORNER=$(corner) SOURCE=$(LANE_VIEW_SOURCE) $(call layout,flow/lane/abstract.tcl,$(LANE)/logs/abstract_$(corner).log) &&) true
+	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) CORNER=$(corner) SOURCE=$(LANE_VIEW_SOURCE) $(call layout,flow/lane/views.tcl,$(LANE)/logs/abstract_$(corner).log) &&) true
