@@ -67,3 +67,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# MUTANTS
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural model of a hard macro, which the layout takes as a black box; its logic is not the design's"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural model of a hard macro, which the layout takes as a black box; its logic is not the design's"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "behavioural model of a hard macro, which the layout takes as a black box; its logic is not the design's"
