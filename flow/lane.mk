@@ -5,7 +5,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-abstract
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-abstract
 
 lane-synth: $(LANE)/synth/synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -14,7 +14,8 @@ lane-pdn: $(LANE)/3_2_pdn.odb
 lane-place: $(LANE)/4_place.odb $(LANE)/reports/4_place.png
 lane-ir: $(LANE)/reports/4_place_ir.rpt
 lane-cts: $(LANE)/5_cts.odb
-lane-route: $(LANE)/6_route.odb $(LANE)/reports/6_route.png
+lane-route: $(LANE)/6_route.odb
+lane-eco: $(LANE)/6_final.odb $(LANE)/reports/6_final.png
 lane-abstract: $(LANE)/views/tfu_lane.lef
 
 # SYNTHESIS
@@ -74,6 +75,16 @@ $(LANE)/stamps/route: FORCE | $(LANE)/5_cts.odb
 
 $(LANE)/6_route.odb: $(LANE)/stamps/route
 	$(LANE_ENV) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)
+
+# The ECO stage always runs on the routed lane and changes it only where
+# timing or an electrical limit fails after extraction.
+$(LANE)/stamps/eco: FORCE | $(LANE)/6_route.odb
+	$(call checksum,flow/lane/eco.tcl $(LANE_LATE_TCL) $(LANE)/6_route.odb $(LANE_SDC))
+
+$(LANE)/6_final.odb: $(LANE)/stamps/eco
+	$(LANE_ENV) $(call layout,flow/lane/eco.tcl,$(LANE)/logs/6_eco.log)
+
+$(LANE)/6_final.def: $(LANE)/6_final.odb
 
 # PICTURES
 $(LANE)/reports/%.png: $(LANE)/%.odb flow/common/image.tcl
