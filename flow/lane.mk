@@ -5,7 +5,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-abstract
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-abstract
 
 lane-synth: $(LANE)/synth/synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -16,6 +16,7 @@ lane-ir: $(LANE)/reports/4_place_ir.rpt
 lane-cts: $(LANE)/5_cts.odb
 lane-route: $(LANE)/6_route.odb
 lane-eco: $(LANE)/6_final.odb $(LANE)/reports/6_final.png
+lane-gds: $(LANE)/6_final.gds
 lane-abstract: $(LANE)/views/tfu_lane.lef
 
 # SYNTHESIS
@@ -85,6 +86,13 @@ $(LANE)/6_final.odb: $(LANE)/stamps/eco
 	$(LANE_ENV) $(call layout,flow/lane/eco.tcl,$(LANE)/logs/6_eco.log)
 
 $(LANE)/6_final.def: $(LANE)/6_final.odb
+
+# GDS
+# The macros have no layout of their own and stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/common/gds.py
+	GDS_ALLOW_EMPTY="fakeram_* fakeregfile_*" $(PIN) $(KLAYOUT_PYTHON) flow/common/gds.py $(LANE)/6_final.def $@ > $(LANE)/logs/6_gds.log 2>&1 || { tail -20 $(LANE)/logs/6_gds.log; exit 1; }
 
 # PICTURES
 $(LANE)/reports/%.png: $(LANE)/%.odb flow/common/image.tcl
