@@ -5,7 +5,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-abstract
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 
 lane-synth: $(LANE)/synth/synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -17,7 +17,6 @@ lane-cts: $(LANE)/5_cts.odb
 lane-route: $(LANE)/6_route.odb
 lane-eco: $(LANE)/6_final.odb $(LANE)/reports/6_final.png
 lane-gds: $(LANE)/6_final.gds
-lane-abstract: $(LANE)/views/tfu_lane.lef
 
 # SYNTHESIS
 LANE_SYNTH_ENV := SYNTH_TOP=tfu_lane SYNTH_DIR=$(LANE)/synth SYNTH_SDC=$(LANE_SDC) \
@@ -104,10 +103,14 @@ $(LANE)/reports/4_place_ir.rpt: $(LANE)/4_place.odb flow/lane/ir.tcl
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own. With several corners loaded
-# the fast view would get the slow clock-to-output.
-LANE_VIEW_SOURCE ?= 4_place
+# the fast view would get the slow clock-to-output. LANE_VIEW_SOURCE=4_place
+# gives early views of the placed lane with ideal clocks.
+LANE_VIEW_SOURCE ?= 6_final
 LANE_CORNERS := slow typical fast
 
-$(LANE)/views/tfu_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/lane/views.tcl
+lane-views: $(LANE)/views/tfu_lane.lef
+lane-abstract: lane-views
+
+$(LANE)/views/tfu_lane.lef: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/lane/views.tcl $(LANE_LATE_TCL) $(LANE_SDC)
 	@mkdir -p $(@D)
-	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) CORNER=$(corner) SOURCE=$(LANE_VIEW_SOURCE) $(call layout,flow/lane/views.tcl,$(LANE)/logs/abstract_$(corner).log) &&) true
+	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) CORNERS=$(corner) SOURCE=$(LANE_VIEW_SOURCE) $(call layout,flow/lane/views.tcl,$(LANE)/logs/views_$(corner).log) &&) true
