@@ -62,3 +62,76 @@ $(addprefix poppy-,$(SIM_RUNS)): poppy-%: $(SIM_BUILD)/files.f
 	  $(if $(filter reset_both,$*),$(POPPY_RANDOM_START)) --seed 1 $(sim_args_$*) $(SIM_PERIOD) \
 	  > $(SIM_BUILD)/poppy_$*.log 2>&1; \
 	  grep -E '^BENCH' $(SIM_BUILD)/poppy_$*.log | tail -1 | sed 's/^/poppy $*: /'
+
+# FOUR-STATE RESET CHECK
+# Poppy runs the top from an unknown state, without a two-state start.
+# XSTATE_RTL can name a changed copy of the RTL.
+XSTATE_RTL ?= $(SIM_RTL)
+
+.PHONY: reset-xstate
+
+reset-xstate:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(XSTATE_RTL) $(SIM_CELLS) scripts/reset_xstate_tb.sv > $(SIM_BUILD)/xstate.f
+	@poppy sim -f $(SIM_BUILD)/xstate.f --top reset_xstate_tb --timescale 1ns/1ps --threads 1 --seed 1 \
+	  > $(SIM_BUILD)/xstate.log 2>&1; status=$$?; \
+	  grep -E '^(xstate|XSTATE)' $(SIM_BUILD)/xstate.log | tail -6; \
+	  [ $$status -eq 0 ] && grep -q '^XSTATE PASS' $(SIM_BUILD)/xstate.log
+
+# SCAN SHIFT
+# The netlist of a placed stage, with cells modelled from the typical Liberty
+# and the clock gate's own model, shifts a flush and a random pattern through
+# every chain in Verilator. The top's netlist is linked with the lane's, so its
+# lane chains run through the lanes. Netlists are written afresh from the
+# stage's database, which the flow must have built. SCAN_LANE_NETLIST and
+# SCAN_TOP_NETLIST can name a changed copy instead.
+SCAN_BUILD ?= build/scan
+SCAN_LANE_DIR ?= $(LANE)
+SCAN_LANE_STAGE ?= $(LANE_VIEW_SOURCE)
+SCAN_TOP_DIR ?= $(TOP)
+SCAN_TOP_STAGE ?= 4_place
+SCAN_LANE_NETLIST ?= $(SCAN_BUILD)/tfu_lane.v
+SCAN_TOP_NETLIST ?= $(SCAN_BUILD)/ordesa_tfu.v
+SCAN_LANE_WRITE = $(if $(filter file,$(origin SCAN_LANE_NETLIST)),scan-lane-netlist)
+SCAN_TOP_WRITE = $(if $(filter file,$(origin SCAN_TOP_NETLIST)),scan-top-netlist)
+SCAN_MACROS = macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv macros/fakeregfile_128x64.sv
+SCAN_VERILATOR = $(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module scan_shift_tb -j $(SIM_THREADS)
+
+.PHONY: scan-shift-lane scan-shift-top scan-lane-netlist scan-top-netlist
+
+$(SCAN_BUILD)/cells.v: flow/common/platform.tcl
+	@mkdir -p $(@D)
+	libs=$$(tclsh flow/common/libraries.tcl typical | tr ' ' '\n' | grep asap7sc7p5t); \
+	  yosys -q -p "$$(for lib in $$libs; do printf 'read_liberty -ignore_miss_func -ignore_miss_dir %s; ' $$lib; done) \
+	  write_verilog -noattr $@" > $(SCAN_BUILD)/cells.log 2>&1 || { tail -20 $(SCAN_BUILD)/cells.log; exit 1; }
+
+scan-lane-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	@test -f $(SCAN_LANE_DIR)/$(SCAN_LANE_STAGE).odb || { echo "no $(SCAN_LANE_DIR)/$(SCAN_LANE_STAGE).odb"; exit 1; }
+	$(LANE_ENV) BUILD_DIR=$(SCAN_LANE_DIR) SOURCE=$(SCAN_LANE_STAGE) DROP_PORTS= NETLIST=$(SCAN_BUILD)/tfu_lane.v \
+	  $(call layout,flow/common/netlist.tcl,$(SCAN_BUILD)/tfu_lane_netlist.log)
+
+scan-top-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	@test -f $(SCAN_TOP_DIR)/$(SCAN_TOP_STAGE).odb || { echo "no $(SCAN_TOP_DIR)/$(SCAN_TOP_STAGE).odb"; exit 1; }
+	$(TOP_ENV) BUILD_DIR=$(SCAN_TOP_DIR) SOURCE=$(SCAN_TOP_STAGE) DROP_PORTS= NETLIST=$(SCAN_BUILD)/ordesa_tfu.v \
+	  $(call layout,flow/common/netlist.tcl,$(SCAN_BUILD)/ordesa_tfu_netlist.log)
+
+# $(call scan_shift,name,top,chains,netlists)
+define scan_shift
+	@mkdir -p $(SCAN_BUILD)/$(1)
+	python3 scripts/scan_chains.py $(4) --top $(2) --chains $(3) --bench $(SCAN_BUILD)/$(1)
+	$(SCAN_VERILATOR) --Mdir $(SCAN_BUILD)/$(1)/obj -I$(SCAN_BUILD)/$(1) $(SCAN_BUILD)/cells.v $(SIM_CELLS) \
+	  $(SCAN_MACROS) $(4) $(SCAN_BUILD)/$(1)/scan_design.sv scripts/scan_shift_tb.sv \
+	  > $(SCAN_BUILD)/$(1)/verilate.log 2>&1 || { tail -20 $(SCAN_BUILD)/$(1)/verilate.log; exit 1; }
+	$(SCAN_BUILD)/$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 > $(SCAN_BUILD)/$(1)/scan.log 2>&1; \
+	  status=$$?; grep -E '^(chain|SCAN)' $(SCAN_BUILD)/$(1)/scan.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_BUILD)/$(1)/scan.log
+endef
+
+scan-shift-lane: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE)
+	$(call scan_shift,lane,tfu_lane,0-3,$(SCAN_LANE_NETLIST))
+
+scan-shift-top: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE) $(SCAN_TOP_WRITE)
+	$(call scan_shift,top,ordesa_tfu,0-21,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
