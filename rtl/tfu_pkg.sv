@@ -2,7 +2,7 @@
 package tfu_pkg;
 
   // SIZING
-  localparam int LANE_COLUMNS = 8;                 // multiplier columns per lane, 4 to 8
+  localparam int LANE_COLUMNS = 4;                 // 4 or 8; 4 comes nearest the planned lane size
   localparam int LANES = 4;
   localparam int PORTS = 4;
 
