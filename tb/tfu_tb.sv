@@ -1070,11 +1070,16 @@ module tfu_tb;
         cfg_rst_n = 1'b1;
       end
       1: begin
+        realtime fall;
+
         rst_n = 1'b0;
+        fall = $realtime;
         core_reset_state();
         wait_random_phase(20.0);
         cfg_rst_n = 1'b0;
         wait_random_phase(10.0);
+        // rst_n stays low for its minimum of 16 cycles
+        if ($realtime - fall < 16.0 * period_ns) #(16.0 * period_ns - ($realtime - fall));
         rst_n = 1'b1;
         #(8.0 * cfg_period_ns);
         cfg_rst_n = 1'b1;
