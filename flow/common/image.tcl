@@ -11,4 +11,6 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# Microns per pixel
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
