@@ -33,9 +33,12 @@ set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 
 # Lane origins sit on a common multiple of the site width and the M3 and M5
-# track pitches, so the pins of every copy fall on the top's tracks.
+# track pitches, so the pins of every copy fall on the top's tracks. The
+# north row stands on a multiple of the row height and the M4 pitch as well,
+# because its pins are reached along the M4 tracks of the lane's own grid.
+# The mirrored south row at the origin meets this by its height.
 set x_step 0.432
-set y_step 0.270
+set y_step 2.16
 set row_gap 4.0
 set east_x [snap_up [expr {$lane_width + $row_gap}] $x_step]
 
@@ -43,7 +46,7 @@ set east_x [snap_up [expr {$lane_width + $row_gap}] $x_step]
 # The spine holds the upright 128x64 macros (33.6 um) with rows of cells
 # above and below them.
 set spine 40.0
-set north_y [snap_up [expr {$lane_height + $spine}] $y_step]
+set north_y [expr {round(($lane_height + $spine) / $y_step) * $y_step}]
 
 set die_width [expr {$east_x + $lane_width}]
 set die_height [expr {$north_y + $lane_height}]
@@ -83,17 +86,25 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
   }
   lappend spine_macros {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+# Their pins are on M4 at the macro's east edge, reached along the M4
+# tracks, so the macros stand on a multiple of the M4 pitch and of the row
+# height. The spine's M5 strap pairs repeat every 2.16 um from 0.24 um, and a
+# pair beside the pin edge leaves the router no access point, so each macro
+# stands where its pin edge falls midway between two pairs.
 set macro_channel 5.0
+set strap_pitch 2.16
+set pin_phase 1.728
 set spine_bottom $lane_height
 set spine_top $north_y
-set x [snap_up $macro_channel $x_step]
+set x $macro_channel
 foreach inst $spine_macros {
+  set x [expr {ceil(($x - $pin_phase) / $strap_pitch - 1e-9) * $strap_pitch + $pin_phase}]
   set width [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]
-  set y [snap_up [expr {($spine_bottom + $spine_top - $height) / 2.0}] $y_step]
+  set y [expr {round(($spine_bottom + $spine_top - $height) / 2.0 / $y_step) * $y_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  set x [snap_up [expr {$x + $width + $macro_channel}] $x_step]
+  set x [expr {$x + $width + $macro_channel}]
 }
 set macro_group_east $x
 

@@ -24,7 +24,9 @@ set east_lane [[lindex $lanes 1] getBBox]
 set seam_x [expr {([$west_lane xMax] + [$east_lane xMin]) / 2.0 / $dbu}]
 
 set m9_pitch 5.0
-set m9_width 1.6
+# Straps of 1 um and wider need 1 um of space on M8 and M9 beside a long
+# parallel run, and pairs at a half pitch of 2.5 um leave 1.1 um at 1.4 um.
+set m9_width 1.4
 set m9_offset [expr {fmod($seam_x - $m9_pitch / 4.0, $m9_pitch)}]
 
 # CORE GRID
@@ -74,6 +76,7 @@ proc strap_centres {inst net} {
 }
 
 set m8_lane_width 2.0
+set wide_spacing 1.1
 foreach lane $lanes {
   set vdd [strap_centres $lane VDD]
   set vss [strap_centres $lane VSS]
@@ -87,7 +90,7 @@ foreach lane $lanes {
     set first_centre [lindex $vss 0]
     set distance [expr {[lindex $vdd 0] - [lindex $vss 0]}]
   }
-  set width $m8_lane_width
+  set width [expr {min($m8_lane_width, $distance - $wide_spacing)}]
   set lane_bottom [expr {[[$lane getBBox] yMin] / double($dbu)}]
   set grid [$lane getName]
   define_pdn_grid -name $grid -macro -instances [$lane getName] -voltage_domains CORE \
@@ -108,5 +111,146 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 pdngen -failed_via_report $build/reports/pdn_failed_vias.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# EDGE PINS OFF THE STRAPS
+# Over the lanes only M7 is free, so a north or south pin under an M7 strap
+# cannot be reached, and pins crowded beside a strap overflow global routing.
+# Each group of edge pins is spread again, in port order, evenly over the
+# free M7 tracks of its span.
+set keep_out 0.1
+set blocked {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend blocked [list [expr {[$box xMin] / double($dbu) - $keep_out}] \
+          [expr {[$box xMax] / double($dbu) + $keep_out}]]
+      }
+    }
+  }
+}
+
+proc track_free {x} {
+  foreach span $::blocked {
+    lassign $span low high
+    if {$x + 0.016 > $low && $x - 0.016 < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# West pins on M6 go to the nearest free M6 track off the core straps.
+set m6_blocked {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend m6_blocked [list [expr {[$box yMin] / double($dbu) - $keep_out}] \
+          [expr {[$box yMax] / double($dbu) + $keep_out}]]
+      }
+    }
+  }
+}
+
+proc m6_track_free {y} {
+  foreach span $::m6_blocked {
+    lassign $span low high
+    if {$y + 0.016 > $low && $y - 0.016 < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set taken [dict create]
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box xMin] != 0} {
+    continue
+  }
+  set track [expr {round((([$box yMin] + [$box yMax]) / 2.0 / $dbu - 0.016) / 0.064)}]
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[[$pin_box getTechLayer] getName] eq "M6"} {
+        dict set taken $track 1
+        lappend west_pins [list [$bterm getName] $track]
+      }
+    }
+  }
+}
+set moved 0
+foreach pin $west_pins {
+  lassign $pin name track
+  if {[m6_track_free [expr {$track * 0.064 + 0.016}]]} {
+    continue
+  }
+  for {set step 1} {1} {incr step} {
+    set found ""
+    foreach candidate [list [expr {$track - $step}] [expr {$track + $step}]] {
+      if {![dict exists $taken $candidate] && [m6_track_free [expr {$candidate * 0.064 + 0.016}]]} {
+        set found $candidate
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  dict set taken $found 1
+  place_pin -pin_name $name -layer M6 -location [list 0.0 [expr {$found * 0.064 + 0.016}]] -force_to_die_boundary
+  incr moved
+}
+puts "west pins moved off the M6 straps: $moved"
+
+set die_top [[$block getDieArea] yMax]
+foreach edge {0 1} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {($edge == 0 && [$box yMin] == 0) || ($edge == 1 && [$box yMax] == $die_top)} {
+      lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set pins [lsort -real -index 1 $pins]
+
+  # Groups are split where neighbouring pins stand more than 5 um apart.
+  set groups {}
+  set group {}
+  foreach pin $pins {
+    if {[llength $group] > 0 && [lindex $pin 1] - [lindex $group end 1] > 5.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+  }
+  lappend groups $group
+
+  foreach group $groups {
+    set first [expr {int(floor(([lindex $group 0 1] - 0.016) / 0.064))}]
+    set last [expr {int(ceil(([lindex $group end 1] - 0.016) / 0.064))}]
+    set free {}
+    for {set track $first} {$track <= $last} {incr track} {
+      set x [expr {$track * 0.064 + 0.016}]
+      if {[track_free $x]} {
+        lappend free $x
+      }
+    }
+    set count [llength $group]
+    if {[llength $free] < $count} {
+      error "[llength $free] free M7 tracks for $count edge pins"
+    }
+    set y [expr {$edge == 0 ? 0.0 : $die_top / double($dbu)}]
+    set index 0
+    foreach pin $group {
+      set slot [expr {$count == 1 ? 0 : round(double($index) * ([llength $free] - 1) / ($count - 1))}]
+      place_pin -pin_name [lindex $pin 0] -layer M7 -location [list [lindex $free $slot] $y] -force_to_die_boundary
+      incr index
+    }
+    puts [format "edge pins: %d over %d free M7 tracks from %.3f to %.3f um" $count [llength $free] \
+      [lindex $free 0] [lindex $free end]]
+  }
+}
 
 save_stage 3_2_pdn
