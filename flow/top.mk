@@ -25,7 +25,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -33,6 +33,7 @@ top-scan: $(TOP)/3_1_scan.odb
 top-pdn: $(TOP)/3_2_pdn.odb
 top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 top-ir: $(TOP)/reports/4_place_ir.rpt
+top-cts: $(TOP)/5_cts.odb
 
 # SYNTHESIS
 # The lanes are black boxes timed by their slow view.
@@ -76,6 +77,17 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log)
 
 $(TOP)/4_place.def: $(TOP)/4_place.odb
+
+# CLOCK TREE
+# The tree is balanced against the lanes' insertion delay, so it is built
+# again whenever their views change.
+TOP_CORNER_TCL := flow/common/corners.tcl flow/common/platform.tcl flow/top/reports.tcl
+
+$(TOP)/stamps/cts: FORCE | $(TOP)/4_place.odb
+	$(call checksum,flow/top/cts.tcl $(TOP_CORNER_TCL) $(TOP)/4_place.odb $(TOP_SDC) $(LANE_LEF) $(LANE_LIBS),$(CTS_ARGS))
+
+$(TOP)/5_cts.odb: $(TOP)/stamps/cts
+	$(TOP_ENV) CTS_ARGS="$(CTS_ARGS)" $(call layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log)
 
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
