@@ -14,7 +14,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # REPAIR
 # The SDC is read again with the tree built, so that the clocks are propagated
-# and the port budgets count from the registers' mean clock arrival.
+# and the port budgets count from the registers' mean clock arrival. Hold
+# keeps 8 ps in hand, because hold inside a block reads 4 to 6 ps worse in
+# flat timing of the top than in the block alone.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
