@@ -11,9 +11,11 @@ request order. The GPU has eight shader cores, each with one sampler.
 
 We build it in ASAP7 at 1.06 GHz (a 0.943 ns clock) as a top level,
 ``ordesa_tfu``, with four hardened copies of one partition, ``tfu_lane``
-(instances ``u_lane0`` to ``u_lane3``). The top holds about 17,000 cells of
-its own logic and three SRAM macros, and each lane about 28,000 cells and
-four macros, so the block has about 129,000 cells and 19 macros.
+(instances ``u_lane0`` to ``u_lane3``). The plan gave the top about 17,000
+cells of its own logic and three SRAM macros, and each lane about 28,000
+cells and four macros, so the block has about 129,000 cells and 19 macros.
+The lane is built with four multiplier columns, the count that comes nearest
+the planned lane size. The synthesized sizes are given under Floorplan.
 
 The ports, formats, registers and behaviour seen at the ports are given in
 the interface specification. Sizes marked as planned are estimates that the
@@ -68,9 +70,11 @@ ports, the return crossbar, the reorder buffer and the register block.
   step is up to four consecutive pairs of one footprint row, for one lane. The
   context is chosen round robin among the active contexts whose lane passes
   the credit check and whose target ports can take a request. A lane gets at
-  most one step every 4 x 8 / ``LANE_COLUMNS`` cycles, which is its own intake
-  rate, so a lone sample is not burst into the shared return queues. The step,
-  the credit check and the context update close in one cycle.
+  most one step every 32 / ``LANE_COLUMNS`` cycles (8 at four columns), which
+  is its own intake rate, so a lone sample is not burst into the shared return
+  queues. The weight-load context gets a step every four cycles, which the
+  lanes take as one broadcast a cycle. The step, the credit check and the
+  context update close in one cycle.
 * ``tfu_credit_check`` is the walker's credit rule, kept as its own module and
   its own level of hierarchy in synthesis so that the second late change can
   be made on the routed database. In the base design a step may be issued
@@ -81,56 +85,83 @@ ports, the return crossbar, the reorder buffer and the register block.
   register drives ``creqN_valid``, the address and the tag, and ``creqN_ready``
   selects hold or advance on that register through one mux. A request is
   therefore sent exactly once, and a port can send every cycle.
-* ``tfu_return_crossbar`` registers each return port into a 6-entry queue
-  whose ``cretN_ready`` comes from a register. For each lane it grants one
-  queue head a cycle, the head with the oldest slot for that lane, so a lane
-  receives its pairs in slot order. Texel returns go to the lane in the tag.
-  Weight returns are broadcast to all four lanes, one a cycle.
+* ``tfu_return_crossbar`` holds each return port's transfers in a holding
+  input register, a head register and a four-entry buffer, six returns in
+  all, and drives ``cretN_ready`` from a register. For each lane it grants
+  one queue head a cycle, the head with the oldest slot for that lane, so a
+  lane receives its pairs in slot order. Texel returns go to the lane in the
+  tag. Weight returns are broadcast to all four lanes, one a cycle, and take
+  precedence over texel returns.
 * ``tfu_reorder`` writes lane results into the reorder buffer (64 entries of
   64 bits in one 64x64 one-read one-write macro) at their slot. It keeps a
-  valid bit and the 8-bit request tag of each slot in registers and retires
-  the head in order to the result port. Each lane has a 2-entry result queue
-  in the top, and one lane result is written a cycle, granted round robin. A
-  result for the head slot that arrives while the output register is free
-  bypasses the macro. ``sres_ready`` selects hold or advance on the output
-  register through one mux, as on the cache request ports.
+  valid bit, a zero flag and the 8-bit request tag of each slot in registers
+  and retires the head in order to the result port. Each lane's outputs are
+  registered in the top ahead of a 2-entry result queue, and one lane result
+  is written a cycle, granted round robin. A result for the head slot that
+  arrives while the output register is free bypasses the macro. Weight-load
+  and reserved-mode requests set the zero flag of their slot at allocation.
+  Their results are never written to the macro, and such a slot retires as a
+  zero result once it is complete. ``sres_ready`` selects hold or advance on
+  the output register through one mux, as on the cache request ports.
 * ``tfu_config`` is the register port in the ``cfg_clk`` domain with its side
   of the handshake. ``tfu_registers`` holds the registers in the ``clk``
   domain.
-* A reset unit holds the two reset synchronizers, the pipelined reset tree for
-  the top and the lanes, and the registers that open the ports (see Resets).
+* A reset unit holds the two reset synchronizers, the reset registers for
+  the top and the lanes, and the ``port_open`` registers, one copy for each
+  gated port (see Resets).
 
-Each 6-entry return queue holds the staggered pattern of four pairs that a
-port carries in steady state, plus two entries for the cycle by which a
-registered ready lags.
+A return port holds six returns, four for the staggered pattern that a port
+carries in steady state at eight columns and two for the cycle by which a
+registered ready lags. The input register loads at every edge at which ready
+is high and keeps its return until the queue has room. Ready is raised for
+the next cycle only when, after this edge, the input register will be empty
+or the queue behind it holds fewer than five returns. A held return then
+moves into the queue at the next edge whatever the grant does, so the port
+never accepts a return that it has no room for. The head register loads
+whenever it pops or is empty, so the oldest-slot grant starts from a
+register. The lane registers behind the crossbar load every cycle without a
+clock gate, because a gate enable would come only after the whole grant.
 
 Lane
 ----
 
 The lane filters one sample at a time. Its descriptor queue holds four
-samples, the one in progress and three behind it, so the walker can run a
+samples, the one being walked and three behind it, so the walker can run a
 whole cache round trip ahead of the lane.
 
 * ``tfu_lane_fifo`` writes each texel pair at the slot named by its tag, texel
   0 into the west macro and texel 1 into the east macro, sets the slot's valid
-  bit and reads the slots in order. A pair that arrives for the slot being
-  waited on bypasses the macros into the macros' output register, so every
-  pair takes the same number of cycles from selection to the columns.
+  bit and reads the slots in order. A pair that is written in the cycle in
+  which its slot is read is taken into a bypass register from the write port,
+  because the macro would return the old data. The read register selects the
+  bypass or the macros, so every pair takes the same number of cycles from
+  selection to the columns.
 * ``tfu_weight_bank`` holds the horizontal and the vertical weight bank, each
   a 256x64 single-port macro, and writes them from weight broadcasts.
 * ``tfu_lane_sequencer`` walks the footprint in the walker's order, so that
-  pair k of a sample is in slot (start + k) mod 64. It tracks sample
-  boundaries and returns one FIFO credit for each slot it frees. Its weight
-  side does not wait for texels. It reads the banks and forms 2D weights up to
-  eight pairs ahead into a 2D-weight queue, and sums the weights there.
-* ``tfu_weight_2d`` forms the 2D weight of each texel.
+  pair k of a sample is in slot (start + k) mod 64. Its weight side does not
+  wait for texels. It reads the banks and forms 2D weights into a 2D-weight
+  queue and sums the weights there. Its texel side reads the FIFO in slot
+  order, takes each pair's weights from the queue and returns one FIFO credit
+  for each slot it frees.
+* ``tfu_weight_2d`` forms the 2D weight of each texel. At eight columns it
+  has a multiplier for each texel of a pair. At four columns one multiplier
+  forms texel 0's weight and then texel 1's, which matches the texel side's
+  rate of a pair every other cycle.
 * ``tfu_mac_column`` multiplies one channel of one texel by its 2D weight.
-  The lane has ``LANE_COLUMNS`` of them, set in the package ``tfu_pkg``. The
-  plan is 8 columns, and 4 to 8 are accepted. At 8 the lane takes one pair a
-  cycle, at 4 one texel a cycle.
+  The lane has ``LANE_COLUMNS`` of them, set in the package ``tfu_pkg``, and
+  column texel x 4 + channel takes that channel of that texel. The plan is 8
+  columns and the requirement accepts 4 to 8. The RTL accepts 4 or 8 and
+  stops elaboration on any other value, and the design is built at 4. At 8
+  the lane takes one pair a cycle, at 4 one texel a cycle.
 * ``tfu_accumulate`` keeps four 40-bit channel sums, each a single-cycle add
-  with a clear on the first pair of a sample.
-* ``tfu_reciprocal`` forms the reciprocal of the weight sum.
+  with a clear on the first pair of a sample. It holds up to two finished
+  sets of sums for normalization.
+* ``tfu_reciprocal`` forms the reciprocal of each weight sum with a restoring
+  radix-4 divider that produces two digits a cycle, six cycles a sum. Four
+  records carry the sums and reciprocals in sample order, and the oldest
+  reciprocal waits in a head register so that the normalization multipliers
+  start from a register.
 * ``tfu_normalize`` multiplies each sum by the reciprocal and registers the
   product.
 * ``tfu_round`` aligns, rounds and saturates each channel to 16 bits. It is
@@ -138,9 +169,24 @@ whole cache round trip ahead of the lane.
   register and the result register, so that the first late change can be made
   on the routed database.
 
-Because the weight side runs ahead, the reciprocal of a sample of eight or
-more pairs is ready before its last pair reaches the accumulators, and that of
-a smaller sample is ready long before its texels return.
+A sample leaves the descriptor queue, and its descriptor credit returns, when
+the weight side issues its last pair. From then on its texel side needs only
+the queued 2D weights, and the banks are never read again for it.
+
+The 2D-weight queue holds ten cycles of weights ahead of the texel side, 10
+pairs at eight columns and 5 at four. With that lead the reciprocal of a
+streaming sample is ready when its last pair has been accumulated, and that
+of a smaller sample long before its texels return. With the plan's eight
+pairs the finished sums waited one cycle for the reciprocal behind its head
+register. The sequencer reserves a reciprocal record for each sample before
+it issues the sample's last pair, and reads a sample's last pair from the
+FIFO only while a holding entry for the channel sums is free, so neither the
+weight sum nor the accumulators ever wait for room.
+
+Normalization starts when a sample's sums and reciprocal are both ready and
+the lane holds a result credit, and it takes the credit then. A finished
+result can therefore always be sent at once, and the lane has no result
+queue of its own.
 
 Wrappers
 --------
@@ -180,11 +226,19 @@ Weight loads and errors
 
 A weight-load request fetches 256 pairs from the weight table and writes pair
 i into bank address i of both banks in every lane. The dispatcher starts a
-weight load only when every lane and every walker context is idle. It
-dispatches nothing after the load until all 256 words are written in every
-lane, and then the load returns a result of zero with its tag, so every
-request gets exactly one result. The table's format is in the interface
-specification.
+weight load only when every walker context is idle and every lane has
+returned all four descriptor credits. Every lane has then read its banks for
+the last time for the samples ahead of the load, although their texels may
+still be returning and the lanes may still be filtering. Such texel returns
+share the crossbar with the broadcasts and wait while a weight return is at
+any queue head.
+
+The dispatcher counts the broadcasts at the top's lane input registers.
+After the 256th it waits 8 more cycles, so that every lane has written the
+last word into its banks. It then marks the load's reorder slot complete and
+dispatches the next request. The load returns a result of zero with its tag,
+so every request gets exactly one result. The table's format is in the
+interface specification.
 
 A request in the reserved mode fetches nothing and returns a zero result. A
 sample whose weight sum is zero or negative returns a zero result. Both set
@@ -290,10 +344,9 @@ For ``S > 0`` the lane forms
    m = S << (24 - e)            2^24 <= m < 2^25
    R = floor(2^48 / m)          2^23 < R <= 2^24, 25 bits unsigned
 
-``R`` must be exactly this floor. Any pipeline that gives it is acceptable. A
-restoring division that produces two or three quotient bits a cycle is the
-simple choice, and it finishes on the weight side before the last pair of a
-sample is accumulated.
+``R`` must be exactly this floor. The lane divides 2^48 by ``m`` by restoring
+division, two radix-4 digits a cycle, and a sum that is a power of two gives
+``R = 2^24`` without a division.
 
 ``R`` holds 24 significant bits and is never larger than the true reciprocal.
 The relative error of the normalized value is below 2^-23 before the final
@@ -348,51 +401,60 @@ Throughput
 ----------
 
 For a pair-aligned 8 x 8 polyphase kernel each footprint row is one step of
-four pairs. The walker gives each lane a step every fourth cycle, so the four
-cache ports are busy every cycle and each lane takes one pair a cycle, which
-is 32 cycles a sample in each lane and one sample per 8 cycles across the
-block. With a fixed cache latency all four return ports deliver pairs for one
-lane in the same cycle. The return queues and the oldest-slot grant settle
-within three cycles into a staggered pattern in which each port serves pairs
-that it received up to three cycles earlier, so each lane gets one pair a
-cycle in slot order. A lane moves from one sample to the next without a lost
-cycle, because its descriptor queue holds the next samples and the
-accumulators clear on the first pair.
+four pairs. At four columns a lane takes one texel a cycle, a pair every
+other cycle, and the walker gives each lane a step every eighth cycle. An
+aligned 8 x 8 sample then takes 64 cycles in a lane, and the four lanes
+together sustain one sample per 16 cycles, with the cache ports carrying a
+step every other cycle. At eight columns every interval halves: a step every
+fourth cycle for each lane, a pair a cycle, 32 cycles a sample in a lane and
+one sample per 8 cycles across the block, with every cache port busy every
+cycle.
 
-.. list-table:: Sustained throughput at 8 columns
+With a fixed cache latency all four return ports deliver a step's pairs for
+one lane in the same cycle. The oldest-slot grant passes them to the lane one
+a cycle in slot order, and the FIFO holds them until the lane reads them. A
+lane moves from one sample to the next without a lost cycle, because its
+descriptor queue holds the next samples and the accumulators clear on the
+first pair.
+
+.. list-table:: Sustained throughput, cycles per sample across the block
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 34 18 24 24
 
    * - stream
      - cache latency
-     - cycles per sample
+     - 4 columns (built)
+     - 8 columns
    * - aligned 8 x 8 polyphase
      - 0 to 40
+     - 16
      - 8
    * - 8 x 8 polyphase, x0 odd
      - 0 to 40
+     - 32
      - 16
 
 A footprint of 8 texels with an odd x0 spans five pairs a row. Each row is
-then a step of four pairs and a step of one, and the lane's step rate makes
-it 16 cycles a sample.
+then a step of four pairs and a step of one, and the lane's step rate doubles
+the interval.
+
+The requirement states one sample per 8 cycles at eight columns. We hold the
+block to the interval normalized to eight columns, cycles per sample x
+``LANE_COLUMNS`` / 8, which must stay at 8 or below, so the limits at four
+columns are 16 cycles aligned and 32 with an odd x0.
 
 Cache latency is counted in ``clk`` cycles. A return may be offered from the
 cycle after its request transferred (latency 0), and at latency L it is
 offered L cycles later than that.
 
-The 40-cycle bound comes from the credits. A lane that drains one pair a
-cycle holds about L pairs in the cache and up to about 20 more in the return
-queues, the crossbar, its input register and the FIFO pipeline. At L = 40
-that is about 60, within the 64 FIFO credits and within the 60 that remain
-usable after the second late change. Four descriptors per lane keep the
-walker up to three samples (96 cycles) ahead of the lane, which covers the
-same round trip.
-
-At fewer than 8 columns the lane's rate, the walker's pacing and the latency
-table scale with ``LANE_COLUMNS``, and the interval at 8 columns is taken as
-cycles per sample x ``LANE_COLUMNS`` / 8, which must stay at 8 or below. The
-latency limit is checked at the column count finally chosen.
+The 40-cycle bound comes from the credits. A lane holds the pairs of L cycles
+of requests in the cache and up to about 20 more in the return queues, the
+crossbar, its input register and the FIFO pipeline. At eight columns and
+L = 40 that is about 60 pairs, within the 64 FIFO credits and within the 60
+that remain usable after the second late change. At four columns a lane is
+sent half as many pairs a cycle and holds about 40. Four descriptors per
+lane keep the walker up to three samples (96 cycles at eight columns, 192 at
+four) ahead of the lane, which covers the same round trip.
 
 Latency
 -------
@@ -403,39 +465,60 @@ sample transfers on a cache return port to the first edge at which
 idle block. The limit is 26 cycles for every footprint from 1 x 1 to
 16 x 16, aligned or with an odd x0.
 
-.. list-table:: Planned latency
+The worst case is a pair that arrives with three earlier pairs of the same
+step, which the lane reads first. The table follows that pair. A sample whose
+last pair has no earlier pair waiting takes 16 cycles at four columns and 15
+at eight.
+
+.. list-table:: Latency as built
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - stage
-     - cycles
-   * - return queue and crossbar, last of a step's four pairs
-     - 2 + 3
+     - 4 columns
+     - 8 columns
+   * - return input register, head register and crossbar lane register
+     - 2
+     - 2
+   * - the step's three earlier pairs read by the lane first
+     - 6
+     - 3
    * - lane input register
      - 1
-   * - FIFO write and read, or bypass into the read register
+     - 1
+   * - FIFO write and read, or bypass, into the read register
+     - 2
+     - 2
+   * - texel 1 of the pair after texel 0
+     - 1
+     - 0
+   * - channel multiply, texel add and accumulate
      - 3
-   * - channel multiply
-     - 2
-   * - pair add and accumulate
-     - 2
-   * - reciprocal (done on the weight side before the last pair)
+     - 3
+   * - reciprocal (ready on the weight side before the last pair)
+     - 0
      - 0
    * - normalization multiply
-     - 2
-   * - alignment, rounding and saturation
+     - 3
+     - 3
+   * - rounding into the lane output register
      - 1
-   * - lane output and reorder-buffer write
+     - 1
+   * - result register in the top and result output register
      - 2
-   * - reorder-buffer read and result register (1 with bypass)
      - 2
+   * - first edge with ``sres_valid`` high
+     - 1
+     - 1
    * - total, against a limit of 26
-     - 20
+     - 22
+     - 18
 
 Figures from the testbench
 --------------------------
 
-The testbench prints these figures, which the sign-off goals read.
+The testbench prints these figures, which the sign-off goals read. Its limits
+scale with ``LANE_COLUMNS`` as above.
 
 .. list-table::
    :header-rows: 1
@@ -448,19 +531,53 @@ The testbench prints these figures, which the sign-off goals read.
      - workload
      - aligned 8 x 8 polyphase, cache latency 25. Cycles between the first
        and the last result, divided by the number of results minus one. At
-       most 8.
+       most 8 x 8 / ``LANE_COLUMNS``.
    * - ``FIGURE mult_columns``
      - workload
-     - ``LANE_COLUMNS`` (8)
+     - ``LANE_COLUMNS``
    * - ``FIGURE latency_cycles``
      - latency
      - the worst latency as defined above. At most 26.
    * - ``FIGURE unaligned_cycles_per_sample``
      - unaligned
-     - 8 x 8 with odd x0, measured as cycles per sample. At most 16.
+     - 8 x 8 with odd x0, measured as cycles per sample. At most
+       16 x 8 / ``LANE_COLUMNS``.
 
 The throughput runs repeat the aligned stream at cache latencies of 10 and
-40, each at 8 cycles a sample or fewer.
+40 under the same bound as the workload run.
+
+.. list-table:: Measured figures (testbench runs of commit 73ce3dc; the
+   8-column column with ``LANE_COLUMNS`` set to 8 in the same RTL)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - 4 columns
+     - 8 columns
+     - limit at 4 columns
+   * - workload, cycles per sample
+     - 15.74 (7.87 at eight)
+     - 7.89
+     - 16
+   * - throughput, latency 10
+     - 15.66
+     - 7.88
+     - 16
+   * - throughput, latency 40
+     - 15.66
+     - 7.86
+     - 16
+   * - unaligned, cycles per sample
+     - 30.86
+     - 15.46
+     - 32
+   * - latency, worst cycles
+     - 22
+     - 18
+     - 26
+
+Over the latency run, single samples take 16 to 22 cycles at four columns
+and 15 to 18 at eight.
 
 
 Clocks and modes
@@ -508,21 +625,25 @@ Scheme
 clock. Each passes through a ``tfu_sync`` synchronizer of two plain
 flip-flops, so both its assertion and its release are synchronous to the
 domain's clock. The rest of the domain takes a registered copy. In the
-``clk`` domain this is a pipelined reset tree that reaches the top's logic
-and the lanes, whose ``rst_n`` input is synchronous.
+``clk`` domain the synchronizer output is registered once for the top's
+logic and once for each lane. The lane registers its ``rst_n`` pin like
+every other input, so its logic leaves reset one cycle after the top's.
 
 Every handshake output of a domain (``sreq_ready``, ``cretN_ready``,
 ``creqN_valid`` and ``sres_valid`` in ``clk``, ``cfg_ack`` in ``cfg_clk``) is
-its output register gated by the domain's port enable. The enable is the AND
-of the synchronizer's output and a ``port_open`` register, so it comes from
-registers only. It falls at the edge at which the synchronizer's output
-falls, the second edge that samples the reset asserted. ``port_open`` is
-cleared by the reset and rises only at the edge after every register of the
-domain, the lanes' included, has left reset. The gate is the only logic
-between such a port and its register, besides the ready mux on the cache
-request and result ports. No port therefore accepts or offers a transfer
-while the logic behind it is in reset. The port timing that follows is given
-in the interface specification.
+one AND gate of three registers: its output register, the synchronizer's
+output and a ``port_open`` register. Each of the ten ``clk`` gates has its
+own copy of ``port_open``, and the copies load together. The gate closes at
+the edge at which the synchronizer's output falls, the second edge that
+samples the reset asserted. ``port_open`` is cleared by the reset and rises
+only at the edge after every register of the domain, the lanes' included,
+has left reset. In the ``clk`` domain that is 4 edges after the top's reset
+register releases, the seventh edge after ``rst_n`` rises, so a transfer can
+complete again from the eighth edge. The gate is the only logic between such
+a port and its register, besides the ready mux on the cache request and
+result ports. No port therefore accepts or offers a transfer while the logic
+behind it is in reset. The port timing that follows is given in the
+interface specification.
 
 Minimum lengths
 ---------------
@@ -545,7 +666,9 @@ Every register of a domain must be in reset at the same time, so that no
 part leaves reset while another still holds old state (the walker's credit
 counters and a lane's slot counter, for example). A register that the reset
 reaches d cycles after ``rst_n`` falls leaves reset about d cycles after it
-rises. The ports reopen within 8 cycles of the release and ``port_open`` is
+rises. The lanes' registers are reached last, at the fifth edge after
+``rst_n`` falls, and run again from the fifth edge after it rises. The ports
+reopen within 8 cycles of the release and ``port_open`` is
 the last register to leave reset, so d is at most 8 for every register, the
 two cycles of synchronous assertion included. A 16-cycle reset therefore
 holds every register of the ``clk`` domain in reset together for at least 8
@@ -636,19 +759,30 @@ on a synchronizer's first stage.
      - 1
      - ``scan_in[21]``, ``scan_out[21]``
 
-The top's ``clk`` domain holds about 5,000 to 6,000 flip-flops (planned), of
-which the return queues alone hold over 3,000, so five chains are needed at
-1,600 each. The chain count is checked against the first synthesis. In the RTL
-``scan_out`` is tied low. Clock, ``scan_en`` and scan ports are buffered,
-never registered.
+The top's ``clk`` domain holds 7,816 flip-flops and its ``cfg_clk`` domain
+138 (top synthesis of commit 73ce3dc, 7,954 registers in all). The return
+queues account for 3,288 of them, six returns of 137 bits a port, so five
+chains are needed, and the top's scan stage fills them with 1,563 or 1,564
+each. A lane at four columns holds 3,802 flip-flops (lane synthesis of the
+same commit), about 950 a chain. In the RTL ``scan_out`` is tied low. Clock,
+``scan_en`` and scan ports are buffered, never registered.
 
 Clock gates use ``tfu_clock_gate`` with its test enable on ``scan_en``. They
 gate:
 
-* the lane's column and accumulator pipeline when no pair is valid,
-* the reciprocal and normalization stages outside the end of a sample,
-* the weight write path,
-* the top's return queues and reorder data path.
+* in the lane, the descriptor queue, the sequencer's pair register, the
+  2D-weight stages and queue, the FIFO read and bypass registers, the column
+  weight and product registers, the accumulator stages and held sums, the
+  divider and the reciprocal head register, the normalization stages, the
+  result register and the weight banks' output register,
+* in the top, the walker contexts, the return queues' input, head and buffer
+  registers, and the entries of the lanes' result queues.
+
+Registers whose enable would arrive too late for a gate load every cycle
+instead. These are the lane's input data registers (``ret_weight``,
+``ret_tag``, ``ret_data``, ``dsc_data``), whose enable would come from a pin
+half a period late, and the top's crossbar lane registers, whose enable would
+come after the whole grant.
 
 A gated register keeps its value, so the design behaves the same with or
 without the gates.
@@ -660,8 +794,32 @@ Floorplan
 Lane
 ----
 
-The lane holds about 28,000 cells, about 4,800 um2 at a planned density of
-0.17 um2 a cell, and four macros.
+The plan put the lane at about 28,000 cells, about 4,800 um2 at a density of
+0.17 um2 a cell, with four macros. Synthesis of the lane gives these figures
+at the two column counts the RTL accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - columns
+     - cells
+     - flip-flops
+     - cell area (um2)
+     - synthesis
+   * - 4 (built)
+     - 29,007
+     - 3,802
+     - 3,890
+     - commit 73ce3dc
+   * - 8
+     - 34,374
+     - 4,439
+     - 4,669
+     - commit a5dab5d
+
+Four columns comes nearest the planned size, and the block keeps its
+throughput target normalized to eight columns (see Throughput).
 
 .. list-table::
    :header-rows: 1
@@ -684,24 +842,62 @@ The lane holds about 28,000 cells, about 4,800 um2 at a planned density of
      -
      - 1,872
 
-At 48% utilization (cells, taps and macros over the core) the core needs
-(4,800 + 1,870) / 0.48 = 13,900 um2. A 2:1 rectangle of that area is
-167 x 83 um, so we plan the lane at about 170 x 85 um. The outline is
-recomputed from the first placed area.
+The outline is a 2:1 rectangle on whole sites (0.054 um) and rows (0.27 um),
+sized for 48% utilization (cells, taps and macros over the core) after scan,
+the clock tree and repair. The current outline was derived from the
+eight-column synthesis, and the lane's first sign-off run (RTL of commit
+a5dab5d) placed and routed it at 47.8%. At four columns the same outline
+would be about 43% full, so the outline shrinks as planned below.
 
-The lane's ports lie on one long edge, the one that faces the top's spine,
-on M5 and M3. Texel 0 data and the horizontal weight word (``ret_data[63:0]``)
-are in the west half, texel 1 data and the vertical weight word
-(``ret_data[127:64]``) in the east half, and descriptor, result, credit, clock
-and scan pins in the middle. The edge carries 286 pins, a small fraction of
-its tracks.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - area (um2)
+     - 8 columns
+     - 4 columns (planned)
+   * - synthesized cells
+     - 4,660
+     - 3,890
+   * - scan flip-flops, 0.073 um2 more each
+     - 320
+     - 280
+   * - taps, end caps, port buffers and repair
+     - 280
+     - 280
+   * - four macros
+     - 1,870
+     - 1,870
+   * - clock tree and hold buffers
+     - 300
+     - 260
+   * - total
+     - 7,430
+     - 6,580
+   * - outline (um)
+     - 174.96 x 87.48
+     - 165.78 x 82.89
+   * - utilization
+     - 48.5%
+     - 47.9%
+
+The lane's ports lie on one long edge, the one that faces the top's spine
+(south in the lane's own view), on M3 and M5. Texel 0 data and the horizontal
+weight word (``ret_data[63:0]``) are in the west half, texel 1 data and the
+vertical weight word (``ret_data[127:64]``) in the east half, and descriptor,
+result, credit and scan pins within 30 um of the centre, with the clock pin
+at the centre on M5. The data pins keep 12 um clear of the corners, and
+every pin keeps clear of the M5 strap pairs. The edge carries 286 pins, a
+small fraction of its tracks.
 
 The macros stand at the two short ends with their pins facing the lane's
-centre. The horizontal bank and the texel 0 FIFO macro are at the west end,
-the vertical bank and the texel 1 FIFO macro at the east end, with the FIFO
-macros nearer the port edge. Texel 0's four columns sit west of the centre
-and texel 1's east of it. The 2D weight, accumulation, reciprocal,
-normalization and rounding sit in the middle, near the result pins.
+centre. The texel FIFO macros sit at the port edge and the weight banks at
+the far corners, the horizontal bank and the texel 0 FIFO macro at the west
+end and the vertical bank and the texel 1 FIFO macro at the east end. Every
+macro pin is on the macro's west edge, so the west-end macros are mirrored.
+Texel 0's columns sit west of the centre and texel 1's east of it. The 2D
+weight, accumulation, reciprocal, normalization and rounding sit in the
+middle, near the result pins.
 
 Top
 ---
@@ -712,22 +908,28 @@ horizontal spine that holds the top's logic and macros.
 
 * The spine is about 40 um high, set by the upright 128x64 macros
   (8.36 x 33.6 um) with room for their halos.
-* The two lanes of a row are 4 um apart and abut the outer edges, so every
-  plain top channel is under 8 um wide.
-* The die is 2 x 170 + 4, about 345 um wide, and 2 x 85 + 40 = 210 um high
-  (planned).
-* The descriptor FIFO and reorder-buffer macros (about 800 um2) stand at the
-  spine's west end, pins facing east, beside the request and result logic.
+* The two lanes of a row are about 4 um apart and abut the outer edges, so
+  every plain top channel is under 8 um wide.
+* The east lanes stand at the lane width plus 4 um, rounded up to 0.432 um
+  so that every lane's pins fall on the top's tracks. The north row stands
+  at the lane height plus 40 um, rounded to 2.16 um.
+* With the current lane outline the die is 354.24 x 214.92 um, with a
+  39.96 um spine and a 4.32 um gap. With the planned four-column outline it
+  will be 335.99 x 206.01 um (planned).
+* The descriptor FIFO and reorder-buffer macros (about 780 um2) stand at the
+  spine's west end, mirrored so that their pins face east towards the
+  request and result logic, with 5 um channels between them.
 * The walker and the cache request logic sit at the spine's centre under the
   cache pins. The crossbar is at the centre between the four lanes, and the
   register block on the south side of the centre.
 
-The top's own 17,000 cells take about 2,900 um2 at the lane's density, and
-the spine offers about 13,000 um2 beside the macros, so the spine is about
-27% full with the macros counted (planned). The spine's height is set by the macros and by its
-horizontal wiring. A vertical cut through the spine at the centre is crossed
-by at most about 570 lane nets of the two west lanes, against about 1,450 tracks on
-M4 and M6 alone.
+The top's own logic synthesizes to about 24,000 cells and 3,910 um2 (top
+synthesis of commit 73ce3dc), against the 17,000 cells of the plan. The spine
+offers about 14,000 um2, so it is about a third full with its macros
+counted, before scan and the clock tree. The spine's height is set by the
+macros and by its horizontal wiring. A vertical cut through the spine at the
+centre is crossed by at most about 570 lane nets of the two west lanes,
+against about 1,450 tracks on M4 and M6 alone.
 
 Pins
 ----
@@ -743,20 +945,26 @@ Pins
    * - sample request, result, ``clk``, ``rst_n``
      - west
      - M4, M6
-     - at the spine, 206 pins
+     - at the spine, 206 pins, the sample request in the north half and
+       the rest in the south half
    * - cache request and return ports
      - north
      - M7
      - over the inner halves of the north lanes, port 0 to 3 from west to
-       east, 724 pins
-   * - register port, ``cfg_clk``, ``cfg_rst_n``, scan
+       east, ports 0 and 1 over the west lane and 2 and 3 over the east
+       lane, 724 pins
+   * - register port, ``cfg_clk``, ``cfg_rst_n``
      - south
      - M7
-     - 130 pins
+     - over the inner half of the south-west lane, 85 pins
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M7
+     - over the inner half of the south-east lane, 45 pins
 
 The 724 cache pins at every second M7 track (0.128 um) need about 93 um of
-the 170 um that the inner halves of the north lanes offer. They reach the
-spine by straight M7 runs over the lanes, and the register and scan pins
+the lane width that the inner halves of the north lanes offer. They reach
+the spine by straight M7 runs over the lanes, and the register and scan pins
 reach it over the south lanes in the same way.
 
 Layers and power
