@@ -563,9 +563,14 @@ Where requests meet
        queued requests see the new value is free. Every request still gets
        one result, in order.
    * - a weight load behind samples
-     - The load starts when every lane and walker context is idle. The
-       samples ahead of it use the old weights, and its zero result follows
-       theirs in request order.
+     - The load starts when every walker context is idle and every lane has
+       returned all its descriptor credits. The samples ahead of it have
+       read their weights by then and use the old weights, and its zero
+       result follows theirs in request order.
+   * - texel returns of earlier samples during a weight load
+     - Weight returns go first. A texel return waits at its queue head while
+       a weight return is at any queue head, and is delivered after. The
+       results do not depend on the order.
    * - samples behind a weight load
      - They are dispatched after all 256 words are written in every lane and
        use the new weights.
@@ -587,9 +592,12 @@ Lane interface
 
 The lane is the hardened partition ``tfu_lane``. Every lane input is captured
 in a register next to its pin, and every output is driven from a register,
-except ``clk``, ``scan_en`` and the scan chains. Its interfaces are pulses and credits, with no
-ready signal, because a register on each side of the boundary would make a
-ready loop two cycles long.
+except ``clk``, ``scan_en`` and the scan chains. The registers of the valid
+and credit inputs are reset. Those of ``ret_weight``, ``ret_tag``,
+``ret_data`` and ``dsc_data`` load every cycle, so their contents matter only
+beside a valid. The interfaces are pulses and credits, with no ready signal,
+because a register on each side of the boundary would make a ready loop two
+cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +614,8 @@ ready loop two cycles long.
    * - ``rst_n``
      - in
      - 1
-     - synchronous active-low reset from the top's reset tree
+     - synchronous active-low reset from a register in the top. The lane
+       registers it at the pin and leaves reset one cycle after it rises.
    * - ``ret_valid``
      - in
      - 1
@@ -634,7 +643,8 @@ ready loop two cycles long.
    * - ``dsc_credit``
      - out
      - 1
-     - pulse for each retired sample
+     - pulse when the lane has issued a sample's last pair on its weight
+       side
    * - ``res_valid``
      - out
      - 1
@@ -727,12 +737,15 @@ ready loop two cycles long.
    * - descriptor
      - 4
      - The top sends a descriptor only against a free credit. Each
-       ``dsc_credit`` pulse frees one.
+       ``dsc_credit`` pulse frees one. The lane returns it when it has read
+       its weight banks for the last time for that sample, which can be long
+       before the sample's result.
    * - result
      - 2
-     - The lane sends a result only against a free credit. Each
-       ``res_credit`` pulse frees one.
+     - The lane takes a credit when a sample starts normalization, so a
+       finished result is sent at once. Each ``res_credit`` pulse frees one.
 
 The lane processes its samples in descriptor order and sends one result for
-each. Its slot counter matches the walker's counter for that lane, so it
+each. A ``crd_return`` pulse follows every FIFO read, one for each texel
+pair. The lane's slot counter matches the walker's counter for that lane, so it
 reads pair k of a sample from slot (counter + k) mod 64.
