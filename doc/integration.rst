@@ -54,9 +54,9 @@ Texture cache
 * Request port N carries only pair addresses with ``address[1:0] = N``, and
   return port N must return every request of request port N exactly once,
   with its tag, in any order.
-* Full throughput (one aligned 8 x 8 sample per 8 cycles) holds for cache
-  latencies from 0 to 40 cycles, as defined in the specification. Longer
-  latencies work, at a lower rate.
+* Full throughput (one aligned 8 x 8 sample per 16 cycles with the four
+  multiplier columns built) holds for cache latencies from 0 to 40 cycles,
+  as defined in the specification. Longer latencies work, at a lower rate.
 * The block never has two requests with the same tag outstanding.
 * The block drives and samples every cache port from a register in its spine.
   The share of the period that the cache may use on each interface is the
@@ -75,7 +75,9 @@ Shader core and register host
 Placement and pins
 ==================
 
-The block is a hard macro of about 345 x 210 um (planned). Its lanes route on
+The block is a hard macro of about 336 x 206 um with the four-column lane
+outline (planned). The current floorplan, still on the eight-column lane
+outline, is 354.24 x 214.92 um. Its lanes route on
 M1 to M6 and the top's signals on M1 to M7. The block's supply grid takes M8
 and M9 over its whole area.
 
@@ -108,7 +110,8 @@ alternating every 25 um along a column, with 16 um pads. The chip's array
 must be aligned to the block so that a bump of each rail stands:
 
 * over each seam between the two lanes of a row, which is the middle of the
-  4 um gap between them (about 172 um from the block's west edge, planned),
+  gap of about 4 um between them (about 168 um from the block's west edge,
+  planned),
 * over the top's macro group at the west end of the spine, 12.5 um either
   side of the spine's centre line.
 
