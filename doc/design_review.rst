@@ -6,8 +6,10 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Each finding is a concrete case worked through the plan's own
 structure that fails, and each was fixed in the plan before the RTL was
 written. A second reading of the plan later found four more cases, listed in
-the second table with the fixes we adopted. The testbench runs are named by
-their plusargs, and the flow and sign-off checks by their names.
+the second table with the fixes we adopted. Every later change of the
+architecture was reviewed the same way, from the case that drove it, and is
+listed in the third table. The testbench runs are named by their plusargs,
+and the flow and sign-off checks by their names.
 
 First review
 ============
@@ -77,10 +79,11 @@ First review
        backed up, and with the reciprocal after the last accumulate the
        result came about 43 cycles after the last pair.
      - serious
-     - The walker paces each lane to one step every four cycles, the
-       crossbar grants each lane's oldest slot first, and the lane's weight
-       side runs ahead and finishes the reciprocal before the last pair. The
-       planned latency is 20 cycles.
+     - The walker paces each lane to one step every 32 / ``LANE_COLUMNS``
+       cycles, the crossbar grants each lane's oldest slot first, and the
+       lane's weight side runs ahead and finishes the reciprocal before the
+       last pair. The planned latency was 20 cycles, and the design as built
+       takes 22 at four columns.
      - ``+test=latency`` (1 x 1 to 16 x 16, aligned and odd x0,
        ``FIGURE latency_cycles`` at most 26)
    * - R6
@@ -108,7 +111,8 @@ First review
        the cache backs up on port 3 and four-pair steps stop issuing every
        cycle.
      - serious
-     - The return queues hold six entries, with a registered ready.
+     - A return port holds six returns, with a registered ready (built as
+       a holding input register ahead of a five-entry queue, change C5).
      - ``+test=throughput`` runs with a cache model that keeps to
        ``cretN_ready``
    * - R9
@@ -130,7 +134,8 @@ First review
      - serious
      - Five ``clk`` chains in the top, 22 in all, checked at the first
        synthesis. Clock, ``scan_en`` and scan ports are buffered, never
-       registered.
+       registered. As built the domain holds 7,816 flip-flops in chains of
+       1,563 or 1,564.
      - the scan shift simulation through every chain, the floorplan and
        scan check on chain counts and lengths
    * - R11
@@ -154,7 +159,7 @@ First review
      - minor
      - Pacing and latency scale with ``LANE_COLUMNS``, and the latency limit
        is checked at the count finally chosen.
-     - ``+test=latency`` at the chosen ``LANE_COLUMNS`` (8)
+     - ``+test=latency`` at the chosen ``LANE_COLUMNS`` (4), 22 cycles
    * - R14
      - The 2D weight takes four cycles (bank read, register, two-cycle
        multiply) against the texel path's two, so weights read one pair
@@ -220,3 +225,142 @@ Second review
        access may already have taken effect.
      - ``+test=reset_cfg`` (a clearing write interrupted in each cycle of
        the transfer)
+
+Changes after the plan
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - change
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - At the planned 8 columns the lane synthesizes to 34,374 cells
+       (commit a5dab5d), 23% over the planned 28,000, and needs a larger
+       outline at 48% utilization. Halving the columns without other
+       changes would let the walker send a lane a step every 4 cycles into
+       a lane that takes a pair every 2, which backs up the shared return
+       queues as in R5.
+     - minor
+     - ``LANE_COLUMNS`` is 4 (29,007 cells). The lane takes one texel a
+       cycle with one 2D-weight multiplier, the walker paces each lane to a
+       step every 32 / ``LANE_COLUMNS`` cycles, and elaboration stops on a
+       count other than 4 or 8. The throughput limits are normalized to
+       eight columns: 16 cycles a sample aligned, 32 unaligned.
+     - ``+test=workload`` (15.74, 7.87 normalized),
+       ``+test=throughput`` at latencies 10 and 40 (15.66),
+       ``+test=unaligned`` (30.86), ``+test=latency`` (22), lane synthesis
+   * - C2
+     - With the plan's 2D-weight queue of eight pairs and the reciprocal
+       head register added for timing, a streaming sample's finished sums
+       waited one cycle for their reciprocal, leaving no slack at eight
+       columns.
+     - minor
+     - The queue holds ten cycles of weights, 10 pairs at eight columns and
+       5 at four. Its read pointer is one-hot, because a binary index into a
+       queue that is not a power of two deep could address entries past its
+       end as far as synthesis and the equivalence check could tell.
+     - ``+test=workload`` and ``+test=throughput`` runs at both column
+       counts, the lane's equivalence check
+   * - C3
+     - The descriptor credit returns when the weight side issues a sample's
+       last pair, not when the sample retires, so a lane with all its
+       credits back can still have texels in flight. A weight load that
+       starts then meets texel returns in the crossbar, and a broadcast and
+       a texel pair for one lane in the same cycle would collide at the
+       lane's single return input.
+     - serious
+     - Weight returns take precedence, and texel heads wait while any queue
+       head holds a weight return. The banks are never read for a sample
+       after its credit returns, so the weights of samples in flight are
+       already in the 2D-weight queue.
+     - ``+test=weights``, ``+test=random +seed=1`` and ``+seed=2`` (weight
+       loads between samples)
+   * - C4
+     - The plan releases the next request when every lane has written all
+       256 words, which the top cannot see. Writing the zero result of a
+       weight load or reserved request into the reorder macro would also
+       take the macro's single write port from the lanes.
+     - minor
+     - The dispatcher counts broadcasts at the top's lane input registers
+       and waits 8 cycles after the 256th, against 2 from that register to
+       the bank write. Weight-load and reserved results are a zero flag per
+       reorder slot, never written to the macro.
+     - ``+test=weights``, ``+test=random`` runs (reserved mode, loads
+       between samples)
+   * - C5
+     - Six return entries behind each port's input register put 8,333
+       flip-flops in the top's ``clk`` domain, more than the 8,000 that
+       five chains of 1,600 hold. The queue's read-pointer mux also drove
+       137 bits into the oldest-slot grant, which missed the cycle by
+       4.3 ps in the synthesis estimate.
+     - serious
+     - The input register holds a return until the queue has room and counts
+       as the sixth position, ahead of a head register and a four-entry
+       buffer. Ready is raised only when the input register will be empty
+       or the queue holds fewer than five, so a held return always moves at
+       the next edge.
+     - ``+test=throughput`` at latencies 10 and 40 and ``+test=workload``
+       (the staggered pattern needs all six at eight columns), the scan
+       shift simulation and the floorplan and scan check (chains of 1,563
+       or 1,564)
+   * - C6
+     - A port gate driven by ``port_open`` alone closes only after the
+       reset has passed the synchronizer and the top's reset register, so
+       transfers could still complete at the third and fourth edges after
+       ``rst_n`` falls, against the interface's two. A shared AND of the
+       synchronizer output and ``port_open`` then put a second gate ahead
+       of each port gate, and the worst gated output missed its budget by
+       7.1 ps in the synthesis estimate.
+     - serious
+     - Each handshake output is one three-input AND of its output register,
+       the synchronizer output and its own copy of ``port_open``. The ten
+       copies load together. The synthesis estimate of the worst gated
+       output went to -2.7 ps, which is left to placement and repair.
+     - ``+test=reset_core``, ``+test=reset_both`` (no transfer from the
+       third edge), the four-state reset check
+   * - C7
+     - The lane's ``rst_n`` pin fans out to every flip-flop of the lane,
+       against the half period that every other lane input gets from the
+       pin to its first register.
+     - minor
+     - The lane registers ``rst_n`` at its pin, and ``port_open`` rises one
+       cycle later to cover it, 4 edges after the top's reset register
+       releases. The lane's input data registers and the top's crossbar
+       lane registers load every cycle, because a clock gate's enable would
+       arrive too late.
+     - ``+test=reset_core``, ``+test=reset_both``, the four-state reset
+       check
+   * - C8
+     - The select of the oldest reciprocal record fed the normalization
+       multipliers directly and limited the lane's clock.
+     - minor
+     - The oldest reciprocal waits in a head register. The divider is
+       restoring radix-4 at two digits a cycle and takes a sum every
+       seven cycles. At eight columns that limits a stream of one-pair
+       samples in a lane to one per seven cycles, against one per four from
+       the walker. No target covers that stream, and at four columns the
+       walker's one step per eight cycles is slower than the divider.
+     - ``+test=corner`` and ``+test=random`` runs (every result checked
+       bit for bit against the model), ``+test=latency``
+   * - C9
+     - A lane that waits for a result credit with a finished result needs a
+       result queue of its own beside the top's.
+     - minor
+     - A sample takes its result credit when it starts normalization, so
+       its result is sent as soon as it is formed.
+     - ``+test=random`` runs (random ``sres_ready`` back-pressure, results
+       held back)
+
+Status of the runs
+==================
+
+At commit 73ce3dc every testbench run named above passes at four columns
+except ``+test=reset_both``. That run stops at cycle 11196, where the cache
+model receives a texel request on port 0 (tag 001) that it does not expect
+after a reset. The same run passes with ``LANE_COLUMNS`` set to 8, so the
+failure is open for the column count as built.
