@@ -60,11 +60,15 @@ The top contains the request intake, the dispatcher and walker, the cache
 ports, the return crossbar, the reorder buffer and the register block.
 
 * ``tfu_request`` registers the sample request port and writes the descriptor
-  FIFO, 128 entries of 128 bits in two 128x64 one-read one-write macros.
+  FIFO, 128 entries of 128 bits in two 128x64 one-read one-write macros. It
+  selects the texture's pitch as it writes an entry and keeps it in the bits
+  that the request leaves reserved.
 * ``tfu_dispatch`` takes the oldest descriptor and allocates a reorder slot.
   It picks the lowest-numbered lane whose walker context is idle and for which
   it holds a descriptor credit, and sends the descriptor to both. It computes
-  the footprint's start address in a two-stage pipeline. Weight loads and
+  the footprint's start address in a two-stage pipeline, the row offset
+  y0 x pitch as four 16 x 4 products beside the sum of the texture base and
+  floor(x0 / 2), then the sum of those five terms. Weight loads and
   reserved-mode requests are handled here (see Weight loads and errors).
 * ``tfu_walker`` holds one context per lane and issues one step a cycle. A
   step is up to four consecutive pairs of one footprint row, for one lane. The
