@@ -359,8 +359,11 @@ Changes after the plan
 Status of the runs
 ==================
 
-At commit 73ce3dc every testbench run named above passes at four columns
-except ``+test=reset_both``. That run stops at cycle 11196, where the cache
-model receives a texel request on port 0 (tag 001) that it does not expect
-after a reset. The same run passes with ``LANE_COLUMNS`` set to 8, so the
-failure is open for the column count as built.
+At commit 73ce3dc every testbench run named above passed at four columns
+except ``+test=reset_both``, which stopped at cycle 11196 when the cache
+model received a texel request on port 0 (tag 001) that it did not expect
+after a reset. The cause was in the testbench: when both resets overlapped
+with ``rst_n`` falling first, it released ``rst_n`` before its 16-cycle
+minimum, so the block saw a reset shorter than the specification allows.
+The bench now holds ``rst_n`` for its minimum in that case (commit 1ea6a4b),
+and every run passes at four columns with no change to the RTL.
