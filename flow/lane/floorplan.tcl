@@ -25,7 +25,14 @@ source $tracks_script
 # The texel FIFO macros sit at the port edge (south) and the weight banks at
 # the north corners, one of each at either end of the lane. Every macro pin is
 # on the macro's west edge, so the west-end macros are mirrored to face the
-# lane centre.
+# lane centre. The east-end macros stand back from the edge to the nearest
+# multiple of the 2.7 um M5 strap pitch, as the west-end ones do at 0, so
+# that a VDD and a VSS strap pass close to each macro's centre. The drop
+# analysis feeds a macro's current in at its centre, and with a strap 1 um
+# away the east FIFO's thin M4 supply bars cost 1.7 mV, a quarter of the
+# lane's drop limit. The gap at the edge is narrower than the macro halo, so
+# it gets no rows.
+set strap_pitch 2.7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -49,7 +56,8 @@ foreach inst [$block getInsts] {
   if {$west} {
     place_macro -macro_name $name -location [list 0 $y] -orientation MY
   } else {
-    place_macro -macro_name $name -location [list [expr {$width - $size_x}] $y] -orientation R0
+    set x [expr {floor(($width - $size_x) / $strap_pitch) * $strap_pitch}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
   }
   $inst setPlacementStatus FIRM
 }
@@ -94,7 +102,7 @@ set_io_pin_constraint -pin_names $control \
 # spacing at the edge.
 set strap_clearance 0.2
 set excluded {}
-for {set vss 1.35} {$vss < $width} {set vss [expr {$vss + 2.7}]} {
+for {set vss 1.35} {$vss < $width} {set vss [expr {$vss + $strap_pitch}]} {
   set west [expr {max(0.0, $vss - 0.108 - $strap_clearance)}]
   set east [expr {min($width, $vss + 0.288 + 0.108 + $strap_clearance)}]
   lappend excluded -exclude bottom:$west-$east
