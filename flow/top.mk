@@ -7,8 +7,18 @@ TOP_TCL := $(COMMON_TCL)
 # HARDENED LANE
 # The lane's abstract and timing views, from the lane's own flow.
 LANE_VIEWS ?= $(LANE)/views
-LANE_LEF := $(LANE_VIEWS)/tfu_lane.lef
+LANE_LEF ?= $(TOP)/lane/tfu_lane.lef
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner).lib)
+
+# The lanes' abstract for the top's router keeps their real shapes near the
+# edges, so that the router can reach their pins. The lane's own flow is
+# never started from here, so its database is followed by checksum.
+$(TOP)/stamps/lane_abstract: FORCE
+	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/common/platform.tcl)
+
+$(TOP)/lane/tfu_lane.lef: $(TOP)/stamps/lane_abstract
+	@mkdir -p $(@D) $(TOP)/logs
+	LANE_DB=$(LANE)/6_final.odb LEF=$@ $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
 
 # Power of one lane for the static drop at the top, SRAMs included, from the
 # lane's placed power report, or the plan's estimate before that exists.
@@ -25,7 +35,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -34,6 +44,7 @@ top-pdn: $(TOP)/3_2_pdn.odb
 top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 top-ir: $(TOP)/reports/4_place_ir.rpt
 top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/5_2_route.odb
 
 # SYNTHESIS
 # The lanes are black boxes timed by their slow view.
@@ -51,7 +62,7 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth
 	@cat $(TOP)/synth/vt.rpt
 
 # LAYOUT STAGES
-$(TOP)/stamps/floorplan: FORCE | $(TOP)/synth/synth.v
+$(TOP)/stamps/floorplan: FORCE | $(TOP)/synth/synth.v $(LANE_LEF)
 	$(call checksum,flow/top/floorplan.tcl $(TOP_TCL) $(TOP)/synth/synth.v $(TOP_SDC) $(LANE_LEF))
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
@@ -88,6 +99,13 @@ $(TOP)/stamps/cts: FORCE | $(TOP)/4_place.odb
 
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) CTS_ARGS="$(CTS_ARGS)" $(call layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log)
+
+# ROUTING
+$(TOP)/stamps/route: FORCE | $(TOP)/5_cts.odb
+	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb)
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(TOP_ENV) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
 
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl

@@ -117,7 +117,7 @@ check_power_grid -net VSS
 # cannot be reached, and pins crowded beside a strap overflow global routing.
 # Each group of edge pins is spread again, in port order, evenly over the
 # free M7 tracks of its span.
-set keep_out 0.1
+set keep_out 0.2
 set blocked {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
