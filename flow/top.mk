@@ -35,7 +35,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -45,6 +45,7 @@ top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 top-ir: $(TOP)/reports/4_place_ir.rpt
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/6_final.odb $(TOP)/reports/6_final.png
 
 # SYNTHESIS
 # The lanes are black boxes timed by their slow view.
@@ -107,9 +108,23 @@ $(TOP)/stamps/route: FORCE | $(TOP)/5_cts.odb
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
 
+# ECO
+# Always run on the routed database, so that the final database has one
+# origin whether or not it changes anything.
+$(TOP)/stamps/eco: FORCE | $(TOP)/5_2_route.odb
+	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb)
+
+$(TOP)/6_final.odb: $(TOP)/stamps/eco
+	$(TOP_ENV) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
+
+$(TOP)/6_final.def: $(TOP)/6_final.odb
+
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(LANE_LEF) IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(TOP)/logs/4_place_image.log 2>&1
+
+$(TOP)/reports/6_final.png: $(TOP)/6_final.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/6_final.def BLOCK_LEFS=$(LANE_LEF) IMAGE=$@ $(PIN) openroad -no_init -exit flow/common/image.tcl > $(TOP)/logs/6_final_image.log 2>&1
 
 # STATIC IR AT PLACEMENT
 $(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl $(wildcard $(LANE_POWER_REPORT))

@@ -1,0 +1,113 @@
+source flow/common/corners.tcl
+source flow/top/reports.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M2-M7
+extract_parasitics -ext_model_file $rcx_rules
+
+# The port budgets count from a register near the mean clock arrival, which
+# is chosen when the SDC is read, so it is read again on extracted wires.
+# Loads set by the SDC are timed right only after a new extraction.
+read_constraints
+extract_parasitics -ext_model_file $rcx_rules
+
+set block [ord::get_db_block]
+
+# VIOLATIONS
+# The stage always runs, so that the final database has one origin. It
+# repairs only the kinds of violation that the extracted routes show at the
+# slow or fast corner, since a setup repair without a failing path still
+# resizes the whole design. Extraction drops the router's patches from the
+# database in memory, so an unchanged layout is taken over as it was saved,
+# and a changed one is routed again before it is saved.
+proc failing_paths {kind} {
+  set count 0
+  foreach scene {slow fast} {
+    with_output_to_variable text {
+      report_checks -path_delay $kind -scenes $scene -format end -group_path_count 1000 -slack_max 0
+    }
+    incr count [regexp -all {VIOLATED} $text]
+  }
+  return $count
+}
+
+proc violations {} {
+  return [list [failing_paths max] [failing_paths min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+
+lassign [violations] setup hold electrical
+puts "eco: $setup setup, $hold hold and $electrical slew or load violations on the routed database"
+
+if {$setup + $hold + $electrical == 0} {
+  file copy -force $build/5_2_route.odb $build/6_final.odb
+  file copy -force $build/5_2_route.def $build/6_final.def
+} else {
+  # Pins and places of every net before the repair, to find the nets that it
+  # touched.
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getOrient] {*}[$inst getLocation]]
+    }
+    return [lsort $pins]
+  }
+  set before_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before_pins [$net getName] [net_pins $net]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design
+  }
+  if {$setup > 0} {
+    repair_timing -setup -setup_margin 5
+  }
+  if {$hold > 0} {
+    repair_timing -hold -hold_margin 3
+  }
+  detailed_placement
+
+  # Wires of every net whose pins changed or moved are taken out, so that the
+  # router connects it afresh.
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  save_stage 6_final
+  extract_parasitics -ext_model_file $rcx_rules
+  read_constraints
+  extract_parasitics -ext_model_file $rcx_rules
+  lassign [violations] setup hold electrical
+  puts "eco: $setup setup, $hold hold and $electrical slew or load violations after the repair"
+}
+
+# REPORTS
+report_stage 6_final
+report_clock_arrivals 6_final
+check_antennas -report_file $build/reports/6_final_antenna.rpt
