@@ -35,7 +35,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco top-gds top-views
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -46,6 +46,8 @@ top-ir: $(TOP)/reports/4_place_ir.rpt
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/6_final.odb $(TOP)/reports/6_final.png
+top-gds: $(TOP)/6_final.gds
+top-views: $(TOP)/views/ordesa_tfu.lef
 
 # SYNTHESIS
 # The lanes are black boxes timed by their slow view.
@@ -118,6 +120,26 @@ $(TOP)/6_final.odb: $(TOP)/stamps/eco
 	$(TOP_ENV) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
 
 $(TOP)/6_final.def: $(TOP)/6_final.odb
+
+# GDS
+# The top's cells from the kit, each lane from its own GDS, and the register
+# files as empty cells. The lane's GDS is followed by checksum, so that its
+# own flow is never started from here.
+LANE_GDS ?= $(LANE)/6_final.gds
+
+$(TOP)/stamps/gds: FORCE | $(TOP)/6_final.odb
+	$(call checksum,$(TOP)/6_final.def $(LANE_GDS) $(LANE_LEF) flow/top/gds.py)
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	$(PIN) $(KLAYOUT_PYTHON) flow/top/gds.py $(TOP)/6_final.def $(LANE_LEF) $(LANE_GDS) $@ > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+
+# VIEWS FOR HAND-OFF
+# One corner a session, as for the lane.
+TOP_CORNERS := slow typical fast
+
+$(TOP)/views/ordesa_tfu.lef: $(TOP)/6_final.odb flow/top/views.tcl $(TOP_CORNER_TCL) $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(foreach corner,$(TOP_CORNERS),$(TOP_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_$(corner).log) &&) true
 
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
