@@ -21,8 +21,10 @@ proc extracted_violations {} {
 
 if {![extracted_violations]} {
   puts "no ECO needed: the routed lane becomes the final one"
-  file copy -force $build/6_route.odb $build/6_final.odb
-  file copy -force $build/6_route.def $build/6_final.def
+  foreach suffix {odb def} {
+    file copy -force $build/6_route.$suffix $build/6_final.$suffix
+    file mtime $build/6_final.$suffix [clock seconds]
+  }
 } else {
   # REPAIR
   # Sizing and buffering on extracted parasitics, then an incremental route
