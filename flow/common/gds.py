@@ -19,11 +19,14 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(kit, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
 ] + [os.path.join(kit, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")]
+lefdef.lef_files += os.environ.get("BLOCK_LEFS", "").split()
 
 # CELLS
-# Standard cells take their layout from the kit's GDS. The macros have none
-# and stay empty cells, black boxes for the decks.
+# Standard cells take their layout from the kit's GDS and hardened blocks
+# from their own (BLOCK_GDS). The SRAMs have none and stay empty cells, black
+# boxes for the decks.
 lefdef.macro_layout_files = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
+lefdef.macro_layout_files += os.environ.get("BLOCK_GDS", "").split()
 lefdef.macro_resolution_mode = 2
 
 layout = db.Layout()
