@@ -7,17 +7,13 @@ source $rc_script
 
 # OUTLINE
 # The core is sized for 48% utilization (cells, taps and macros over the
-# core) after scan, clock tree and repair:
-#   synthesized cells                     4,660 um2
-#   scan flops, 4,430 at 0.073 um2 more     320 um2
-#   taps, end caps, port buffers, repair    280 um2
-#   four SRAMs                            1,870 um2
-#   placed                                7,130 um2, 46.6% of the core
-#   clock tree and hold buffers, about      300 um2, 48.5% of the core
+# core) after scan, clock tree and repair. The routed lane of run lane-r2
+# (four columns) holds 4,562 um2 of cells, 42 um2 of taps and 1,870 um2 of
+# SRAMs, 6,474 um2 in all, which needs 13,488 um2 of core at 48%.
 # A 2:1 outline on whole sites (0.054 um) and rows (0.27 um) gives
-# 174.96 x 87.48 um (3,240 sites by 324 rows, 15,306 um2).
-set width 174.96
-set height 87.48
+# 164.16 x 82.08 um (3,040 sites by 304 rows, 13,474 um2).
+set width 164.16
+set height 82.08
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $tracks_script
 

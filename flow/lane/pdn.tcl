@@ -14,8 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # a net every 5.4 um, VSS halfway between two VDD straps, VDD first and last.
 # The pattern is symmetric about the lane's horizontal centre line, so a lane
 # mirrored about x (MX) has its VDD and VSS straps in the same rows as one in
-# R0. With the 87.48 um lane, VDD strap centres lie at 0.54 + 5.4 k um
-# (k = 0..16) and VSS at 3.24 + 5.4 k um (k = 0..15).
+# R0. With the 82.08 um lane, VDD strap centres lie at 0.54 + 5.4 k um
+# (k = 0..15) and VSS at 3.24 + 5.4 k um (k = 0..14).
 #
 # Static IR at placement set the M5 width and both pitches. With the
 # vectorless 92 mW of the placed lane, stock 0.12 um M5 pairs every 5.4 um
