@@ -47,6 +47,7 @@ module tfu_cache
   longint weight_requests = 0;
   int hold_next = 0;                                  // extra latency of the next texel request
   int hold_lane = 0;                                  // for this lane
+  logic [LANES-1:0] held_lanes = '0;                  // texel returns of these lanes wait
   int lane_of_pair [pair_addr_t];                     // lane in the tag of the last request for a pair
   longint lane_requests [LANES];
   int errors = 0;
@@ -171,7 +172,8 @@ module tfu_cache
     int candidates [$];
 
     for (int index = 0; index < pending[port].size(); index++) begin
-      if (pending[port][index].due <= cycle) begin
+      if (pending[port][index].due <= cycle
+          && !(!pending[port][index].tag[8] && held_lanes[pending[port][index].tag[7:6]])) begin
         candidates.push_back(index);
         if (!reorder) break;
       end

@@ -745,6 +745,23 @@ module tfu_tb;
       end
     end
 
+    // Four one-pair samples in each lane, with their returns held back until all
+    // are fetched. The lanes then end their samples within a few cycles of each
+    // other, and the reorder buffer writes one result a cycle. The lane released
+    // last in each round finds the other lanes' results waiting.
+    for (int round = 0; round < LANES; round++) begin
+      wait_idle();
+      u_cache.held_lanes = '1;
+      for (int index = 0; index < 4 * LANES; index++) begin
+        send(stim.box(1 + index % 2, 1, 2 * index + round, round, index % 4, 8'd255, 8'd200, 8'd255, 8'd255));
+      end
+      repeat (200) @(posedge clk);
+      u_cache.held_lanes = '0;
+      u_cache.held_lanes[round] = 1'b1;
+      repeat (3) @(posedge clk);
+      u_cache.held_lanes = '0;
+    end
+
     // Errors
     send(stim.reserved());
     send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
@@ -1174,6 +1191,8 @@ module tfu_tb;
     end
     $display("run %s: %0d requests, %0d results, %0d texel pairs, %0d weight words, %0d cycles",
              test_name, accepted, result_count, u_cache.texel_requests, u_cache.weight_requests, cycle);
+    $display("run %s: texel pairs by lane %0d %0d %0d %0d", test_name, u_cache.lane_requests[0],
+             u_cache.lane_requests[1], u_cache.lane_requests[2], u_cache.lane_requests[3]);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
