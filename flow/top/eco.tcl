@@ -95,11 +95,17 @@ if {$setup + $hold + $electrical == 0} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  save_stage 6_final
+  if {[dict size $touched] == 0} {
+    # The repair changed nothing, so the saved routed top stands.
+    file copy -force $build/5_2_route.odb $build/6_final.odb
+    file copy -force $build/5_2_route.def $build/6_final.def
+  } else {
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    save_stage 6_final
+  }
   extract_parasitics -ext_model_file $rcx_rules
   read_constraints
   extract_parasitics -ext_model_file $rcx_rules
