@@ -16,6 +16,10 @@ layout = $(PIN) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(
 # The tree builder spends skew on timing unless -max_skew bounds it.
 CTS_ARGS := -max_skew 20
 
+# ABSTRACT WITH EXACT EDGES
+# Real shapes within 1 um of the block's edges, every layer closed inside.
+EDGE_ABSTRACT_ARGS := -bloat_factor 0 -edge_detail 1.0
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_TOOL) --version
