@@ -14,11 +14,11 @@ LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner)
 # edges, so that the router can reach their pins. The lane's own flow is
 # never started from here, so its database is followed by checksum.
 $(TOP)/stamps/lane_abstract: FORCE
-	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/common/platform.tcl)
+	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/common/platform.tcl,$(EDGE_ABSTRACT_ARGS))
 
 $(TOP)/lane/tfu_lane.lef: $(TOP)/stamps/lane_abstract
 	@mkdir -p $(@D) $(TOP)/logs
-	LANE_DB=$(LANE)/6_final.odb LEF=$@ $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
+	LANE_DB=$(LANE)/6_final.odb LEF=$@ ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
 
 # Power of one lane for the static drop at the top, SRAMs included, from the
 # lane's placed power report, or the plan's estimate before that exists.

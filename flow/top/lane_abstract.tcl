@@ -7,6 +7,6 @@ read_db $::env(LANE_DB)
 
 # The router of the top reaches each lane pin from outside the lane. With
 # every layer closed over the whole lane, the obstruction overlaps the pins
-# and leaves no legal way in, so the lane's real shapes are kept within 1 um
-# of its edges and only the rest is closed.
-write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $::env(LEF)
+# and leaves no legal way in, so the abstract keeps the lane's real shapes
+# near its edges and closes only the rest.
+write_abstract_lef {*}$::env(ABSTRACT_ARGS) $::env(LEF)
