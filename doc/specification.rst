@@ -788,8 +788,12 @@ instead. These are the lane's input data registers (``ret_weight``,
 half a period late, and the top's crossbar lane registers, whose enable would
 come after the whole grant.
 
-A gated register keeps its value, so the design behaves the same with or
-without the gates.
+In the lane every gated register also carries its enable in the RTL, so
+the lane behaves the same with or without its gates. In the top the walker
+contexts and the return queues' input and head registers hold their value
+through the gate alone. In function mode the two are the same. With
+``scan_en`` high every gate is open, and those registers then load on every
+edge, which only matters while the chains shift.
 
 
 Floorplan

@@ -57,3 +57,49 @@ reason = "behavioural model of a hard macro, which the layout takes as a black b
 [[mutants.keep]]
 module = "fakeregfile_64x64"
 reason = "behavioural model of a hard macro, which the layout takes as a black box; its logic is not the design's"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tfu_accumulate"
+text = ["if (product_valid) begin", "if (pair_valid) begin", "if (held_write) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_lane"
+text = ["if (norm_valid) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_lane_fifo"
+text = ["if (bypass_load) begin", "if (read_second) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_lane_sequencer"
+text = ["if (issue) begin", "if (weight_valid) begin", "if (read) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_mac_column"
+text = ["if (weight_load) begin", "if (enable) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_normalize"
+text = ["if (start) begin", "if (partial_valid) begin", "if (product_valid) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_reciprocal"
+text = ["if (busy) begin", "if (head_load) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_weight_2d"
+text = ["if (pair_valid) begin", "if (tap_valid) begin", "if (product_load) begin", "if (operand_second) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
+
+[[coverage.exclude]]
+module = "tfu_weight_bank"
+text = ["if (capture) begin"]
+reason = "the register's clock gate takes the same enable, so the else arm runs only while scan_en holds the gate open, and in silicon that shifts the scan chains"
