@@ -3,7 +3,7 @@
 # them. A step that needs a file which an earlier step failed to make fails
 # at once, so a failed placement is not retried.
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early
+CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -23,7 +23,11 @@ ci:
 
 # FUNCTION
 ci-function:
-	signoff run signoff/ordesa_tfu.toml --only lock,design,bench,mutants --out $(CI)/function
+	signoff run signoff/ordesa_tfu.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
+
+# The lane's coverage counts its own RTL, reached through the top's bench.
+ci-lane-coverage:
+	signoff run signoff/tfu_lane.toml --only lock,coverage --out $(CI)/coverage_lane
 
 # LANE THROUGH GLOBAL PLACEMENT
 ci-lane-place: lane-place
