@@ -1,0 +1,79 @@
+# SIGN-OFF
+# Every level is built to its GDS and views, the lane first, since the top
+# reads the lane's. Then the sign-off command runs at each level, followed by
+# the project's own checks. Every check runs even after an earlier one
+# failed, and the last line counts them.
+CHECKS := $(BUILD)/checks
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
+  scan-shift-lane scan-shift-top reset-xstate
+
+.PHONY: signoff signoff-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
+
+signoff: signoff-build
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step SCAN_TOP_STAGE=6_final; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-build:
+	$(MAKE) --no-print-directory lane-gds lane-views
+	$(MAKE) --no-print-directory top-gds top-views
+
+# SIGN-OFF COMMAND
+# Only SIGNOFF PASS counts. An open verdict also exits 0.
+# $(call signoff_run,name)
+define signoff_run
+	@mkdir -p $(CHECKS)
+	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)_release > $(CHECKS)/signoff_$(1).log 2>&1; \
+	  status=$$?; tail -3 $(CHECKS)/signoff_$(1).log; \
+	  [ $$status -eq 0 ] && tail -1 $(CHECKS)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
+endef
+
+signoff-lane:
+	$(call signoff_run,tfu_lane)
+
+signoff-top:
+	$(call signoff_run,ordesa_tfu)
+
+# FLAT TIMING
+# The top's netlist linked with the lanes' netlists, each level with its own
+# parasitics, in one session for each mode and corner.
+FLAT_TIMING := $(CHECKS)/flat_timing
+FLAT_TOP_VIEWS ?= $(TOP)/views
+FLAT_CASES := func-slow func-fast shift-slow shift-fast
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_CASES))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
+
+$(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
+	@mkdir -p $(FLAT_TIMING)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  MODE=$$mode CORNER=$$corner \
+	  TOP_NETLIST=$(FLAT_TOP_VIEWS)/ordesa_tfu.v TOP_SPEF=$(FLAT_TOP_VIEWS)/ordesa_tfu_$$corner.spef \
+	  LANE_NETLIST=$(LANE_VIEWS)/tfu_lane.v LANE_SPEF=$(LANE_VIEWS)/tfu_lane_$$corner.spef \
+	  $(PIN) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(func|shift) +(slow|fast) +(setup|hold) +WNS|^FLAT TIMING' $(FLAT_TIMING)/$*.log; \
+	  [ $$status -eq 0 ] && grep -q '^FLAT TIMING PASS' $(FLAT_TIMING)/$*.log
+
+# SLVT SHARE
+vt-share:
+	tclsh scripts/vt_share.tcl tfu_lane=$(LANE)/6_final.def ordesa_tfu=$(TOP)/6_final.def
+
+# TOP CHANNELS
+channels:
+	DEF=$(TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
+
+# FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUTS
+floorplan-final:
+	LEVEL=tfu_lane DEF=$(LANE)/6_final.def $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=ordesa_tfu DEF=$(TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
