@@ -10,7 +10,7 @@
   "model": "model/tfu_model_pkg.sv",
   "macros": ["tfu_lane", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/ordesa_tfu_func.sdc", "constraints/ordesa_tfu_shift.sdc"]},
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/ordesa_tfu_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

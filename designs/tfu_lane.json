@@ -9,7 +9,7 @@
   "model": "model/tfu_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/lane.mk", "sdc": ["constraints/tfu_lane_func.sdc", "constraints/tfu_lane_shift.sdc"]},
+  "flow": {"config": "flow/lane.mk", "sdc": ["constraints/tfu_lane_func.sdc"]},
   "goal": {"figure": "bench_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
