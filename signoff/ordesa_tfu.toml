@@ -1,4 +1,4 @@
-include = "signoff/ordesa_tfu.limits.toml"
+include = ["signoff/ordesa_tfu.limits.toml", "signoff/ordesa_tfu_power.toml"]
 design = "designs/ordesa_tfu.json"
 patience = 3
 
