@@ -164,7 +164,8 @@ Ports
      - scan chain outputs, tied low in the RTL
 
 ``scan_en`` must be 0 in functional operation, and ``scan_in`` is then
-ignored. The scan chains and their clocks are listed in the specification.
+ignored. ``scan_out`` is then not part of the function: it is low in the RTL
+and follows the last flip-flop of each chain in the netlist. The scan chains and their clocks are listed in the specification.
 
 
 Valid and ready

@@ -308,7 +308,7 @@ module tfu_tb;
     end
   end
 
-  // READY AND TIED OUTPUTS
+  // READY OUTPUTS
   // The descriptor FIFO holds 128 requests, so the port must take a request
   // while fewer than that are outstanding. A return queue with no traffic
   // for 32 cycles has drained into its lane.
@@ -320,9 +320,6 @@ module tfu_tb;
 
   always @(posedge clk) begin
     if (expected.size() == 0) empty_seen = 1;
-    if (check_enable && scan_out !== '0) begin
-      fail($sformatf("scan_out is %h outside scan", scan_out));
-    end
     for (int port = 0; port < PORTS; port++) begin
       return_quiet[port] = (cret_valid[port] === 1'b1) ? 0 : return_quiet[port] + 1;
     end
