@@ -22,7 +22,7 @@ sdc = ["constraints/ordesa_tfu_shift.sdc"]
 # MACROS
 [[macro]]
 name = "tfu_lane"
-lef = "$lane/views/tfu_lane.lef"
+lef = "build/ordesa_tfu/lane/tfu_lane.lef"                  # the abstract the top was placed and routed with
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/views/tfu_lane_slow.lib", typical = "$lane/views/tfu_lane_typical.lib", fast = "$lane/views/tfu_lane_fast.lib" }
 
@@ -55,11 +55,11 @@ scheme = "qualified"
 from = ["u_config.access_addr", "u_config.access_write", "u_config.access_wdata", "u_registers.read_data"]
 reason = "holding registers without reset, stable while the request or acknowledge level that enables their use is high"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the resets reach no chain until capture"
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[31]", "sreq_data[96]", "sreq_data[97]", "sreq_data[98]", "sreq_data[99]", "sreq_data[100]", "sreq_data[101]", "sreq_data[102]", "sreq_data[103]", "sreq_data[104]", "sreq_data[105]", "sreq_data[106]", "sreq_data[107]", "sreq_data[108]", "sreq_data[109]", "sreq_data[110]", "sreq_data[111]", "sreq_data[112]", "sreq_data[113]", "sreq_data[114]", "sreq_data[115]", "sreq_data[116]", "sreq_data[117]", "sreq_data[118]", "sreq_data[119]", "sreq_data[120]", "sreq_data[121]", "sreq_data[122]", "sreq_data[123]", "sreq_data[124]", "sreq_data[125]", "sreq_data[126]", "sreq_data[127]"]
+reason = "ignored by specification: the reserved request bits, the byte offset of the register address, and write-data bit 31, which no register holds"
 
 # SCAN
 [[inserted]]
