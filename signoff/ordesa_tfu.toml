@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 lane = "build/tfu_lane"
+lane_abstract = "build/ordesa_tfu/lane/tfu_lane.lef"   # the abstract the top was placed and routed with
 
 [files]
 synth = "build/ordesa_tfu/synth/synth.v"
@@ -22,7 +23,7 @@ sdc = ["constraints/ordesa_tfu_shift.sdc"]
 # MACROS
 [[macro]]
 name = "tfu_lane"
-lef = "build/ordesa_tfu/lane/tfu_lane.lef"                  # the abstract the top was placed and routed with
+lef = "$lane_abstract"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/views/tfu_lane_slow.lib", typical = "$lane/views/tfu_lane_typical.lib", fast = "$lane/views/tfu_lane_fast.lib" }
 
