@@ -47,6 +47,45 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# MACRO SUPPLY VIAS
+# The SRAMs' supply bars are 0.096 um tall, and pdngen fills each crossing
+# with an M4 pad of the bar's height, four times M4's minimum width, which
+# the deck's rule M4.W.3 forbids. Inside the lane the pads lie within the
+# black boxes' pins, which the lane's drc leaves to the abstract; at the top
+# the lane is a hardened block and every pad counted (60 markers in 89
+# windows of the first top run). Each such via is replaced by the single
+# cut row with an M4 pad of the minimum width that the core grid's stacks
+# already use, centred on the bar.
+set narrow [$block findVia via4_5_216_46_1_1_250_58]
+if {$narrow eq "NULL"} {
+  error "the core grid's single-row M4 to M5 via is missing"
+}
+set swapped 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set wide {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" &&
+          [string match via4_5_*_96_* [[$box getBlockVia] getName]]} {
+        lappend wide $box
+      }
+    }
+    foreach box $wide {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $narrow $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "macro supply vias with a minimum-width M4 pad: $swapped"
+if {$swapped == 0} {
+  error "no macro supply via was found to replace"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
