@@ -11,14 +11,18 @@ LANE_LEF ?= $(TOP)/lane/tfu_lane.lef
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner).lib)
 
 # The lanes' abstract for the top's router keeps their real shapes near the
-# edges, so that the router can reach their pins. The lane's own flow is
-# never started from here, so its database is followed by checksum.
+# edges, so that the router can reach their pins, and gives each pin the
+# lane's own metal that overlaps it (flow/top/abstract_pins.py). The lane's
+# own flow is never started from here, so its database is followed by
+# checksum.
 $(TOP)/stamps/lane_abstract: FORCE
-	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/common/platform.tcl,$(EDGE_ABSTRACT_ARGS))
+	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/top/abstract_pins.py flow/common/platform.tcl,$(EDGE_ABSTRACT_ARGS))
 
 $(TOP)/lane/tfu_lane.lef: $(TOP)/stamps/lane_abstract
 	@mkdir -p $(@D) $(TOP)/logs
-	LANE_DB=$(LANE)/6_final.odb LEF=$@ ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
+	LANE_DB=$(LANE)/6_final.odb LEF=$(TOP)/lane/tfu_lane_edges.lef ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
+	python3 flow/top/abstract_pins.py $(TOP)/lane/tfu_lane_edges.lef $@ > $(TOP)/logs/abstract_pins.log 2>&1 || { cat $(TOP)/logs/abstract_pins.log; exit 1; }
+	@cat $(TOP)/logs/abstract_pins.log
 
 # Power of one lane for the static drop at the top, SRAMs included, from the
 # lane's placed power report, or the plan's estimate before that exists.
@@ -26,8 +30,8 @@ LANE_POWER_REPORT := $(LANE)/reports/4_place_power.rpt
 LANE_POWER_MW ?= $(or $(shell awk '$$1 == "Total" { printf "%.1f", $$5 * 1000 }' $(LANE_POWER_REPORT) 2>/dev/null),30)
 
 # The top runs beside the lane on cores of its own.
-TOP_THREADS ?= 4
-TOP_CPUS ?= 8-11
+TOP_THREADS ?= 6
+TOP_CPUS ?= 8-13
 $(TOP)/%: PIN := taskset -c $(TOP_CPUS)
 
 TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
