@@ -79,6 +79,16 @@ reached routing. The records beside this file give cause and fix.
      - 0
      - 0
      - 13,474 um2 core, 47.9%
+   * - lane-r5
+     - lane
+     - 73ce3dc, e38d7d3, 4 columns
+     - sign-off, PASS
+     - +30.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 13,474 um2 core, 47.9%
    * - top-r1
      - top
      - 7f46490, c660225
