@@ -7,18 +7,33 @@ obstruction, that metal belongs to no net, so the end-of-line keep-out of the
 pin's inner end falls on it, and the routing check of the top marks both
 corners of each such pin (460 markers on M5 in run top-r1).
 
-Metal that overlaps a pin on the same layer is that pin's net: in the lane it
-would otherwise be a short, which the lane's own routing check rules out. Each
+Metal that overlaps a signal pin on the same layer is that pin's net: in the
+lane it would otherwise be a short, which the lane's own routing check rules
+out. Supply pins keep their shapes: the rails that run into them stay
+obstructions, so that the supply pins remain the straps that the top's grid
+and drop analysis join. Each
 obstruction rectangle that overlaps the pins of exactly one name is moved into
 that pin's first port; a copy of a pin rectangle is dropped. The closure
 over the lane's inside (more than 2 um in both directions) and any rectangle
 over pins of two names stay obstructions, since no one net owns them.
+
+The abstract has no cut layers, so the top's router cannot see the lane's own
+via under a pin, and with a pin's whole metal to land on it dropped its own
+via beside the lane's (17 V4 and 1 V5 spacing markers in the deck at the top,
+run top-r2's first DRC). The metal layers on either side of each signal pin
+are therefore closed over the pin's footprint, 0.05 um wider on each side,
+short of any supply pin there: the top reaches the pin on its own layer from
+outside the lane.
 
     python3 abstract_pins.py IN.lef OUT.lef
 """
 
 import collections
 import sys
+
+
+NEIGHBOURS = {"M3": ("M2", "M4"), "M5": ("M4", "M6")}
+FOOTPRINT_MARGIN = 0.05
 
 
 def overlaps(a, b):
@@ -29,6 +44,7 @@ def parse(lines):
     """Pin and obstruction rectangles by layer, with the line of each."""
     pins = collections.defaultdict(list)  # layer: [(rect, pin)]
     obstructions = []  # (line index, layer, rect)
+    supplies = set()
     section, pin, layer = None, None, None
     for index, line in enumerate(lines):
         words = line.split()
@@ -36,6 +52,8 @@ def parse(lines):
             continue
         if words[0] == "PIN":
             section, pin = "pin", words[1]
+        elif words[0] == "USE" and section == "pin" and words[1] in ("POWER", "GROUND"):
+            supplies.add(pin)
         elif words[0] == "OBS":
             section = "obs"
         elif words[0] == "END" and section == "pin" and len(words) > 1 and words[1] == pin:
@@ -52,12 +70,16 @@ def parse(lines):
                 obstructions.append((index, layer, rect))
         elif words[0] in ("POLYGON", "PATH", "VIA") and section == "obs":
             raise SystemExit(f"line {index + 1}: an obstruction {words[0]} is not handled")
-    return pins, obstructions
+    supply_rects = collections.defaultdict(list)
+    for layer in pins:
+        supply_rects[layer] = [rect for rect, name in pins[layer] if name in supplies]
+        pins[layer] = [(rect, name) for rect, name in pins[layer] if name not in supplies]
+    return pins, obstructions, supply_rects
 
 
 def main(source, target):
     lines = open(source).read().split("\n")
-    pins, obstructions = parse(lines)
+    pins, obstructions, supply_rects = parse(lines)
     dropped, moved = set(), collections.defaultdict(list)  # pin: [(layer, rect)]
     kept = 0
     for index, layer, rect in obstructions:
@@ -71,6 +93,30 @@ def main(source, target):
         dropped.add(index)
         if not any(rect == pin_rect for pin_rect, owner in pins[layer] if owner == name):
             moved[name].append((layer, rect))
+
+    # Close the neighbouring layers over each signal pin's footprint.
+    footprints = collections.defaultdict(list)  # layer: [rect]
+    for layer, entries in pins.items():
+        if layer not in NEIGHBOURS:
+            continue
+        by_pin = collections.defaultdict(list)
+        for rect, name in entries:
+            by_pin[name].append(rect)
+        for rect, name in ((r, n) for n, rects in moved.items() for l, r in rects if l == layer):
+            by_pin[name].append(rect)
+        for rects in by_pin.values():
+            box = (min(r[0] for r in rects) - FOOTPRINT_MARGIN, min(r[1] for r in rects),
+                   max(r[2] for r in rects) + FOOTPRINT_MARGIN, max(r[3] for r in rects))
+            for neighbour in NEIGHBOURS[layer]:
+                # A supply pin on the neighbouring layer (the lane's M6
+                # straps) stays open for the top's grid: the closure stops
+                # short of it.
+                top = box[3]
+                for supply in supply_rects.get(neighbour, []):
+                    if overlaps(box, supply):
+                        top = min(top, supply[1] - FOOTPRINT_MARGIN)
+                if top > box[1]:
+                    footprints[neighbour].append((box[0], box[1], box[2], top))
 
     # Write the moved rectangles at the end of each pin's first port.
     out, section, pin, port_done = [], None, None, set()
@@ -87,6 +133,13 @@ def main(source, target):
                 out.append("        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;")
         if words and words[0] == "END" and len(words) > 1 and words[1] == pin:
             section = None
+        if words and words[0] == "OBS":
+            out.append(line)
+            for layer in sorted(footprints):
+                out.append(f"      LAYER {layer} ;")
+                for box in footprints[layer]:
+                    out.append("        RECT  " + " ".join(f"{value:.4f}" for value in box) + " ;")
+            continue
         out.append(line)
 
     # An OBS layer left with no rectangle is removed.
@@ -102,7 +155,8 @@ def main(source, target):
     copies = len(dropped) - sum(len(rects) for rects in moved.values())
     print(f"obstructions on pins: {len(dropped)} ({copies} copies of a pin dropped, "
           f"{len(dropped) - copies} moved into {len(moved)} pins); {kept} over several pins or the "
-          f"closure stay obstructions")
+          f"closure stay obstructions; footprints closed: "
+          + ", ".join(f"{len(boxes)} on {layer}" for layer, boxes in sorted(footprints.items())))
 
 
 if __name__ == "__main__":
