@@ -155,3 +155,9 @@ $(TOP)/reports/6_final.png: $(TOP)/6_final.odb flow/common/image.tcl
 # STATIC IR AT PLACEMENT
 $(TOP)/reports/4_place_ir.rpt: $(TOP)/4_place.odb flow/top/ir.tcl $(wildcard $(LANE_POWER_REPORT))
 	$(TOP_ENV) STAGE=4_place $(call layout,flow/top/ir.tcl,$(TOP)/logs/4_place_ir.log)
+
+# The bump model's strap points, which the drop analysis writes, become the
+# power sources of the top's sign-off configuration (a committed file).
+.PHONY: top-power-sources
+top-power-sources: $(TOP)/reports/4_place_ir.rpt scripts/power_sources_toml.py
+	python3 scripts/power_sources_toml.py $(TOP)/reports/power_sources.txt signoff/ordesa_tfu_power.toml

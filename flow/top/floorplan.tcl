@@ -73,7 +73,7 @@ foreach inst $lanes place $lane_places {
 }
 
 # SPINE MACROS
-# The descriptor FIFO and the reorder buffer stand at the spine's west end,
+# The descriptor FIFO and the reorder buffer stand in the spine's west part,
 # mirrored so that their pins face east towards the request and result
 # logic. A channel on the west side lets the edge pins reach over them.
 set spine_macros {}
@@ -91,13 +91,25 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
 # height. The spine's M5 strap pairs repeat every 2.16 um from 0.24 um, and a
 # pair beside the pin edge leaves the router no access point, so each macro
 # stands where its pin edge falls midway between two pairs.
+#
+# The two descriptor FIFO halves stand side by side from the west end, across
+# the first column of bumps. The reorder buffer stands under the second
+# column, 50 um east: each register file draws 8.3 mW in the sign-off's drop
+# check, and beside the FIFO halves the buffer lay 24 um from the nearest
+# column, where M8 alone carried its current sideways and it took the
+# worst drop of the die (1.50% VDD and 1.51% VSS of the top's 1.5%). The
+# bump columns stand 50 um apart over the seam between the lanes of a row.
 set macro_channel 5.0
 set strap_pitch 2.16
 set pin_phase 1.728
 set spine_bottom $lane_height
 set spine_top $north_y
+set bump_column [expr {($lane_width + $east_x) / 2.0 - 100.0}]
 set x $macro_channel
 foreach inst $spine_macros {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set x [expr {$bump_column - [um [[$inst getMaster] getWidth]] / 2.0}]
+  }
   set x [expr {ceil(($x - $pin_phase) / $strap_pitch - 1e-9) * $strap_pitch + $pin_phase}]
   set width [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]

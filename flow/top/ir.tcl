@@ -25,12 +25,13 @@ foreach inst [$block getInsts] {
 
 # BUMPS
 # VDD and VSS bumps stand on a 50 um pitch each and alternate every 25 um in
-# y. The columns stand over the seams between the two lanes of a row. A VDD
-# row runs along the spine's centre, over the register files, so every lane
-# has two rows of each rail. With the rows at 12.5 um either side of the
-# centre, one rail of each lane had a single row, and the worst drop on the
-# lanes' pins rose from 0.8% to 1.0% at 30 mW a lane (2.5% to 4.0% at 123).
-# A pad near the die's edge feeds only the straps inside the die.
+# y. The columns stand over the seams between the two lanes of a row, and
+# the rows straddle the spine's centre line 12.5 um either side, a VDD row
+# south of it and a VSS row north, so that a bump of each rail stands over
+# the register files. With a VDD row on the centre line the nearest VSS
+# bumps stood 25 um from the register files, which took the worst drop
+# (1.60% VSS of the top's 1.5% with the pads as strap points). A pad near
+# the die's edge feeds only the straps inside the die.
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "tfu_lane" ? $inst : [continue]}}]]
 set west_lane [[lindex $lanes 0] getBBox]
@@ -58,10 +59,16 @@ proc bump_positions {first_x first_y} {
   return $positions
 }
 
-set bumps(VDD) [bump_positions $seam_x $spine_y]
-set bumps(VSS) [bump_positions $seam_x [expr {$spine_y + $bump_pitch / 2.0}]]
+set bumps(VDD) [bump_positions $seam_x [expr {$spine_y - $bump_pitch / 4.0}]]
+set bumps(VSS) [bump_positions $seam_x [expr {$spine_y + $bump_pitch / 4.0}]]
 
-# Sign-off takes the same sources as points on the M9 straps under each pad.
+# Sign-off takes each bump as points on the M9 straps under its pad: every
+# strap of the rail that lies wholly under the pad, over the length that the
+# pad covers inside the strap, with a point a strap's width on a side every
+# 1.46 um or so (11 points over a full pad). A single point a strap at the
+# bump's centre read twice the drop of a pad's contact (run top-r2's first
+# drop check, 1.81% on VSS), and points beyond a strap's end are on no wire.
+set points_a_strap 11
 set sources [open $build/reports/power_sources.txt w]
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]
@@ -78,10 +85,22 @@ foreach net {VDD VSS} {
         continue
       }
       set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set width [expr {[$box getDX] / double($dbu)}]
+      set strap_low [expr {[$box yMin] / double($dbu)}]
+      set strap_high [expr {[$box yMax] / double($dbu)}]
       foreach bump $bumps($net) {
         lassign $bump x y
-        if {abs($strap_x - $x) <= $pad / 2.0} {
-          puts $sources [format "%s M9 %.3f %.3f" $net $strap_x $y]
+        if {abs($strap_x - $x) > ($pad - $width) / 2.0} {
+          continue
+        }
+        set low [expr {max($y - $pad / 2.0, $strap_low)}]
+        set high [expr {min($y + $pad / 2.0, $strap_high)}]
+        if {$high - $low < $width} {
+          continue
+        }
+        for {set k 0} {$k < $points_a_strap} {incr k} {
+          set point_y [expr {$low + $width / 2.0 + ($high - $low - $width) * $k / ($points_a_strap - 1)}]
+          puts $sources [format "%s M9 %.3f %.3f" $net $strap_x $point_y]
         }
       }
     }
