@@ -5,6 +5,7 @@ patience = 3
 [vars]
 lane = "build/tfu_lane"
 lane_abstract = "build/ordesa_tfu/lane/tfu_lane.lef"   # the abstract the top was placed and routed with
+lane_report = "build/signoff/tfu_lane_release/report.json"   # the lane's whole run, as make signoff-lane writes it
 
 [files]
 synth = "build/ordesa_tfu/synth/synth.v"
@@ -26,6 +27,7 @@ name = "tfu_lane"
 lef = "$lane_abstract"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/views/tfu_lane_slow.lib", typical = "$lane/views/tfu_lane_typical.lib", fast = "$lane/views/tfu_lane_fast.lib" }
+report = "$lane_report"
 
 [[macro]]
 name = "fakeregfile_128x64"
