@@ -4,13 +4,16 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
-extract_parasitics -ext_model_file $rcx_rules
+# Only -for_timing hands the extracted wires to timing at once. Without it
+# this stage timed the routed top with no wire load at all, and counted
+# hold violations that sign-off did not see, up to top-r2's first run.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # The port budgets count from a register near the mean clock arrival, which
 # is chosen when the SDC is read, so it is read again on extracted wires.
 # Loads set by the SDC are timed right only after a new extraction.
 read_constraints
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 set block [ord::get_db_block]
 
@@ -32,9 +35,24 @@ proc failing_paths {kind} {
   return $count
 }
 
+# Sign-off judges slew and load on every net in each mode, the scan enable's
+# too, which the function mode holds at 0 by case analysis, so that no slew
+# reaches its tree here. The electrical count and repair therefore run with
+# that case analysis lifted (run top-r2's first electrical check read
+# 0.317 ns at u_lane0/scan_en against the lane view's 0.311).
+proc scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc violations {} {
-  return [list [failing_paths max] [failing_paths min] \
-    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  set setup [failing_paths max]
+  set hold [failing_paths min]
+  scan_enable_free {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  return [list $setup $hold $electrical]
 }
 
 lassign [violations] setup hold electrical
@@ -65,7 +83,9 @@ if {$setup + $hold + $electrical == 0} {
   remove_fillers
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design
+    scan_enable_free {
+      repair_design
+    }
   }
   if {$setup > 0} {
     repair_timing -setup -setup_margin 5
@@ -106,9 +126,9 @@ if {$setup + $hold + $electrical == 0} {
     detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
     save_stage 6_final
   }
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
   read_constraints
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
   lassign [violations] setup hold electrical
   puts "eco: $setup setup, $hold hold and $electrical slew or load violations after the repair"
 }

@@ -70,9 +70,11 @@ save_stage 5_2_route
 
 # REPORTS
 # Extraction drops the router's patches from the database, so it follows the
-# save. The SDC is read again on extracted wires, as in the ECO stage.
-extract_parasitics -ext_model_file $rcx_rules
+# save. The SDC is read again on extracted wires, as in the ECO stage. Only
+# -for_timing hands the extracted wires to timing at once; without it the
+# reports of runs up to top-r2's first saw no wire load at all.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage 5_2_route
 report_clock_arrivals 5_2_route
