@@ -355,6 +355,19 @@ Changes after the plan
        its result is sent as soon as it is formed.
      - ``+test=random`` runs (random ``sres_ready`` back-pressure, results
        held back)
+   * - C10
+     - The plan puts the reorder-buffer macro beside the descriptor FIFO at
+       the spine's west end. The sign-off's drop check draws 8.3 mW from
+       each register file (Liberty's 5.8 mW plus the specification's
+       2.5 mW), and there the buffer stood 24 um from the nearest bump
+       column, with M8 alone carrying its current sideways: 1.50% VDD and
+       1.51% VSS against the top's 1.5%.
+     - minor
+     - The reorder-buffer macro stands under the second bump column, about
+       62 um from the west edge; the FIFO halves stay at the west end under
+       the first. The 33 um between them holds rows of standard cells.
+     - sign-off drop check of run top-r2 (passed); the project's channel
+       check lists the gap as placement area with its rows and cells
 
 Status of the runs
 ==================

@@ -112,8 +112,10 @@ must be aligned to the block so that a bump of each rail stands:
 * over each seam between the two lanes of a row, which is the middle of the
   gap of about 4 um between them (about 168 um from the block's west edge,
   planned),
-* over the top's macro group at the west end of the spine, 12.5 um either
-  side of the spine's centre line.
+* over the top's register files in the west part of the spine: the column
+  about 16 um from the west edge over the descriptor FIFO and the one about
+  66 um from it over the reorder buffer, with the rows 12.5 um either side
+  of the spine's centre line.
 
 These are the places of highest SRAM power density. The whole static drop
 of 2% a rail is spent inside the block, from the bumps to its cells, so an

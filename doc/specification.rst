@@ -921,12 +921,13 @@ horizontal spine that holds the top's logic and macros.
 * The east lanes stand at the lane width plus 4 um, rounded up to 0.432 um
   so that every lane's pins fall on the top's tracks. The north row stands
   at the lane height plus 40 um, rounded to 2.16 um.
-* With the current lane outline the die is 354.24 x 214.92 um, with a
-  39.96 um spine and a 4.32 um gap. With the planned four-column outline it
-  will be 335.99 x 206.01 um (planned).
-* The descriptor FIFO and reorder-buffer macros (about 780 um2) stand at the
-  spine's west end, mirrored so that their pins face east towards the
-  request and result logic, with 5 um channels between them.
+* With the four-column lane of 164.16 x 82.08 um the die is
+  332.64 x 205.20 um, with a 41.04 um spine and a 4.32 um gap (run top-r2).
+* The two descriptor FIFO macros stand at the spine's west end with a
+  channel of about 5 um between them, under the first bump column, and the
+  reorder-buffer macro under the second column, about 62 um from the west
+  edge. All three are mirrored so that their pins face east towards the
+  request and result logic.
 * The walker and the cache request logic sit at the spine's centre under the
   cache pins. The crossbar is at the centre between the four lanes, and the
   register block on the south side of the centre.

@@ -92,9 +92,40 @@ proc blocked {gap_box skip} {
   return 0
 }
 
+# ROWS AND CELLS IN A GAP
+# Rows that overlap the gap over at least half its width, and the placed
+# standard cells (no fill, decap or tap) whose origin lies inside it.
+proc rows_and_cells {gap_box} {
+  lassign $gap_box x0 y0 x1 y1
+  set rows 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set overlap_x [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set overlap_y [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$overlap_y > 0 && 2 * $overlap_x >= $x1 - $x0} {
+      incr rows
+    }
+  }
+  set cells 0
+  if {$rows > 0} {
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        incr cells
+      }
+    }
+  }
+  return [list $rows $cells]
+}
+
 set channels 0
 set wide 0
 set abutting 0
+set placed_gaps 0
 foreach first $blocks {
   foreach second $blocks {
     lassign $first name_a ax0 ay0 ax1 ay1
@@ -126,6 +157,15 @@ foreach first $blocks {
     if {[blocked $gap_box [list $name_a $name_b]] || $width >= $spine} {
       continue
     }
+    # A gap that holds rows of the core is placement area, filled with
+    # standard cells, not a plain channel: it is listed with its rows and
+    # cells and not held to the channel width.
+    lassign [rows_and_cells $gap_box] rows cells
+    if {$rows > 0} {
+      incr placed_gaps
+      puts [format "ROWS %6.2f um  %-50s %s: %d rows, %d placed cells" [um $width] $between $where $rows $cells]
+      continue
+    }
     incr channels
     if {[um $width] > $max_channel} {
       incr wide
@@ -143,4 +183,4 @@ if {!$channels} {
 if {$wide} {
   stop "$wide of $channels channels wider than $max_channel um"
 }
-puts "CHANNELS PASS: $channels channels at most $max_channel um wide, $abutting abutting edges"
+puts "CHANNELS PASS: $channels channels at most $max_channel um wide, $abutting abutting edges, $placed_gaps gaps with rows"
