@@ -99,6 +99,16 @@ reached routing. The records beside this file give cause and fix.
      - 0 after detailed route
      - 0 router
      - 332.64 x 205.20 um die
+   * - top-r2
+     - top
+     - 73ce3dc, 300f9a8
+     - sign-off, PASS
+     - +9.8
+     - 0
+     - +1.6
+     - 0 after detailed route
+     - 0
+     - 332.64 x 205.20 um die
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane

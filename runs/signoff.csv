@@ -1,4 +1,22 @@
 name,figure,value
+ordesa_tfu,bench_cycles_per_sample,15.74
+ordesa_tfu,bench_latency_cycles,22
+ordesa_tfu,bench_mult_columns,4
+ordesa_tfu,bench_unaligned_cycles_per_sample,30.86
+ordesa_tfu,cell_area_um2,6104.68
+ordesa_tfu,core_area_um2,12933
+ordesa_tfu,die_area_um2,68257.7
+ordesa_tfu,excepted_endpoints,1156
+ordesa_tfu,exceptions,18
+ordesa_tfu,hold_slack_ns,0.001615
+ordesa_tfu,max_delays_ns,10.943
+ordesa_tfu,period_ns,0.943
+ordesa_tfu,power_mw,175.652
+ordesa_tfu,sample_interval_at_8_columns,7.87
+ordesa_tfu,setup_slack_ns,0.009796
+ordesa_tfu,synth_cells,24015
+ordesa_tfu,timed_endpoints,34582
+ordesa_tfu,wire_length_um,455093
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
