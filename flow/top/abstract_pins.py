@@ -1,37 +1,11 @@
-"""Give a block abstract's pins the metal that the block itself joins to them.
-
-The abstract of the lane keeps its real shapes within 1 um of its edges, as
-obstructions. Among them are the lane's own wires on each pin: a copy of the
-pin's rectangle, or a wire that runs on from the pin's inner end. Read as an
-obstruction, that metal belongs to no net, so the end-of-line keep-out of the
-pin's inner end falls on it, and the routing check of the top marks both
-corners of each such pin (460 markers on M5 in run top-r1).
-
-Metal that overlaps a signal pin on the same layer is that pin's net: in the
-lane it would otherwise be a short, which the lane's own routing check rules
-out. Supply pins keep their shapes: the rails that run into them stay
-obstructions, so that the supply pins remain the straps that the top's grid
-and drop analysis join. Each
-obstruction rectangle that overlaps the pins of exactly one name is moved into
-that pin's first port; a copy of a pin rectangle is dropped. The closure
-over the lane's inside (more than 2 um in both directions) and any rectangle
-over pins of two names stay obstructions, since no one net owns them.
-
-The abstract has no cut layers, so the top's router cannot see the lane's own
-via under a pin, and with a pin's whole metal to land on it dropped its own
-via beside the lane's (17 V4 and 1 V5 spacing markers in the deck at the top,
-run top-r2's first DRC). The metal layers on either side of each signal pin
-are therefore closed over the pin's footprint, 0.05 um wider on each side,
-short of any supply pin there: the top reaches the pin on its own layer from
-outside the lane.
-
-    python3 abstract_pins.py IN.lef OUT.lef
-"""
-
 import collections
 import sys
 
 
+# The abstract has no cut layers, so the top's router cannot see the lane's
+# via under a pin. The layers on either side of each signal pin are closed
+# over its footprint, and the top reaches the pin on the pin's own layer
+# (17 V4 and 1 V5 spacing markers at the lanes' pins before, run top-r2).
 NEIGHBOURS = {"M3": ("M2", "M4"), "M5": ("M4", "M6")}
 FOOTPRINT_MARGIN = 0.05
 
@@ -41,7 +15,6 @@ def overlaps(a, b):
 
 
 def parse(lines):
-    """Pin and obstruction rectangles by layer, with the line of each."""
     pins = collections.defaultdict(list)  # layer: [(rect, pin)]
     obstructions = []  # (line index, layer, rect)
     supplies = set()
@@ -80,6 +53,13 @@ def parse(lines):
 def main(source, target):
     lines = open(source).read().split("\n")
     pins, obstructions, supply_rects = parse(lines)
+    # PIN METAL
+    # The lane's own metal on a pin (a copy of the pin, or its wire running on
+    # from the pin's inner end) was an obstruction of no net, and the pin end's
+    # keep-out fell on it (460 end-of-line markers on M5, run top-r1). Metal
+    # that overlaps one signal pin is that pin's net, since the lane's routing
+    # check rules out a short. Supply pins and the closure over the lane's
+    # inside keep their shapes.
     dropped, moved = set(), collections.defaultdict(list)  # pin: [(layer, rect)]
     kept = 0
     for index, layer, rect in obstructions:
@@ -94,7 +74,7 @@ def main(source, target):
         if not any(rect == pin_rect for pin_rect, owner in pins[layer] if owner == name):
             moved[name].append((layer, rect))
 
-    # Close the neighbouring layers over each signal pin's footprint.
+    # FOOTPRINTS
     footprints = collections.defaultdict(list)  # layer: [rect]
     for layer, entries in pins.items():
         if layer not in NEIGHBOURS:
@@ -108,9 +88,7 @@ def main(source, target):
             box = (min(r[0] for r in rects) - FOOTPRINT_MARGIN, min(r[1] for r in rects),
                    max(r[2] for r in rects) + FOOTPRINT_MARGIN, max(r[3] for r in rects))
             for neighbour in NEIGHBOURS[layer]:
-                # A supply pin on the neighbouring layer (the lane's M6
-                # straps) stays open for the top's grid: the closure stops
-                # short of it.
+                # The lane's M6 straps stay open for the top's grid.
                 top = box[3]
                 for supply in supply_rects.get(neighbour, []):
                     if overlaps(box, supply):
@@ -118,7 +96,7 @@ def main(source, target):
                 if top > box[1]:
                     footprints[neighbour].append((box[0], box[1], box[2], top))
 
-    # Write the moved rectangles at the end of each pin's first port.
+    # OUTPUT
     out, section, pin, port_done = [], None, None, set()
     for index, line in enumerate(lines):
         words = line.split()
@@ -142,7 +120,7 @@ def main(source, target):
             continue
         out.append(line)
 
-    # An OBS layer left with no rectangle is removed.
+    # Empty obstruction layers
     cleaned = []
     for index, line in enumerate(out):
         words = line.split()
@@ -161,5 +139,5 @@ def main(source, target):
 
 if __name__ == "__main__":
     if len(sys.argv) != 3:
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: abstract_pins.py IN.lef OUT.lef")
     main(*sys.argv[1:])
