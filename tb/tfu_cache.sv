@@ -47,6 +47,7 @@ module tfu_cache
   longint weight_requests = 0;
   int hold_next = 0;                                  // extra latency of the next texel request
   int hold_lane = 0;                                  // for this lane
+  int hold_slot = -1;                                 // and this FIFO slot, or any slot if negative
   logic [LANES-1:0] held_lanes = '0;                  // texel returns of these lanes wait
   int lane_of_pair [pair_addr_t];                     // lane in the tag of the last request for a pair
   longint lane_requests [LANES];
@@ -161,9 +162,10 @@ module tfu_cache
     if (latency_max > latency_min) begin
       entry.due += longint'(next_random() % (latency_max - latency_min + 1));
     end
-    if (!tag[8] && hold_next > 0 && int'(tag[7:6]) == hold_lane) begin
+    if (!tag[8] && hold_next > 0 && int'(tag[7:6]) == hold_lane && (hold_slot < 0 || int'(tag[5:0]) == hold_slot)) begin
       entry.due += longint'(hold_next);
       hold_next = 0;
+      hold_slot = -1;
     end
     pending[port].push_back(entry);
   endfunction

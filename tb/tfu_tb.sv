@@ -742,6 +742,29 @@ module tfu_tb;
       end
     end
 
+    // Next lap written ahead of the reader. The pair of slot 4 comes back late
+    // while the lane walks a 16 x 16 sample, so the walker refills slots 0 to 3
+    // before slot 4 is read. Reading slots 4 to 63 must leave them valid.
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint requests_before;
+
+      wait_idle();
+      requests_before = u_cache.lane_requests[lane];
+      for (int filler = 0; filler < lane; filler++) begin
+        send(stim.polyphase(16, 16, 2, 2, 8 * filler, 40, 0));
+      end
+      u_cache.hold_lane = lane;
+      u_cache.hold_slot = 4;
+      u_cache.hold_next = 300;
+      send(stim.polyphase(16, 16, 3, 3, 2 * lane, 24, 1));
+      wait_idle();
+      if (u_cache.hold_next != 0) fail($sformatf("slot 4 of lane %0d never requested", lane));
+      if (u_cache.lane_requests[lane] - requests_before < 128) begin
+        fail($sformatf("late slot 4 sample did not reach lane %0d", lane));
+      end
+      u_cache.hold_next = 0;
+    end
+
     // Four one-pair samples in each lane, with their returns held back until all
     // are fetched. The lanes then end their samples within a few cycles of each
     // other, and the reorder buffer writes one result a cycle. The lane released
