@@ -782,6 +782,27 @@ module tfu_tb;
       u_cache.held_lanes = '0;
     end
 
+    // Result queues backed up. Lane 0 holds the oldest sample, so the other
+    // lanes' results are all written to the reorder buffer. One lane starts
+    // alone and the other two follow after a delay swept over 16 cycles, so
+    // their first results meet its credit-limited ones at every phase of the
+    // round robin.
+    for (int first = 1; first < LANES; first++) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        wait_idle();
+        u_cache.held_lanes = '1;
+        for (int index = 0; index < 4 * LANES; index++) begin
+          send(stim.box(1 + index % 2, 1, 2 * (index + delay), first, index % 4, 8'd255, 8'd180, 8'd255, 8'd255));
+        end
+        repeat (100) @(posedge clk);
+        u_cache.held_lanes[first] = 1'b0;
+        repeat (delay) @(posedge clk);
+        u_cache.held_lanes = 4'b0001;
+        repeat (30) @(posedge clk);
+        u_cache.held_lanes = '0;
+      end
+    end
+
     // Errors
     send(stim.reserved());
     send(stim.polyphase(4, 4, 3, 3, 0, 0, 0));
