@@ -609,6 +609,36 @@ module tfu_tb;
     end
   endtask
 
+  // Latency of a sample in lane 3. Lanes 0 to 2 are filled with one-pair
+  // samples whose returns wait, then released once the sample is in lane 3.
+  task automatic lane_latency(request_t request, output int latency);
+    pair_addr_t addrs [$];
+    request_t filler;
+    int lane;
+
+    wait_idle();
+    u_cache.held_lanes = 4'b0111;
+    lane = 0;
+    for (int index = 0; index < 64 && lane != LANES - 1; index++) begin
+      filler = stim.box(1, 1, 2 * index, 30, 0, 8'd255, 8'd255, 8'd255, 8'd255);
+      send(filler);
+      while (send_queue.size() > 0) @(posedge clk);
+      repeat (12) @(posedge clk);
+      addrs.delete();
+      model.footprint(filler, addrs);
+      lane = u_cache.lane_of_pair[addrs[0]];
+    end
+    send(request);
+    while (send_queue.size() > 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+    u_cache.held_lanes = '0;
+    wait_idle();
+    addrs.delete();
+    model.footprint(request, addrs);
+    if (u_cache.lane_of_pair[addrs[addrs.size() - 1]] != LANES - 1) fail("latency sample did not reach lane 3");
+    latency = int'(last_result_cycle - u_cache.last_texel_return);
+  endtask
+
   task automatic run_latency();
     int worst;
 
@@ -625,6 +655,24 @@ module tfu_tb;
     for (int size = 1; size <= 16; size += 3) begin
       latency_sample(stim.polyphase(size, 17 - size, 5, 9, 4, 2, 2), worst);
       latency_sample(stim.box(17 - size, size, -7, 3, 3, 8'd77, 8'd200, 8'd255, 8'd31), worst);
+    end
+    // Lane 3 must match the idle-block latency. Footprints start at 6 x 6, so
+    // the fillers' results have left before the last pair returns.
+    for (int size = 6; size <= 16; size++) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        request_t request;
+        int idle;
+        int lane3;
+
+        request = stim.polyphase(size, size, size, 2 * size, 2 * size + odd, size, odd);
+        latency_sample(request, worst);
+        idle = int'(last_result_cycle - u_cache.last_texel_return);
+        lane_latency(request, lane3);
+        if (lane3 != idle) begin
+          fail($sformatf("latency %0d cycles in lane 3 and %0d in an idle block for %0dx%0d x0 %0d", lane3, idle,
+                         size, size, 2 * size + odd));
+        end
+      end
     end
     measuring = 0;
     $display("FIGURE latency_cycles %0d", worst);
