@@ -474,6 +474,11 @@ step, which the lane reads first. The table follows that pair. A sample whose
 last pair has no earlier pair waiting takes 16 cycles at four columns and 15
 at eight.
 
+No stage of the table depends on the lane. A sample in any lane that is
+alone in the block when its last pair returns, with every earlier result gone
+and no request behind it, therefore takes exactly the cycles of the same
+footprint in an idle block.
+
 .. list-table:: Latency as built
    :header-rows: 1
    :widths: 60 20 20
