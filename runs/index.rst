@@ -109,6 +109,26 @@ reached routing. The records beside this file give cause and fix.
      - 0 after detailed route
      - 0
      - 332.64 x 205.20 um die
+   * - lane-r6
+     - lane
+     - 73ce3dc, d69fce7, bench a42456f
+     - sign-off, PASS
+     - +30.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - layout of lane-r5
+   * - top-r3
+     - top
+     - 73ce3dc, d69fce7, bench a42456f
+     - sign-off, PASS
+     - +9.8
+     - 0
+     - +1.6
+     - 0 after detailed route
+     - 0
+     - layout of top-r2
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane
