@@ -82,3 +82,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26.0
+
+# OUTLINE
+# four lane outlines, the spine and the gap between the lanes of a row (332.64 x 205.20 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 68300.0

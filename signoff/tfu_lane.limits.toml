@@ -28,3 +28,9 @@ fakeregfile_64x64 = 2.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE
+# 2:1 outline at 48% utilization (164.16 x 82.08 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 13500.0
