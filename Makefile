@@ -23,5 +23,6 @@ endef
 include flow/lane.mk
 -include flow/top.mk
 include flow/signoff.mk
+include flow/eco.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk
