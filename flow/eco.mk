@@ -26,3 +26,163 @@ $(BUILD)/eco1/src/.patched: $(ECO_SOURCE_FILES) $(ECO1_PATCHES)
 
 $(BUILD)/eco2/src/.patched: $(ECO_SOURCE_FILES) $(ECO2_PATCHES)
 	$(call eco_copy,$(abspath $(ECO2_PATCHES)))
+
+# ECO 1: THE LANE
+# The patched RTL is synthesized in full as the reference of the equivalence
+# check. The layout is the frozen lane's routed database, edited where the
+# patch finder locates the old rounding decision in the kept tfu_round.
+ECO1 := $(BUILD)/tfu_lane_eco1
+ECO1_RTL = $(addprefix $(BUILD)/eco1/src/,$(LANE_RTL))
+ECO1_ENV := DESIGN=tfu_lane BUILD_DIR=$(ECO1) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) ROUTING_LAYERS=M2-M6
+
+.PHONY: eco1-synth eco1 eco1-gds eco1-views
+
+eco1-synth: $(ECO1)/synth/synth.v
+eco1: $(ECO1)/6_final.odb
+eco1-gds: $(ECO1)/6_final.gds
+eco1-views: $(ECO1)/views/tfu_lane.lef
+
+$(ECO1)/stamps/synth: FORCE | $(BUILD)/eco1/src/.patched
+	$(call checksum,$(ECO1_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(COMMON_TCL),$(LANE_SYNTH_ENV))
+
+$(ECO1)/synth/synth.v: $(ECO1)/stamps/synth
+	@mkdir -p $(ECO1)/logs $(@D)
+	$(LANE_SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_RTL="$(ECO1_RTL)" $(call synthesize,$(ECO1)/logs/1_synth.log)
+
+ECO_SCRIPTS := flow/eco/functional.tcl flow/eco/patch_points.py flow/eco/netlist.py
+
+$(ECO1)/stamps/eco: FORCE | $(LANE)/6_final.odb $(ECO1)/synth/synth.v
+	$(call checksum,$(LANE)/6_final.odb $(LANE)/synth/synth.v $(ECO1)/synth/synth.v $(ECO_SCRIPTS) $(LANE_LATE_TCL) $(LANE_SDC))
+
+$(ECO1)/6_final.odb: $(ECO1)/stamps/eco
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(ECO1_ENV) BASE_DB=$(LANE)/6_final.odb BASE_SYNTH=$(LANE)/synth/synth.v ECO_SYNTH=$(ECO1)/synth/synth.v ECO=round \
+	  $(call layout,flow/eco/functional.tcl,$(ECO1)/logs/6_eco.log)
+
+$(ECO1)/6_final.def: $(ECO1)/6_final.odb
+
+$(ECO1)/6_final.gds: $(ECO1)/6_final.odb flow/common/gds.py
+	GDS_ALLOW_EMPTY="fakeram_* fakeregfile_*" $(PIN) $(KLAYOUT_PYTHON) flow/common/gds.py $(ECO1)/6_final.def $@ > $(ECO1)/logs/6_gds.log 2>&1 || { tail -20 $(ECO1)/logs/6_gds.log; exit 1; }
+
+$(ECO1)/views/tfu_lane.lef: $(ECO1)/6_final.odb flow/lane/views.tcl $(LANE_LATE_TCL) $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(foreach corner,$(LANE_CORNERS),$(ECO1_ENV) CORNERS=$(corner) SOURCE=6_final $(call layout,flow/lane/views.tcl,$(ECO1)/logs/views_$(corner).log) &&) true
+
+# ECO 2: THE TOP
+# The top's routed database holds ECO 1's lanes through the unchanged
+# abstract, timed by ECO 1's views.
+ECO2 := $(BUILD)/ordesa_tfu_eco2
+ECO2_RTL = $(addprefix $(BUILD)/eco2/src/,$(TOP_RTL))
+ECO1_LIBS := $(foreach corner,slow typical fast,$(ECO1)/views/tfu_lane_$(corner).lib)
+ECO2_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(ECO2) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) ROUTING_LAYERS=M2-M7 \
+  BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(ECO1)/views/tfu_lane_slow.lib \
+  BLOCK_LIBS_TYPICAL=$(ECO1)/views/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(ECO1)/views/tfu_lane_fast.lib
+ECO2_SYNTH_ENV := $(TOP_SYNTH_ENV) SYNTH_DIR=$(ECO2)/synth SYNTH_RTL="$(ECO2_RTL)" \
+  SYNTH_BLOCK_LIBS=$(ECO1)/views/tfu_lane_slow.lib
+$(ECO2)/%: PIN := taskset -c $(TOP_CPUS)
+
+.PHONY: eco2-synth eco2 eco2-gds eco2-views
+
+eco2-synth: $(ECO2)/synth/synth.v
+eco2: $(ECO2)/6_final.odb
+eco2-gds: $(ECO2)/6_final.gds
+eco2-views: $(ECO2)/views/ordesa_tfu.lef
+
+$(ECO2)/stamps/synth: FORCE | $(BUILD)/eco2/src/.patched $(ECO1)/views/tfu_lane.lef
+	$(call checksum,$(ECO2_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TCL) $(ECO1)/views/tfu_lane_slow.lib,$(ECO2_SYNTH_ENV))
+
+$(ECO2)/synth/synth.v: $(ECO2)/stamps/synth
+	@mkdir -p $(ECO2)/logs $(@D)
+	$(ECO2_SYNTH_ENV) $(call synthesize,$(ECO2)/logs/1_synth.log)
+
+$(ECO2)/stamps/eco: FORCE | $(TOP)/6_final.odb $(ECO2)/synth/synth.v $(ECO1)/views/tfu_lane.lef
+	$(call checksum,$(TOP)/6_final.odb $(TOP)/synth/synth.v $(ECO2)/synth/synth.v $(ECO_SCRIPTS) $(TOP_CORNER_TCL) $(TOP_SDC) $(LANE_LEF) $(ECO1_LIBS))
+
+$(ECO2)/6_final.odb: $(ECO2)/stamps/eco
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	$(ECO2_ENV) BASE_DB=$(TOP)/6_final.odb BASE_SYNTH=$(TOP)/synth/synth.v ECO_SYNTH=$(ECO2)/synth/synth.v ECO=credit \
+	  $(call layout,flow/eco/functional.tcl,$(ECO2)/logs/6_eco.log)
+
+$(ECO2)/6_final.def: $(ECO2)/6_final.odb
+
+$(ECO2)/stamps/gds: FORCE | $(ECO2)/6_final.odb $(ECO1)/6_final.gds
+	$(call checksum,$(ECO2)/6_final.def $(ECO1)/6_final.gds $(LANE_LEF) flow/top/gds.py)
+
+$(ECO2)/6_final.gds: $(ECO2)/stamps/gds
+	$(PIN) $(KLAYOUT_PYTHON) flow/top/gds.py $(ECO2)/6_final.def $(LANE_LEF) $(ECO1)/6_final.gds $@ > $(ECO2)/logs/6_gds.log 2>&1 || { tail -20 $(ECO2)/logs/6_gds.log; exit 1; }
+
+$(ECO2)/views/ordesa_tfu.lef: $(ECO2)/6_final.odb flow/top/views.tcl $(TOP_CORNER_TCL) $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(foreach corner,$(TOP_CORNERS),$(ECO2_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(ECO2)/logs/views_$(corner).log) &&) true
+
+# ABSTRACT OF THE ECO 1 LANE
+# The top of ECO 2 keeps the frozen lane abstract, so the abstract written
+# from ECO 1's database by the same steps must equal it.
+$(ECO1)/lane/tfu_lane.lef: $(ECO1)/6_final.odb flow/top/lane_abstract.tcl flow/top/abstract_pins.py
+	@mkdir -p $(@D)
+	LANE_DB=$(ECO1)/6_final.odb LEF=$(ECO1)/lane/tfu_lane_edges.lef ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(ECO1)/logs/lane_abstract.log)
+	python3 flow/top/abstract_pins.py $(ECO1)/lane/tfu_lane_edges.lef $@ > $(ECO1)/logs/abstract_pins.log 2>&1 || { cat $(ECO1)/logs/abstract_pins.log; exit 1; }
+
+.PHONY: eco-abstract
+eco-abstract: $(ECO1)/lane/tfu_lane.lef
+	@if cmp -s $< $(TOP)/lane/tfu_lane.lef; then \
+	  echo "ECO 1 lane abstract equals the frozen lane's"; \
+	else \
+	  echo "ECO 1 lane abstract differs from the frozen lane's"; \
+	  diff $< $(TOP)/lane/tfu_lane.lef | head -20; exit 1; \
+	fi
+
+# SIGN-OFF OF THE ECO REVISIONS
+# The project's own checks run again on ECO 1's lanes under ECO 2's top,
+# with their outputs kept apart from the base's.
+ECO_CHECK_VARS = LANE=$(ECO1) TOP=$(ECO2) LANE_LEF=$(TOP)/lane/tfu_lane.lef \
+  CHECKS=$(BUILD)/checks_eco SCAN_BUILD=$(BUILD)/scan_eco SIM_BUILD=$(BUILD)/tb_eco \
+  XSTATE_RTL="$(addprefix $(BUILD)/eco2/src/,$(SIM_RTL))" SCAN_TOP_STAGE=6_final
+ECO_OWN_CHECKS := flat-timing vt-share channels floorplan-final scan-shift-lane scan-shift-top reset-xstate
+
+.PHONY: signoff-eco1 signoff-eco2 $(addprefix eco-,$(ECO_OWN_CHECKS))
+
+signoff-eco1:
+	$(call signoff_run,tfu_lane_eco1)
+
+signoff-eco2:
+	$(call signoff_run,ordesa_tfu_eco2)
+
+$(addprefix eco-,$(ECO_OWN_CHECKS)): eco-%: eco2-source
+	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# HAND-OFF VIEWS
+# One folder for each database: GDS, netlist, parasitics and Liberty for
+# each corner, and the sign-off constraints of each mode. The lanes'
+# abstract is the one the top was routed with.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff
+
+handoff: $(addprefix $(HANDOFF)/,tfu_lane/.done ordesa_tfu/.done tfu_lane_eco1/.done ordesa_tfu_eco2/.done)
+
+# $(call handoff_copy,source folder,design)
+define handoff_copy
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(1)/6_final.gds $(@D)/$(2).gds
+	cp $(1)/views/$(2).v $(@D)/$(2).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(1)/views/$(2)_$(corner).spef $(1)/views/$(2)_$(corner).lib $(@D)/ &&) true
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(@D)/
+	touch $@
+endef
+
+$(HANDOFF)/tfu_lane/.done: $(LANE)/6_final.gds $(LANE)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef
+	$(call handoff_copy,$(LANE),tfu_lane)
+	cp $(TOP)/lane/tfu_lane.lef $(@D)/tfu_lane.lef
+
+$(HANDOFF)/tfu_lane_eco1/.done: $(ECO1)/6_final.gds $(ECO1)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef
+	$(call handoff_copy,$(ECO1),tfu_lane)
+	cp $(TOP)/lane/tfu_lane.lef $(@D)/tfu_lane.lef
+
+$(HANDOFF)/ordesa_tfu/.done: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef
+	$(call handoff_copy,$(TOP),ordesa_tfu)
+
+$(HANDOFF)/ordesa_tfu_eco2/.done: $(ECO2)/6_final.gds $(ECO2)/views/ordesa_tfu.lef
+	$(call handoff_copy,$(ECO2),ordesa_tfu)

@@ -1,12 +1,15 @@
 # SIGN-OFF
 # Every level is built to its GDS and views, the lane first, since the top
-# reads the lane's. Then the sign-off command runs at each level, followed by
-# the project's own checks. Every check runs even after an earlier one
+# reads the lane's, and then both ECO revisions on the frozen databases. The
+# sign-off command runs at each level, followed by the project's own checks,
+# first on the base and then on the ECO revisions. Every check runs even after an earlier one
 # failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
-  scan-shift-lane scan-shift-top reset-xstate
+  scan-shift-lane scan-shift-top reset-xstate \
+  signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels eco-floorplan-final \
+  eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
 
 .PHONY: signoff signoff-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
 
@@ -27,6 +30,9 @@ signoff: signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory lane-gds lane-views
 	$(MAKE) --no-print-directory top-gds top-views
+	$(MAKE) --no-print-directory eco1-gds eco1-views
+	$(MAKE) --no-print-directory eco2-gds eco2-views
+	$(MAKE) --no-print-directory handoff
 
 # SIGN-OFF COMMAND
 # Only SIGNOFF PASS counts. An open verdict also exits 0.
