@@ -42,31 +42,31 @@ reached routing. The records beside this file give cause and fix.
    * - lane-r1
      - lane
      - a5dab5d, 525a0a1, 8 columns
-     - sign-off
+     - sign-off, FAIL
      - +35.6
      - 0
      - +11.3
-     - 0
+     - not recorded
      - 0
      - 15,306 um2 core, 47.8%
    * - lane-r2
      - lane
      - 73ce3dc, d9bc541, 4 columns
-     - sign-off
+     - sign-off, FAIL
      - +55.0
      - 0
      - +11.6
-     - 0
+     - not recorded
      - 0
      - 15,306 um2 core, 42.3%
    * - lane-r3
      - lane
      - 73ce3dc, 839c1d4, 4 columns
-     - sign-off
+     - sign-off, OPEN
      - +30.7
      - 0
      - +10.0
-     - 0
+     - not recorded
      - 0
      - 13,474 um2 core, 47.9%
    * - lane-r4
@@ -76,7 +76,7 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - 0
+     - not recorded
      - 0
      - 13,474 um2 core, 47.9%
    * - lane-r5
@@ -86,18 +86,18 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - 0
+     - not recorded
      - 0
      - 13,474 um2 core, 47.9%
    * - top-r1
      - top
      - 7f46490, c660225
-     - timing sign-off
+     - timing sign-off, FAIL
      - +63.1
      - 0
      - +4.9
-     - 0 after detailed route
-     - 0 router
+     - 5 tracks, cleared by the detailed route
+     - router 0, sign-off DRC not finished
      - 332.64 x 205.20 um die
    * - top-r2
      - top
@@ -106,7 +106,7 @@ reached routing. The records beside this file give cause and fix.
      - +9.8
      - 0
      - +1.6
-     - 0 after detailed route
+     - not recorded
      - 0
      - 332.64 x 205.20 um die
    * - lane-r6
@@ -116,7 +116,7 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - 0
+     - not recorded
      - 0
      - layout of lane-r5
    * - top-r3
@@ -126,9 +126,30 @@ reached routing. The records beside this file give cause and fix.
      - +9.8
      - 0
      - +1.6
-     - 0 after detailed route
+     - not recorded
      - 0
      - layout of top-r2
+   * - clean clone
+     - both
+     - 73ce3dc, 570837f
+     - make signoff, top FAIL on record only
+     - +9.8 top, lane not recorded
+     - 0
+     - +1.6 top, lane not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+
+The global-route overflow is recorded for top-r1 alone. The detailed router
+left no violation in any routed run. Runs lane-r6 and top-r3 timed the
+layouts of lane-r5 and top-r2 again. The record of lane-r6 gives its figures
+only as within 2% of runs/signoff.csv, whose lane row holds lane-r5's. The
+clean clone is the ``make signoff`` run recorded with top-r3, which rebuilt
+both levels from 570837f. Its record gives the top's slacks and the lane's
+verdict (PASS), but no other figure.
+
+Analyses of a recorded layout, such as eco-room and top-port-margins, are
+not runs and have no row.
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane
