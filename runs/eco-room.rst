@@ -12,8 +12,9 @@ layout). Nothing was changed in them.
 
 ``scripts/eco_room.tcl`` loads the sign-off database, the corner's Liberty
 (and the lane's view at the top), the function-mode SDC and the corner's
-SPEF in one session a corner, in the same order as sign-off. It reproduces
-sign-off's worst slacks to the tenth of a picosecond:
+SPEF in one session a corner, in the same order as sign-off, and prints
+the design's worst path of the corner's check ahead of each group's. It
+reproduces sign-off's worst slacks to the tenth of a picosecond:
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +53,9 @@ Groups
 * credit_check_0 to _3: the cells under u_walker.g_lane[k].u_credit_check
   in the top (13 to 19 cells each), timed through their outputs.
 * walker_step: the walker's 46 issue registers (credits, active, pace and
-  turn), timed from their clocks and to their inputs. Every path of the
-  step's credit check, eligibility and round robin starts here.
+  turn), timed from their clocks and to their inputs. The step's paths through
+  the credit check, eligibility and round robin start here or at the
+  context registers, whose pair count feeds the check.
 
 The free area counts the rows that lie wholly within 20 um of the group's
 bounding box. Fill and decap cells count as free and every other cell, taps
@@ -163,25 +165,28 @@ The worst hold of the walker step at the fast corner, +11.9 ps, is a scan
 path (u_walker.credits[24] to the scan input of u_walker.pace[9]), which
 neither ECO touches.
 
-Two nets cross the round module's boundary
-------------------------------------------
+Round nets shared outside the module
+------------------------------------
 
 The round module's worst hold at the fast corner, +44.5 ps, is a scan path
 that passes through one of its cells. In the routed lane, 67 nets driven
 inside u_round have loads outside it, most of them the channel bits into
 the result registers' input logic. Two are inverted copies of normalized
 bits inside the module that the layout's repairs have shared with logic
-outside, one of them in the lane's scan chain:
+outside, the normalization registers' own hold logic and the lane's scan
+chain:
 
 .. code-block:: text
 
-   u_round/_148_  driver u_round/_396_ (INVx1)  loads _33222_ (INVx1) -> u_normalize.partial[1][2][36] SI,
-                                                      _53476_ B1, u_round/remap3160 B, u_round/_422_ A
-   u_round/_069_  driver u_round/_285_ (INVx1)  loads _33146_ (INVx1) -> u_round/_287_ B3,
-                                                      _47128_ B1
+   u_round/_148_  driver u_round/_396_  loads u_round/remap3160 B, u_round/_422_ A,
+                  _53476_ B1 -> u_normalize.norm[35] D,
+                  _33222_ A -> u_normalize.partial[1][2][36] SI
+   u_round/_069_  driver u_round/_285_  loads u_round/_287_ A3, u_round/_272_ A, u_round/remap2945 D,
+                  _47128_ B1 -> u_normalize.norm[88] D,
+                  _33146_ A -> u_round/_287_ B3
 
 ECO 1 must keep u_round/_396_ and u_round/_285_ driving those outside
-loads, or the lane's scan chain and the result path break. An ECO that
+loads, or the normalization register and the lane's scan chain break. An ECO that
 rewrites u_round's cells wholesale would have to reconnect them.
 
 Commands

@@ -168,6 +168,8 @@ proc room {cells} {
 puts "ECO ROOM $level $corner: [file tail $::env(LAYOUT)], [file tail $::env(SPEF)], window $margin um"
 puts [format "%-8s %-5s %-14s             setup %+7.1f ps  hold %+7.1f ps" $level $corner design \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded \
+  -fields {cap slew} -digits 1
 foreach {name kind cells} $groups {
   if {![llength $cells]} {
     stop "group $name has no cells"
