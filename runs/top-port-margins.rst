@@ -4,9 +4,12 @@ top-port-margins: the thin input-port margins of top-r2
 The top's worst setup (+9.8 ps at the slow corner) and worst hold (+1.6 ps
 at the fast corner) both start at input ports. We read the two paths in the
 sign-off timing reports of run top-r3, which timed the layout of top-r2
-(build/signoff/ordesa_tfu_release/timing/func), placed every pin of them
-with ``scripts/path_places.tcl``, and followed them back through the flow's
-stage reports. Nothing was rerouted and no flow file was changed.
+(build/signoff/ordesa_tfu_release/timing/func), timed them again on the
+final database with the timer (``scripts/eco_room.tcl`` prints the worst
+path of its corner), which gave the same paths, reference pins and slacks,
+placed every pin of them with ``scripts/path_places.tcl``, and followed
+them back through the flow's stage reports. Nothing was rerouted and no
+flow file was changed.
 
 Both budgets count from a reference register near the mean clock arrival,
 which the SDC picks each time it is read. A port register clocked early
@@ -46,8 +49,9 @@ Setup at cret0_data[119]
 Cache port 0's return pins stand on the north edge over the inner half of
 lane 0 (x from 93 to 122 um), but all four return queues of the crossbar
 were placed in the east half of the spine, centred 262 to 280 um from the
-west edge. Port 0's input registers span x = 199 to 320 um, so the bit runs 83 um south over lane 0 on M7, where no
-buffer can stand, and then 196 um east along the spine's north row:
+west edge. Port 0's input registers span x = 199 to 320 um, so the bit runs
+83 um south over lane 0 on M7, where no buffer can stand, and then 196 um
+east along the spine's north row:
 
 .. code-block:: text
 
@@ -87,7 +91,10 @@ the queues, which confirms that the spine leg sets the margin:
      - 278 um
      - +88.1 ps
 
-The ECO stage then took 25 ps off this path. It found 23 slew and load
+The ECO stage then took at least 45 ps off this path, by the flow's own
+timing. After routing the path was not among the 20 worst endpoints of clk
+at the slow corner, the last of which met at +47.7 ps, and after the ECO
+stage it was the worst at +2.8 ps. The stage found 23 slew and load
 violations on the routed top (with the scan enable's case analysis lifted),
 and its electrical repair split the 68 um net after load_slew15170 with a
 new buffer, max_length23880 (74 ps), and resized load_slew15170 from
@@ -97,20 +104,20 @@ own reports show the step:
 
 .. code-block:: text
 
-   5_2_route_summary.rpt   CORNER slow ... clk   27.9
+   5_2_route_setup.rpt     20 worst clk endpoints, slow: +27.9 to +47.7 ps, none of them cret0_data
    6_eco.log               eco: 0 setup, 0 hold and 23 slew or load violations on the routed database
                            [INFO RSZ-0037] Found 1 long wires.
                            [INFO RSZ-0038] Inserted 51 buffers in 51 nets.
-   6_final_summary.rpt     CORNER slow ... clk    2.8
+   6_final_setup.rpt       worst clk endpoint, slow: cret0_data[119] -> u_crossbar.g_port[0].u_queue.data_in[119], +2.8 ps
 
 Hold at sreq_data[58]
 ---------------------
 
 The sample request pins stand on the west edge at the spine, and the
 request's input registers sit just east of the descriptor FIFO macros. The
-port wire runs 36 um straight over the macros on M6 (M4 in the gap between them), and the two hold buffers and
-the input buffer stand within 2 um of the register, so neither placement
-nor a detour costs the margin. The capture register is clocked 33.7 ps
+port wire runs 36 um straight over the macros on M6 (M4 in the gap between
+them), and the two hold buffers and the input buffer stand within 2 um of
+the register, so neither placement nor a detour costs the margin. The capture register is clocked 33.7 ps
 after the reference, and the path must be at least 47.4 ps long with the
 8 ps uncertainty and the hold time. Fourteen sreq bits and sres_ready end
 below +5 ps at sign-off, and every endpoint below +5 ps starts at an input
@@ -172,14 +179,15 @@ flow was not run for this record.
   it.
 * ECO stage: count hold paths below the route stage's own 5 ps margin
   rather than below 0, and repair them with that margin on the extracted
-  wires, where the reference register is the one that sign-off picks.
-  At sign-off, the fifteen endpoints of top-r2 below +5 ps are all port paths.
-* Clock tree: the request registers stand at the spine's west end, farthest
-  from the root at the spine's centre, and arrive 34 ps after the reference
-  at the fast corner. Balancing them nearer the mean would ease hold at
-  sreq and cost the same in setup on those inputs, whose slow-corner margin
-  We have not checked how far the tree builder's skew settings
-  reach.
+  wires, where the reference lies within 2 ps of sign-off's (202.2 against
+  203.9 ps). At sign-off, the fifteen endpoints of top-r2 below +5 ps are
+  all port paths.
+* Clock tree: the request registers stand at the spine's west end, about
+  135 um from the root at the spine's centre, and their clock arrives 34 ps
+  after the reference at the fast corner. Balancing them nearer the mean
+  would ease hold at sreq and cost the same in setup on those inputs, whose
+  worst slow-corner setup is +241.4 ps. We have not checked how far the
+  tree builder's skew settings reach.
 
 Commands
 --------
@@ -194,5 +202,5 @@ Commands
 The per-port worst slacks were read from the sign-off's endpoint table
 (timing/func/SS/sta.tsv). The stage figures come from the flow's reports
 and logs in build/ordesa_tfu (5_1_grt_hold.rpt, 5_2_route_hold.rpt,
-5_2_route_summary.rpt, 6_eco.log, 6_final_summary.rpt) and the placements in
+5_2_route_setup.rpt, 6_eco.log, 6_final_setup.rpt) and the placements in
 5_2_route.def and 6_final.def.
