@@ -106,8 +106,8 @@ own reports show the step:
 
    5_2_route_setup.rpt     20 worst clk endpoints, slow: +27.9 to +47.7 ps, none of them cret0_data
    6_eco.log               eco: 0 setup, 0 hold and 23 slew or load violations on the routed database
-                           [INFO RSZ-0037] Found 1 long wires.
-                           [INFO RSZ-0038] Inserted 51 buffers in 51 nets.
+                           (the repair: one long wire, 51 buffers in 51 nets, 32 cells resized)
+                           eco: 133 nets rerouted
    6_final_setup.rpt       worst clk endpoint, slow: cret0_data[119] -> u_crossbar.g_port[0].u_queue.data_in[119], +2.8 ps
 
 Hold at sreq_data[58]
