@@ -24,13 +24,19 @@ set block [ord::get_db_block]
 # resizes the whole design. Extraction drops the router's patches from the
 # database in memory, so an unchanged layout is taken over as it was saved,
 # and a changed one is routed again before it is saved.
-proc failing_paths {kind} {
+# Paths are counted below a margin of 5 ps, which sign-off's view of the
+# clock arrivals can take away (top-r3 read +1.6 ps of hold where this stage
+# had left +0.5 ps).
+set setup_margin 5
+set hold_margin 5
+
+proc thin_paths {kind margin} {
   set count 0
   foreach scene {slow fast} {
     with_output_to_variable text {
-      report_checks -path_delay $kind -scenes $scene -format end -group_path_count 1000 -slack_max 0
+      report_checks -path_delay $kind -scenes $scene -format end -group_path_count 1000 -slack_max $margin
     }
-    incr count [regexp -all {VIOLATED} $text]
+    incr count [regexp -all {\((MET|VIOLATED)\)} $text]
   }
   return $count
 }
@@ -47,8 +53,8 @@ proc scan_enable_free {script} {
 }
 
 proc violations {} {
-  set setup [failing_paths max]
-  set hold [failing_paths min]
+  set setup [thin_paths max $::setup_margin]
+  set hold [thin_paths min $::hold_margin]
   scan_enable_free {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   }
@@ -56,7 +62,7 @@ proc violations {} {
 }
 
 lassign [violations] setup hold electrical
-puts "eco: $setup setup, $hold hold and $electrical slew or load violations on the routed database"
+puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations on the routed database"
 
 if {$setup + $hold + $electrical == 0} {
   file copy -force $build/5_2_route.odb $build/6_final.odb
@@ -87,11 +93,18 @@ if {$setup + $hold + $electrical == 0} {
       repair_design
     }
   }
+
+  # The electrical repair adds and resizes buffers on timed paths (it took
+  # 45 ps from cret0_data[119] in top-r2), so setup and hold are counted
+  # again after it.
+  set setup [thin_paths max $setup_margin]
+  set hold [thin_paths min $hold_margin]
+  puts "eco: $setup setup and $hold hold paths under their margins after the electrical repair"
   if {$setup > 0} {
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold > 0} {
-    repair_timing -hold -hold_margin 3
+    repair_timing -hold -hold_margin $hold_margin
   }
   detailed_placement
 
@@ -130,7 +143,7 @@ if {$setup + $hold + $electrical == 0} {
   read_constraints
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   lassign [violations] setup hold electrical
-  puts "eco: $setup setup, $hold hold and $electrical slew or load violations after the repair"
+  puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations after the repair"
 }
 
 # REPORTS
