@@ -15,13 +15,11 @@ gds = "build/ordesa_tfu_eco2/6_final.gds"
 # ECO ON THE FROZEN TOP
 # Each lane's issue decision is rebuilt by a new gate, and the old gates
 # that drove it are removed, so placement keeps every start cell but those.
-# Each new gate takes the place of one filler or decap cell, and the rest of
-# that gap is filled again.
 [frozen]
 start = "build/ordesa_tfu/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_walker.g_lane*.u_credit_check/*", "FILLER_*"]
-reason = "u_walker.g_lane*.u_credit_check/*: gates of the old issue decision in the kept tfu_credit_check of each lane, left without loads by the patch and removed; FILLER_*: filler and decap cells whose sites the new gates take, and the fillers put back in the rest of each gap"
+except = ["u_walker.g_lane*.u_credit_check/*"]
+reason = "u_walker.g_lane*.u_credit_check/*: gates of the old issue decision in the kept tfu_credit_check of each lane, left without loads by the patch and removed"
 
 [[goal]]
 figure = "eco_cells"

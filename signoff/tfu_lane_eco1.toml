@@ -9,13 +9,12 @@ gds = "build/tfu_lane_eco1/6_final.gds"
 # ECO ON THE FROZEN LANE
 # The rounding decision of each channel is rebuilt by new gates, and the old
 # gates that drove it are removed, so placement keeps every start cell but
-# those. Each new gate takes the place of one filler or decap cell, and the
-# rest of that gap is filled again.
+# those.
 [frozen]
 start = "build/tfu_lane/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_round/*", "FILLER_*"]
-reason = "u_round/*: gates of the old round-up decision in the kept tfu_round, left without loads by the patch and removed; FILLER_*: filler and decap cells whose sites the new gates take, and the fillers put back in the rest of each gap"
+except = ["u_round/*"]
+reason = "u_round/*: gates of the old round-up decision in the kept tfu_round, left without loads by the patch and removed"
 
 [[goal]]
 figure = "eco_cells"

@@ -265,6 +265,28 @@ def credit_four(context, credits, name):
     return patch
 
 
+def check_scan_loads(module, cells, net):
+    readers = {}
+    for instance, (master, pins) in module.cells.items():
+        for pin, pin_net in pins.items():
+            readers.setdefault(pin_net, []).append((instance, master, pin))
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, master, pin in readers.get(current, []):
+            if pin in ("SI", "SE"):
+                raise SystemExit(f"replaced net {net} reaches the scan input {instance}/{pin}")
+            if master in cells and len(cells[master][0]) == 1:
+                inputs, outputs = cells[master]
+                if pin == inputs[0]:
+                    pending.extend(module.cells[instance][1][output] for output in outputs
+                                   if output in module.cells[instance][1])
+
+
 def compare(reference, patched, cells, sequential, values_of):
     """Inputs of every register and macro of the reference, against the patched
     database's, on the same register values."""
@@ -320,6 +342,12 @@ def main():
             context = Context(flat, cells, netlist.simulate(flat, cells, values, PATTERNS))
             lane = instance.split("[")[1].split("]")[0]
             patches.append(credit_four(context, credits, f"credit{lane}"))
+
+    # A replaced net must not reach a scan input, which the comparison below
+    # leaves out, through buffers or inverters either.
+    for patch in patches:
+        for instance, pin, inverted in patch.replace:
+            check_scan_loads(flat, cells, flat.cells[instance][1][pin])
 
     # CHECK
     # The patched database against the patched RTL's synthesis, on the same
