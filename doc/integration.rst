@@ -75,11 +75,10 @@ Shader core and register host
 Placement and pins
 ==================
 
-The block is a hard macro of about 336 x 206 um with the four-column lane
-outline (planned). The current floorplan, still on the eight-column lane
-outline, is 354.24 x 214.92 um. Its lanes route on
-M1 to M6 and the top's signals on M1 to M7. The block's supply grid takes M8
-and M9 over its whole area.
+The block is a hard macro of 332.64 x 205.20 um, four lane outlines of
+164.16 x 82.08 um around the spine. Its lanes route on M1 to M6 and the
+top's signals on M1 to M7. The block's supply grid takes M8 and M9 over its
+whole area.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +136,27 @@ Scan
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout, for the base revision
-and for the revision with both late changes.
+``make handoff`` (and ``make signoff``, which runs it) copies the views of the
+four databases into folders of their own under ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - folder
+     - revision
+   * - ``tfu_lane``
+     - the frozen lane: ties round away from zero
+   * - ``ordesa_tfu``
+     - the frozen top with four frozen lanes: the walker issues to a lane
+       with one free credit
+   * - ``tfu_lane_eco1``
+     - the lane after ECO 1: ties round to even
+   * - ``ordesa_tfu_eco2``
+     - the top after ECO 2 with four ECO 1 lanes: the walker issues to a
+       lane only with four free credits
+
+Each folder holds these views.
 
 .. list-table::
    :header-rows: 1
@@ -146,21 +164,30 @@ and for the revision with both late changes.
 
    * - view
      - content
-   * - GDS
-     - the routed top with the lanes merged, and each lane alone
-   * - LEF
-     - abstracts of the top and of the lane
-   * - Liberty
-     - timing models of the top and of the lane at the slow, typical and
-       fast corners
-   * - netlist
-     - the final Verilog netlists of the top and of the lane
-   * - SPEF
-     - parasitics of each level at each corner
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes at each level
+   * - ``NAME.gds``
+     - the routed layout; the top's has the lanes merged, and the register
+       files stay empty cells
+   * - ``NAME.v``
+     - the final netlist, without filler cells
+   * - ``NAME_CORNER.spef``
+     - extracted parasitics at the slow, typical and fast corners
+   * - ``NAME_CORNER.lib``
+     - timing model at each corner, written one corner a session from the
+       routed database
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the sign-off constraints of the function and scan shift modes
+   * - ``tfu_lane.lef``
+     - (lanes only) the abstract that the top was placed and routed with
 
-The changed revision is the lane with the rounding change under the top with
-the credit change. The base revision keeps ties away from zero and the
-one-credit rule until the customer and the texture cache approve the
-changes. Run records of congestion and slack are kept with the runs.
+Both lane folders hold the same abstract. ECO 1 changes only cells and
+wires well inside the lane, and ``make eco-abstract`` writes the abstract of
+the ECO 1 database by the same steps and checks that it equals the frozen
+one. The ports, pins and clock tree of every level are the same in both
+revisions, so the revisions differ only inside. The rounding rule of ECO 1
+and the credit rule of ECO 2 are given in the interface specification.
+
+Both ECOs are scripts on the frozen routed databases. Each finds the gates
+of the old decision by function in the database's netlist, adds new gates in
+the sites of filler cells, removes the gates left without loads and routes
+the changed nets again. No flip-flop is added, and no other cell moves.
+Run records of congestion and slack are kept in ``runs/``.
