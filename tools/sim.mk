@@ -135,3 +135,15 @@ scan-shift-lane: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE)
 
 scan-shift-top: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE) $(SCAN_TOP_WRITE)
 	$(call scan_shift,top,ordesa_tfu,0-21,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
+
+# ECO 1 REVISION
+# The patched copy runs every run above and the rounding run, which only its
+# bench has.
+ECO1_SIM_RUNS = $(SIM_RUNS) rounding
+sim_args_rounding = +test=rounding
+
+.PHONY: eco1-sim
+
+eco1-sim: eco1-source
+	@$(MAKE) --no-print-directory -C $(BUILD)/eco1/src -f $(abspath tools/sim.mk) \
+	  SIM_BUILD=$(abspath $(BUILD)/eco1/tb) SIM_RUNS="$(ECO1_SIM_RUNS)" sim
