@@ -1,6 +1,6 @@
 --- a/tb/tfu_tb.sv
 +++ b/tb/tfu_tb.sv
-@@ -1261,6 +1261,146 @@
+@@ -1261,6 +1261,145 @@
      check_all_registers_idle();
    endtask
  
@@ -106,7 +106,6 @@
 +    int phases;
 +    int missing;
 +
-+    start_bench(0);
 +    configure(0);
 +    model.tex_base[0] = ROUNDING_PAIR;
 +    register_write(REG_TEX_BASE0, {1'b0, model.tex_base[0]});
@@ -147,23 +146,26 @@
    // END OF RUN
    task automatic finish_run();
      wait_idle();
-@@ -1309,7 +1449,7 @@
+@@ -1309,7 +1448,7 @@
      u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
      u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
      if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
 -                             "reset_core", "reset_cfg", "reset_both"})) begin
-+                             "reset_core", "reset_cfg", "reset_both", "rounding"})) begin
++                             "reset_core", "reset_cfg", "reset_both", "corner_rounding"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -1396,5 +1536,13 @@
+@@ -1396,5 +1535,16 @@
        finish_run();
      end
    end
 +
++  // The sign-off bench takes at most twelve runs, so the rounding classes
++  // follow the corner run in one run.
 +  initial begin
 +    wait (started);
-+    if (test_name == "rounding") begin
++    if (test_name == "corner_rounding") begin
++      run_corner();
 +      run_rounding();
 +      finish_run();
 +    end
