@@ -137,10 +137,10 @@ scan-shift-top: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE) $(SCAN_TOP_WRITE)
 	$(call scan_shift,top,ordesa_tfu,0-21,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
 
 # ECO 1 REVISION
-# The patched copy runs every run above and the rounding run, which only its
-# bench has.
-ECO1_SIM_RUNS = $(SIM_RUNS) rounding
-sim_args_rounding = +test=rounding
+# The patched copy's bench follows the corner run with the rounding classes
+# in one run, which only it has.
+ECO1_SIM_RUNS = $(patsubst corner,corner_rounding,$(SIM_RUNS))
+sim_args_corner_rounding = +test=corner_rounding
 
 .PHONY: eco1-sim
 
