@@ -4,6 +4,7 @@
 # at once, so a failed placement is not retried.
 CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early
+CI_STEPS += ci-eco1-function
 
 .PHONY: ci $(CI_STEPS)
 
@@ -28,6 +29,11 @@ ci-function:
 # The lane's coverage counts its own RTL, reached through the top's bench.
 ci-lane-coverage:
 	signoff run signoff/tfu_lane.toml --only lock,coverage --out $(CI)/coverage_lane
+
+# The lane of the ECO 1 revision runs on its patched copy of the sources.
+ci-eco1-function:
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/tfu_lane_eco1.toml --only lock,design,bench --out $(CI)/eco1_function
 
 # LANE THROUGH GLOBAL PLACEMENT
 ci-lane-place: lane-place

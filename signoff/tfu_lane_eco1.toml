@@ -52,11 +52,11 @@ load_ff = 10.0
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
+model = ["build/eco1/src/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
+model = ["build/eco1/src/macros/fakeregfile_64x64.sv"]
 
 # SCAN
 [[inserted]]
