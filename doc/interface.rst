@@ -297,6 +297,61 @@ every accepted request, with the request's tag on ``sres_tag``.
 ``STATUS.ERROR`` is set no later than the cycle in which the failing
 request's result is first offered on ``sres``.
 
+Rounding by revision
+--------------------
+
+Each channel of a filtered value is rounded to the nearest integer and
+saturated to the signed 16-bit range. The two revisions differ only for a
+value exactly halfway between two integers. The base revision rounds such a
+tie away from zero, and the ECO 1 revision rounds it to the even integer.
+Saturation follows the rounding in both, so a tie just outside the range
+saturates in either revision. The bit-level rule of each revision is in the
+specification (Arithmetic, and Late changes for ECO 1).
+
+.. list-table:: Ties at the result port
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - exact filtered value
+     - base revision
+     - ECO 1 revision
+   * - 0.5
+     - 1
+     - 0
+   * - 1.5
+     - 2
+     - 2
+   * - 2.5
+     - 3
+     - 2
+   * - -0.5
+     - -1
+     - 0
+   * - -1.5
+     - -2
+     - -2
+   * - -2.5
+     - -3
+     - -2
+   * - 32766.5
+     - 32767
+     - 32766
+   * - 32767.5
+     - 32767
+     - 32767
+   * - -32766.5
+     - -32767
+     - -32766
+   * - -32767.5
+     - -32768
+     - -32768
+   * - -32768.5
+     - -32768
+     - -32768
+
+A value one Q.16 step above or below a tie is not a tie, and both revisions
+round it to the nearer integer.
+
 
 Cache requests
 ==============
