@@ -2,7 +2,7 @@
 # Each revision's sources are a copy of the frozen design with the patches of
 # eco/ applied in order. ECO 2's top holds ECO 1's lanes, so its copy takes
 # both sets.
-ECO_SOURCES := rtl macros model tb designs
+ECO_SOURCES := rtl macros model tb designs tools
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f 2>/dev/null)
