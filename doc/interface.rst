@@ -369,6 +369,29 @@ Weight loads
 A weight load requests pair i (0 to 255) from ``WEIGHT_BASE + i`` with tag
 ``{1, i}``, each exactly once. Weight steps take no FIFO credits.
 
+Credit rule of the ECO 2 revision
+---------------------------------
+
+The base revision starts a step for a lane while the lane holds at least one
+free FIFO credit, and trims the step to the free credits. In the revision
+with ECO 2, the walker starts a step for a lane only while that lane holds
+four or more free credits. Everything else in this section holds for both
+revisions.
+
+- A step holds at most four pairs, so it is never trimmed. A row of nine pairs
+  is always issued as steps of four, four and one.
+- Counted as the lane's texel pairs requested minus its ``crd_return``
+  pulses, a lane never has more than 60 pairs in use when one of its steps
+  starts. A lane whose returns have stopped, and which has pairs left to
+  issue, ends with 61 to 64 pairs in use.
+- The walker goes on with the other lanes and with weight loads while one lane
+  waits for credits.
+
+The lane reads its FIFO in slot order and returns a credit for each pair it
+reads, whatever the walker does. A lane that stops with up to 64 pairs in use
+therefore drains once its returns arrive, and the walker resumes it when four
+credits are free, so the rule adds no deadlock.
+
 
 Cache returns
 =============
