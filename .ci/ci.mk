@@ -3,7 +3,8 @@
 # them. A step that needs a file which an earlier step failed to make fails
 # at once, so a failed placement is not retried.
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early
+CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
+  ci-eco2-function
 
 .PHONY: ci $(CI_STEPS)
 
@@ -50,3 +51,7 @@ ci-top-early:
 ci-lane-floorplan:
 	test -f $(LANE)/4_place.odb
 	LEVEL=tfu_lane DEF=$(LANE)/4_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ECO 2 FUNCTION
+ci-eco2-function: eco2-source
+	signoff run signoff/ordesa_tfu_eco2.toml --only lock,design,bench --out $(CI)/eco2_function
