@@ -183,7 +183,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -1396,5 +1409,113 @@
+@@ -1396,5 +1409,119 @@
        finish_run();
      end
    end
@@ -200,6 +200,16 @@
 +    return text;
 +  endfunction
 +
++  function automatic longint requested_elsewhere(int lane);
++    longint count;
++
++    count = 0;
++    for (int other = 0; other < LANES; other++) begin
++      if (other != lane) count += u_credits.requested[other];
++    end
++    return count;
++  endfunction
++
 +  task automatic run_credits();
 +    longint others_before;
 +
@@ -208,7 +218,7 @@
 +    model.table_smooth();
 +    load_table();
 +
-+    // Every lane stopped. Two samples of three pairs a row fill each lane, and
++    // All lanes held. Two samples of three pairs a row fill each lane, and
 +    // each lane must stop after 21 steps of three pairs, the last taken with
 +    // four credits free and the next refused with one.
 +    u_cache.held_lanes = '1;
@@ -230,10 +240,7 @@
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      u_cache.held_lanes = '0;
 +      u_cache.held_lanes[lane] = 1'b1;
-+      others_before = 0;
-+      for (int other = 0; other < LANES; other++) begin
-+        if (other != lane) others_before += u_credits.requested[other];
-+      end
++      others_before = requested_elsewhere(lane);
 +      for (int index = 0; index < 12; index++) begin
 +        send(stim.polyphase(stim.random_range(3, 16), stim.random_range(4, 16), stim.random_range(0, 63),
 +                            stim.random_range(0, 63), stim.random_range(-20, 20), stim.random_range(-9, 9),
@@ -241,10 +248,9 @@
 +      end
 +      repeat (500) @(posedge clk);
 +      $display("credits: lane %0d held, pairs in use%s", lane, credits_in_use());
-+      for (int other = 0; other < LANES; other++) begin
-+        if (other != lane) others_before -= u_credits.requested[other];
++      if (requested_elsewhere(lane) == others_before) begin
++        fail($sformatf("no pairs requested for other lanes while lane %0d was held", lane));
 +      end
-+      if (others_before >= 0) fail($sformatf("no pairs requested for other lanes while lane %0d was held", lane));
 +      u_cache.held_lanes = '0;
 +      wait_idle();
 +    end
