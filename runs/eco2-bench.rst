@@ -32,9 +32,9 @@ run every lane stops at 63 pairs in use with all returns held, which is 21
 steps of three pairs with the last one taken at four free credits. The monitor
 checked 385 to 427 steps a lane, and 27 to 35 a lane with fewer than eight
 credits free. No request port stalls in that run, so every step was checked.
-Every lane drained after the hold and the trickle, with every result
-compared against the model, so a lane with 61 or more pairs in use does not
-deadlock.
+The four-state simulator passes the credits run as well. Every lane drained
+after the hold and the trickle, with every result compared against the model,
+so a lane with 61 or more pairs in use does not deadlock.
 
 The design and bench checks of ``signoff/ordesa_tfu_eco2.toml`` pass (14 of
 14 design items, 12 of 12 runs, 3.7 s of simulation in all).
