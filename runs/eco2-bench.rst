@@ -39,6 +39,30 @@ so a lane with 61 or more pairs in use does not deadlock.
 The design and bench checks of ``signoff/ordesa_tfu_eco2.toml`` pass (14 of
 14 design items, 12 of 12 runs, 3.7 s of simulation in all).
 
+Mutants
+-------
+
+The mutant check on the ECO 2 sources passes: 28 of 30 caught over all
+modules and 20 of 20 in control logic. One survivor is the base's known one,
+the FIFO write clock of lane 0 inverted. The other is new:
+
+.. code-block:: text
+
+   survivor 22 (all): tfu_credit_check.sv:13: u_walker.g_lane[0].u_credit_check.free_credits[1]
+   stuck at 0 in '(free_credits < 7'(step_pairs)) ? free_credits[2:0] : step_pairs'
+
+Under ECO 2 the trimmed arm of ``pairs`` is chosen only with three or fewer
+free credits, when ``issue`` is low and nothing reads ``pairs``. No test can
+reach it. We kept the expression so that the change stays on ``issue``.
+
+To check the threshold itself, we also built the credits run on two copies of
+the ECO 2 sources with the threshold changed. Both fail:
+
+.. code-block:: text
+
+   three credits: BENCH FAIL: credits: cycle 5245: lane 2 given a step (3 pairs) with at most 3 free credits (61 pairs in use)
+   five credits:  BENCH FAIL: cycle 1985: lane 0 stopped with 60 pairs in use, not 63
+
 Figures
 -------
 
@@ -85,4 +109,4 @@ Open points
   still holds. ECO 1's rounding run will need another place.
 - The lock check was not run outside the main checkout, since it needs the
   locked limits beside it.
-- The netlist runs, coverage and mutants of the ECO 2 sources were not run.
+- The netlist runs and coverage of the ECO 2 sources were not run.
