@@ -1,21 +1,35 @@
 # SIGN-OFF
 # Every level is built to its GDS and views, the lane first, since the top
 # reads the lane's, and then both ECO revisions on the frozen databases. The
-# sign-off command runs at each level, followed by the project's own checks,
-# first on the base and then on the ECO revisions. Every check runs even after an earlier one
-# failed, and the last line counts them.
+# sign-off command and the project's own checks then run on the base and on
+# the ECO revisions side by side, each on cores of its own. Every check runs
+# even after an earlier one failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
-  scan-shift-lane scan-shift-top reset-xstate \
-  signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels eco-floorplan-final \
-  eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
+SIGNOFF_BASE_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
+  scan-shift-lane scan-shift-top reset-xstate
+SIGNOFF_ECO_STEPS := signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels \
+  eco-floorplan-final eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
+SIGNOFF_BASE_CPUS ?= 0-6
+SIGNOFF_ECO_CPUS ?= 7-13
 
-.PHONY: signoff signoff-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
+.PHONY: signoff signoff-steps signoff-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
 
 signoff: signoff-build
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_BASE_STEPS)" \
+	  CPUS=$(SIGNOFF_BASE_CPUS) TOP_CPUS=$(SIGNOFF_BASE_CPUS) > $(CHECKS)/steps_base.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" \
+	  CPUS=$(SIGNOFF_ECO_CPUS) TOP_CPUS=$(SIGNOFF_ECO_CPUS) > $(CHECKS)/steps_eco.log 2>&1; \
+	  wait; \
+	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log; \
+	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log | \
+	  awk '/passed,.*failed$$/ { passed += $$1; failed += $$3; lines++ } \
+	    END { if (lines != 2) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+
+signoff-steps:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step SCAN_TOP_STAGE=6_final; then \
 	    passed=$$((passed + 1)); \
@@ -39,7 +53,7 @@ signoff-build:
 # $(call signoff_run,name)
 define signoff_run
 	@mkdir -p $(CHECKS)
-	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)_release > $(CHECKS)/signoff_$(1).log 2>&1; \
+	$(PIN) signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)_release > $(CHECKS)/signoff_$(1).log 2>&1; \
 	  status=$$?; tail -3 $(CHECKS)/signoff_$(1).log; \
 	  [ $$status -eq 0 ] && tail -1 $(CHECKS)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
 endef

@@ -45,15 +45,15 @@ report = "$lane_report"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
+model = ["build/eco2/src/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
+model = ["build/eco2/src/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
+model = ["build/eco2/src/macros/fakeram_256x64.sv"]
 
 # CROSSINGS
 [[crossing]]
