@@ -1118,7 +1118,7 @@ and scan chain. Both the base and the changed revision are delivered. The
 changed revision is the changed lane under the changed top, so there are four
 databases.
 
-ECO 1, lane (planned)
+ECO 1, lane
   The rounding in ``tfu_round`` changes from ties away from zero to ties to
   even, the reference document's convergent mode:
 
@@ -1134,11 +1134,17 @@ ECO 1, lane (planned)
   customer approves the image pipeline's conformance. Its sign-off
   configuration is ``tfu_lane_eco1``.
 
-ECO 2, top (planned)
+ECO 2, top
   ``tfu_credit_check`` issues a step only while the lane holds at least four
   free FIFO credits, so a step never needs trimming. The walker then stops
   issuing to a lane that holds fewer than four. The base waits for the
   texture cache's approval of the late-return protocol of its next stepping.
   Its sign-off configuration is ``ordesa_tfu_eco2``.
 
-At 48% utilization there is room beside both modules.
+Synthesis keeps ``tfu_round`` and ``tfu_credit_check`` as modules of their
+own, so the gates of each decision stay together in the frozen database. The
+ECO script finds the net of the old decision by simulation, since timing
+repair has renamed and restructured some of those gates, and drives its loads
+from new gates placed in the sites of filler cells. ECO 1 adds nine cells to
+the lane and ECO 2 adds one to each lane's credit check, and each removes as
+many gates that are left without loads. No flip-flop is added.
