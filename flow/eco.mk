@@ -135,7 +135,8 @@ eco-abstract: $(ECO1)/lane/tfu_lane.lef
 # SIGN-OFF OF THE ECO REVISIONS
 # The project's own checks run again on ECO 1's lanes under ECO 2's top,
 # with their outputs kept apart from the base's.
-ECO_CHECK_VARS = LANE=$(ECO1) TOP=$(ECO2) LANE_LEF=$(TOP)/lane/tfu_lane.lef \
+ECO_CHECK_VARS = CHECK_LANE=$(ECO1) CHECK_TOP=$(ECO2) LANE_VIEWS=$(ECO1)/views \
+  SCAN_LANE_DIR=$(ECO1) SCAN_TOP_DIR=$(ECO2) \
   CHECKS=$(BUILD)/checks_eco SCAN_BUILD=$(BUILD)/scan_eco SIM_BUILD=$(BUILD)/tb_eco \
   XSTATE_RTL="$(addprefix $(BUILD)/eco2/src/,$(SIM_RTL))" SCAN_TOP_STAGE=6_final
 ECO_OWN_CHECKS := flat-timing vt-share channels floorplan-final scan-shift-lane scan-shift-top reset-xstate

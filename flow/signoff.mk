@@ -5,6 +5,8 @@
 # the ECO revisions side by side, each on cores of its own. Every check runs
 # even after an earlier one failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
+CHECK_LANE ?= $(LANE)
+CHECK_TOP ?= $(TOP)
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BASE_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
   scan-shift-lane scan-shift-top reset-xstate
@@ -68,7 +70,7 @@ signoff-top:
 # The top's netlist linked with the lanes' netlists, each level with its own
 # parasitics, in one session for each mode and corner.
 FLAT_TIMING := $(CHECKS)/flat_timing
-FLAT_TOP_VIEWS ?= $(TOP)/views
+FLAT_TOP_VIEWS ?= $(CHECK_TOP)/views
 FLAT_CASES := func-slow func-fast shift-slow shift-fast
 
 .PHONY: $(addprefix flat-timing-,$(FLAT_CASES))
@@ -87,13 +89,13 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 
 # SLVT SHARE
 vt-share:
-	tclsh scripts/vt_share.tcl tfu_lane=$(LANE)/6_final.def ordesa_tfu=$(TOP)/6_final.def
+	tclsh scripts/vt_share.tcl tfu_lane=$(CHECK_LANE)/6_final.def ordesa_tfu=$(CHECK_TOP)/6_final.def
 
 # TOP CHANNELS
 channels:
-	DEF=$(TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
+	DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
 
 # FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUTS
 floorplan-final:
-	LEVEL=tfu_lane DEF=$(LANE)/6_final.def $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=ordesa_tfu DEF=$(TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=tfu_lane DEF=$(CHECK_LANE)/6_final.def $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=ordesa_tfu DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
