@@ -3,20 +3,20 @@ ordesa_tfu,bench_cycles_per_sample,15.74
 ordesa_tfu,bench_latency_cycles,22
 ordesa_tfu,bench_mult_columns,4
 ordesa_tfu,bench_unaligned_cycles_per_sample,30.86
-ordesa_tfu,cell_area_um2,6104.68
+ordesa_tfu,cell_area_um2,6178.45
 ordesa_tfu,core_area_um2,12933
 ordesa_tfu,die_area_um2,68257.7
 ordesa_tfu,excepted_endpoints,1156
 ordesa_tfu,exceptions,18
-ordesa_tfu,hold_slack_ns,0.001615
+ordesa_tfu,hold_slack_ns,0.006375
 ordesa_tfu,max_delays_ns,10.943
 ordesa_tfu,period_ns,0.943
-ordesa_tfu,power_mw,175.652
+ordesa_tfu,power_mw,175.676
 ordesa_tfu,sample_interval_at_8_columns,7.87
-ordesa_tfu,setup_slack_ns,0.009796
+ordesa_tfu,setup_slack_ns,0.015709
 ordesa_tfu,synth_cells,24015
 ordesa_tfu,timed_endpoints,34582
-ordesa_tfu,wire_length_um,455093
+ordesa_tfu,wire_length_um,455756
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
@@ -33,3 +33,20 @@ tfu_lane,setup_slack_ns,0.030749
 tfu_lane,synth_cells,29003
 tfu_lane,timed_endpoints,16028
 tfu_lane,wire_length_um,198885
+tfu_lane_eco1,bench_cycles_per_sample,15.74
+tfu_lane_eco1,bench_latency_cycles,22
+tfu_lane_eco1,bench_mult_columns,4
+tfu_lane_eco1,bench_unaligned_cycles_per_sample,30.86
+tfu_lane_eco1,cell_area_um2,4541.47
+tfu_lane_eco1,core_area_um2,13474.3
+tfu_lane_eco1,die_area_um2,13474.3
+tfu_lane_eco1,eco_cells,9
+tfu_lane_eco1,excepted_endpoints,0
+tfu_lane_eco1,exceptions,2
+tfu_lane_eco1,hold_slack_ns,0.01003
+tfu_lane_eco1,period_ns,0.943
+tfu_lane_eco1,power_mw,34.2889
+tfu_lane_eco1,setup_slack_ns,0.030749
+tfu_lane_eco1,synth_cells,29092
+tfu_lane_eco1,timed_endpoints,16028
+tfu_lane_eco1,wire_length_um,198907
