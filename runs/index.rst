@@ -139,6 +139,36 @@ reached routing. The records beside this file give cause and fix.
      - not recorded
      - not recorded
      - not recorded
+   * - top-r4
+     - top
+     - 73ce3dc, 30cbafd
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +6.4
+     - not recorded
+     - 0
+     - layout of top-r2 to routing
+   * - eco1-t1
+     - lane ECO 1
+     - draft patch, 5f8f31d
+     - sign-off, FAIL (frozen)
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not reached
+     - 13,474 um2 die
+   * - eco1-r1
+     - lane ECO 1
+     - eco/eco1, 30cbafd
+     - sign-off, PASS
+     - +30.7
+     - 0
+     - +10.0
+     - not recorded
+     - 0
+     - 13,474 um2 die, 9 cells added
 
 The global-route overflow is recorded for top-r1 alone. The detailed router
 left no violation in any routed run. Runs lane-r6 and top-r3 timed the
@@ -149,7 +179,11 @@ both levels from 570837f. Its record gives the top's slacks and the lane's
 verdict (PASS), but no other figure.
 
 Analyses of a recorded layout, such as eco-room and top-port-margins, are
-not runs and have no row.
+not runs and have no row. Run eco1-t1 took the lane ECO with a draft of the
+rounding patch; its frozen check stopped because a new gate and its output
+net had the same name, which the netlist reader refused, and it was stopped
+before the later checks (eco1-r1.rst). The bench records eco1-f1 and
+eco2-bench ran only the design and bench checks and have no row.
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane

@@ -17,6 +17,25 @@ ordesa_tfu,setup_slack_ns,0.015709
 ordesa_tfu,synth_cells,24015
 ordesa_tfu,timed_endpoints,34582
 ordesa_tfu,wire_length_um,455756
+ordesa_tfu_eco2,bench_cycles_per_sample,15.74
+ordesa_tfu_eco2,bench_latency_cycles,22
+ordesa_tfu_eco2,bench_mult_columns,4
+ordesa_tfu_eco2,bench_unaligned_cycles_per_sample,30.86
+ordesa_tfu_eco2,cell_area_um2,6178.39
+ordesa_tfu_eco2,core_area_um2,12933
+ordesa_tfu_eco2,die_area_um2,68257.7
+ordesa_tfu_eco2,eco_cells,4
+ordesa_tfu_eco2,excepted_endpoints,1156
+ordesa_tfu_eco2,exceptions,18
+ordesa_tfu_eco2,hold_slack_ns,0.006375
+ordesa_tfu_eco2,max_delays_ns,10.943
+ordesa_tfu_eco2,period_ns,0.943
+ordesa_tfu_eco2,power_mw,175.676
+ordesa_tfu_eco2,sample_interval_at_8_columns,7.87
+ordesa_tfu_eco2,setup_slack_ns,0.015659
+ordesa_tfu_eco2,synth_cells,24018
+ordesa_tfu_eco2,timed_endpoints,34582
+ordesa_tfu_eco2,wire_length_um,455754
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
