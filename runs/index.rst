@@ -169,6 +169,26 @@ reached routing. The records beside this file give cause and fix.
      - not recorded
      - 0
      - 13,474 um2 die, 9 cells added
+   * - eco2-r1
+     - top ECO 2
+     - eco/eco2, abadbe5
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +6.4
+     - not recorded
+     - 0
+     - 68,258 um2 die, 4 cells added
+   * - release-1.0
+     - all four
+     - 73ce3dc, abadbe5
+     - make signoff, PASS
+     - +30.7 lane, +15.7 top
+     - 0
+     - +10.0 lane, +6.4 top
+     - not recorded
+     - 0
+     - as lane-r5, top-r4, eco1-r1, eco2-r1
 
 The global-route overflow is recorded for top-r1 alone. The detailed router
 left no violation in any routed run. Runs lane-r6 and top-r3 timed the
