@@ -61,6 +61,9 @@ $(ECO1)/6_final.odb: $(ECO1)/stamps/eco
 
 $(ECO1)/6_final.def: $(ECO1)/6_final.odb
 
+$(ECO1)/6_final.figures: $(ECO1)/6_final.odb $(STAGE_FIGURES_TCL) $(LANE_SDC)
+	$(ECO1_ENV) STAGE=6_final STEP=eco SIGNAL_LAYERS=M2-M6 $(call layout,flow/common/stage_figures.tcl,$(ECO1)/logs/6_final_figures.log)
+
 $(ECO1)/6_final.gds: $(ECO1)/6_final.odb flow/common/gds.py
 	GDS_ALLOW_EMPTY="fakeram_* fakeregfile_*" $(PIN) $(KLAYOUT_PYTHON) flow/common/gds.py $(ECO1)/6_final.def $@ > $(ECO1)/logs/6_gds.log 2>&1 || { tail -20 $(ECO1)/logs/6_gds.log; exit 1; }
 
@@ -104,6 +107,13 @@ $(ECO2)/6_final.odb: $(ECO2)/stamps/eco
 	  $(call layout,flow/eco/functional.tcl,$(ECO2)/logs/6_eco.log)
 
 $(ECO2)/6_final.def: $(ECO2)/6_final.odb
+
+$(ECO2)/6_final.figures: $(ECO2)/6_final.odb $(STAGE_FIGURES_TCL) $(TOP_SDC)
+	$(ECO2_ENV) STAGE=6_final STEP=eco SIGNAL_LAYERS=M2-M7 $(call layout,flow/common/stage_figures.tcl,$(ECO2)/logs/6_final_figures.log)
+
+.PHONY: eco-figures
+
+eco-figures: $(ECO1)/6_final.figures $(ECO2)/6_final.figures
 
 $(ECO2)/stamps/gds: FORCE | $(ECO2)/6_final.odb $(ECO1)/6_final.gds
 	$(call checksum,$(ECO2)/6_final.def $(ECO1)/6_final.gds $(LANE_LEF) flow/top/gds.py)

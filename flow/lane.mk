@@ -86,6 +86,30 @@ $(LANE)/6_final.odb: $(LANE)/stamps/eco
 
 $(LANE)/6_final.def: $(LANE)/6_final.odb
 
+# STAGE FIGURES
+# Slack, cells and, after global routing, congestion of each saved stage.
+# They are read from the saved database in a session of their own, so the
+# stages themselves stay as they were.
+STAGE_FIGURES_TCL := flow/common/stage_figures.tcl flow/common/corners.tcl flow/common/platform.tcl
+LANE_STAGES := 4_place:placement 5_cts:clock_tree 6_groute:global_route 6_route:detailed_route 6_final:eco
+stage_step = $(word 2,$(subst :, ,$(filter $(1):%,$(2))))
+stage_figures = $(foreach stage,$(2),$(1)/$(word 1,$(subst :, ,$(stage))).figures)
+
+.PHONY: lane-figures
+
+lane-figures: $(call stage_figures,$(LANE),$(LANE_STAGES))
+
+$(LANE)/6_groute.odb: $(LANE)/6_route.odb
+
+lane-figures: $(LANE)/reports/6_groute_congestion.png
+
+$(LANE)/reports/6_groute_congestion.png: $(LANE)/6_groute.figures scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(LANE)/reports/6_groute_gcells.txt $@ 3
+
+$(LANE)/%.figures: $(LANE)/%.odb $(STAGE_FIGURES_TCL) flow/lane/regions.tcl $(LANE_SDC)
+	$(LANE_ENV) STAGE=$* STEP=$(call stage_step,$*,$(LANE_STAGES)) SIGNAL_LAYERS=M2-M6 REGIONS_TCL=flow/lane/regions.tcl \
+	  $(call layout,flow/common/stage_figures.tcl,$(LANE)/logs/$*_figures.log)
+
 # GDS
 # The macros have no layout of their own and stay empty cells.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -125,6 +125,24 @@ $(TOP)/6_final.odb: $(TOP)/stamps/eco
 
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 
+# STAGE FIGURES
+TOP_STAGES := 4_place:placement 5_cts:clock_tree 5_1_grt:global_route 5_2_route:detailed_route 6_final:eco
+
+.PHONY: top-figures
+
+top-figures: $(call stage_figures,$(TOP),$(TOP_STAGES))
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_2_route.odb
+
+top-figures: $(TOP)/reports/5_1_grt_congestion.png
+
+$(TOP)/reports/5_1_grt_congestion.png: $(TOP)/5_1_grt.figures scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(TOP)/reports/5_1_grt_gcells.txt $@ 1
+
+$(TOP)/%.figures: $(TOP)/%.odb $(STAGE_FIGURES_TCL) flow/top/regions.tcl $(TOP_SDC)
+	$(TOP_ENV) STAGE=$* STEP=$(call stage_step,$*,$(TOP_STAGES)) SIGNAL_LAYERS=M2-M7 REGIONS_TCL=flow/top/regions.tcl \
+	  $(call layout,flow/common/stage_figures.tcl,$(TOP)/logs/$*_figures.log)
+
 # GDS
 # The top's cells from the kit, each lane from its own GDS, and the register
 # files as empty cells. The lane's GDS is followed by checksum, so that its

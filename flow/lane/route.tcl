@@ -21,6 +21,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_summary $build/reports/6_grepair_summary.rpt
+write_db $build/6_groute.odb
 
 # FILLERS
 # Decap cells carry metal of their own, so the fillers go in ahead of the
