@@ -81,12 +81,13 @@ ECO2_SYNTH_ENV := $(TOP_SYNTH_ENV) SYNTH_DIR=$(ECO2)/synth SYNTH_RTL="$(ECO2_RTL
   SYNTH_BLOCK_LIBS=$(ECO1)/views/tfu_lane_slow.lib
 $(ECO2)/%: PIN := taskset -c $(TOP_CPUS)
 
-.PHONY: eco2-synth eco2 eco2-gds eco2-views
+.PHONY: eco2-synth eco2 eco2-gds eco2-views eco2-abstract
 
 eco2-synth: $(ECO2)/synth/synth.v
 eco2: $(ECO2)/6_final.odb
 eco2-gds: $(ECO2)/6_final.gds
 eco2-views: $(ECO2)/views/ordesa_tfu.lef
+eco2-abstract: $(ECO2)/abstract/ordesa_tfu.lef
 
 $(ECO2)/stamps/synth: FORCE | $(BUILD)/eco2/src/.patched $(ECO1)/views/tfu_lane.lef
 	$(call checksum,$(ECO2_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TCL) $(ECO1)/views/tfu_lane_slow.lib,$(ECO2_SYNTH_ENV))
@@ -115,13 +116,14 @@ $(ECO2)/views/ordesa_tfu.lef: $(ECO2)/6_final.odb flow/top/views.tcl $(TOP_CORNE
 	@mkdir -p $(@D)
 	$(foreach corner,$(TOP_CORNERS),$(ECO2_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(ECO2)/logs/views_$(corner).log) &&) true
 
+$(ECO2)/abstract/ordesa_tfu.lef: $(ECO2)/6_final.odb $(ABSTRACT_SCRIPTS)
+	$(call edge_abstract,$<,$(ECO2)/logs/top_abstract.log)
+
 # ABSTRACT OF THE ECO 1 LANE
 # The top of ECO 2 keeps the frozen lane abstract, so the abstract written
 # from ECO 1's database by the same steps must equal it.
-$(ECO1)/lane/tfu_lane.lef: $(ECO1)/6_final.odb flow/top/lane_abstract.tcl flow/top/abstract_pins.py
-	@mkdir -p $(@D)
-	LANE_DB=$(ECO1)/6_final.odb LEF=$(ECO1)/lane/tfu_lane_edges.lef ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(ECO1)/logs/lane_abstract.log)
-	python3 flow/top/abstract_pins.py $(ECO1)/lane/tfu_lane_edges.lef $@ > $(ECO1)/logs/abstract_pins.log 2>&1 || { cat $(ECO1)/logs/abstract_pins.log; exit 1; }
+$(ECO1)/lane/tfu_lane.lef: $(ECO1)/6_final.odb $(ABSTRACT_SCRIPTS)
+	$(call edge_abstract,$<,$(ECO1)/logs/lane_abstract.log)
 
 .PHONY: eco-abstract
 eco-abstract: $(ECO1)/lane/tfu_lane.lef

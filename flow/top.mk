@@ -10,19 +10,26 @@ LANE_VIEWS ?= $(LANE)/views
 LANE_LEF ?= $(TOP)/lane/tfu_lane.lef
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS)/tfu_lane_$(corner).lib)
 
-# The lanes' abstract for the top's router keeps their real shapes near the
-# edges, so that the router can reach their pins, and gives each pin the
-# lane's own metal that overlaps it (flow/top/abstract_pins.py). The lane's
-# own flow is never started from here, so its database is followed by
-# checksum.
+# An abstract for a router outside the block keeps the block's real shapes
+# near the edges, so that the router can reach its pins, and gives each pin
+# the block's own metal that overlaps it (flow/top/abstract_pins.py).
+ABSTRACT_SCRIPTS := flow/top/abstract.tcl flow/top/abstract_pins.py flow/common/platform.tcl
+
+# $(call edge_abstract,database,log)
+define edge_abstract
+	@mkdir -p $(@D) $(dir $(2))
+	ABSTRACT_DB=$(1) LEF=$(@:.lef=_edges.lef) ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/abstract.tcl,$(2))
+	python3 flow/top/abstract_pins.py $(@:.lef=_edges.lef) $@ > $(2:.log=_pins.log) 2>&1 || { cat $(2:.log=_pins.log); exit 1; }
+	@cat $(2:.log=_pins.log)
+endef
+
+# The lane's own flow is never started from here, so its database is
+# followed by checksum.
 $(TOP)/stamps/lane_abstract: FORCE
-	$(call checksum,$(LANE)/6_final.odb flow/top/lane_abstract.tcl flow/top/abstract_pins.py flow/common/platform.tcl,$(EDGE_ABSTRACT_ARGS))
+	$(call checksum,$(LANE)/6_final.odb $(ABSTRACT_SCRIPTS),$(EDGE_ABSTRACT_ARGS))
 
 $(TOP)/lane/tfu_lane.lef: $(TOP)/stamps/lane_abstract
-	@mkdir -p $(@D) $(TOP)/logs
-	LANE_DB=$(LANE)/6_final.odb LEF=$(TOP)/lane/tfu_lane_edges.lef ABSTRACT_ARGS="$(EDGE_ABSTRACT_ARGS)" $(call layout,flow/top/lane_abstract.tcl,$(TOP)/logs/lane_abstract.log)
-	python3 flow/top/abstract_pins.py $(TOP)/lane/tfu_lane_edges.lef $@ > $(TOP)/logs/abstract_pins.log 2>&1 || { cat $(TOP)/logs/abstract_pins.log; exit 1; }
-	@cat $(TOP)/logs/abstract_pins.log
+	$(call edge_abstract,$(LANE)/6_final.odb,$(TOP)/logs/lane_abstract.log)
 
 # Power of one lane for the static drop at the top, SRAMs included, from the
 # lane's placed power report, or the plan's estimate before that exists.
@@ -39,7 +46,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco top-gds top-views
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco top-gds top-views top-abstract
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -144,6 +151,16 @@ TOP_CORNERS := slow typical fast
 $(TOP)/views/ordesa_tfu.lef: $(TOP)/6_final.odb flow/top/views.tcl $(TOP_CORNER_TCL) $(TOP_SDC)
 	@mkdir -p $(@D)
 	$(foreach corner,$(TOP_CORNERS),$(TOP_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(TOP)/logs/views_$(corner).log) &&) true
+
+# ABSTRACT FOR THE CHIP
+# The chip places the top as a block, so its abstract for hand-off is
+# written from the routed top by the same steps as the lanes'. The views'
+# abstract above closes every layer over the whole block and is not handed
+# off.
+top-abstract: $(TOP)/abstract/ordesa_tfu.lef
+
+$(TOP)/abstract/ordesa_tfu.lef: $(TOP)/6_final.odb $(ABSTRACT_SCRIPTS)
+	$(call edge_abstract,$<,$(TOP)/logs/top_abstract.log)
 
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl

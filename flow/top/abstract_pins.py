@@ -2,12 +2,18 @@ import collections
 import sys
 
 
-# The abstract has no cut layers, so the top's router cannot see the lane's
-# via under a pin. The layers on either side of each signal pin are closed
-# over its footprint, and the top reaches the pin on the pin's own layer
+# The abstract has no cut layers, so the router outside the block cannot see
+# the block's via under a pin. The metal layers on either side of each signal
+# pin are closed over its footprint, and the pin is reached on its own layer
 # (17 V4 and 1 V5 spacing markers at the lanes' pins before, run top-r2).
-NEIGHBOURS = {"M3": ("M2", "M4"), "M5": ("M4", "M6")}
 FOOTPRINT_MARGIN = 0.05
+
+
+def neighbours(layer):
+    if not (layer.startswith("M") and layer[1:].isdigit()):
+        return ()
+    number = int(layer[1:])
+    return tuple(f"M{n}" for n in (number - 1, number + 1) if n >= 1)
 
 
 def overlaps(a, b):
@@ -18,12 +24,15 @@ def parse(lines):
     pins = collections.defaultdict(list)  # layer: [(rect, pin)]
     obstructions = []  # (line index, layer, rect)
     supplies = set()
+    size = None
     section, pin, layer = None, None, None
     for index, line in enumerate(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] == "PIN":
+        if words[0] == "SIZE" and section is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
             section, pin = "pin", words[1]
         elif words[0] == "USE" and section == "pin" and words[1] in ("POWER", "GROUND"):
             supplies.add(pin)
@@ -47,19 +56,60 @@ def parse(lines):
     for layer in pins:
         supply_rects[layer] = [rect for rect, name in pins[layer] if name in supplies]
         pins[layer] = [(rect, name) for rect, name in pins[layer] if name not in supplies]
-    return pins, obstructions, supply_rects
+    if size is None:
+        raise SystemExit("the macro has no SIZE")
+    return size, pins, obstructions, supply_rects
+
+
+def edge(box, size):
+    if box[1] <= 0:
+        return "south"
+    if box[3] >= size[1]:
+        return "north"
+    if box[0] <= 0:
+        return "west"
+    if box[2] >= size[0]:
+        return "east"
+    return None
+
+
+def bounds(rects):
+    return (min(r[0] for r in rects), min(r[1] for r in rects),
+            max(r[2] for r in rects), max(r[3] for r in rects))
+
+
+def widened(box, side):
+    """The pin's metal, widened across its run."""
+    left, bottom, right, top = box
+    if side in ("west", "east"):
+        return (left, bottom - FOOTPRINT_MARGIN, right, top + FOOTPRINT_MARGIN)
+    return (left - FOOTPRINT_MARGIN, bottom, right + FOOTPRINT_MARGIN, top)
+
+
+def short_of(box, supply, side):
+    """The part of the footprint between the block's edge and a supply strap."""
+    left, bottom, right, top = box
+    if side == "south":
+        top = min(top, supply[1] - FOOTPRINT_MARGIN)
+    elif side == "north":
+        bottom = max(bottom, supply[3] + FOOTPRINT_MARGIN)
+    elif side == "west":
+        right = min(right, supply[0] - FOOTPRINT_MARGIN)
+    else:
+        left = max(left, supply[2] + FOOTPRINT_MARGIN)
+    return (left, bottom, right, top)
 
 
 def main(source, target):
     lines = open(source).read().split("\n")
-    pins, obstructions, supply_rects = parse(lines)
+    size, pins, obstructions, supply_rects = parse(lines)
     # PIN METAL
-    # The lane's own metal on a pin (a copy of the pin, or its wire running on
+    # The block's own metal on a pin (a copy of the pin, or its wire running on
     # from the pin's inner end) was an obstruction of no net, and the pin end's
-    # keep-out fell on it (460 end-of-line markers on M5, run top-r1). Metal
-    # that overlaps one signal pin is that pin's net, since the lane's routing
-    # check rules out a short. Supply pins and the closure over the lane's
-    # inside keep their shapes.
+    # keep-out fell on it (460 end-of-line markers on M5 at the lanes' pins,
+    # run top-r1). Metal that overlaps one signal pin is that pin's net, since
+    # the block's routing check rules out a short. Supply pins and the closure
+    # over the block's inside keep their shapes.
     dropped, moved = set(), collections.defaultdict(list)  # pin: [(layer, rect)]
     kept = 0
     for index, layer, rect in obstructions:
@@ -77,24 +127,26 @@ def main(source, target):
     # FOOTPRINTS
     footprints = collections.defaultdict(list)  # layer: [rect]
     for layer, entries in pins.items():
-        if layer not in NEIGHBOURS:
+        if not neighbours(layer):
             continue
         by_pin = collections.defaultdict(list)
         for rect, name in entries:
             by_pin[name].append(rect)
         for rect, name in ((r, n) for n, rects in moved.items() for l, r in rects if l == layer):
             by_pin[name].append(rect)
-        for rects in by_pin.values():
-            box = (min(r[0] for r in rects) - FOOTPRINT_MARGIN, min(r[1] for r in rects),
-                   max(r[2] for r in rects) + FOOTPRINT_MARGIN, max(r[3] for r in rects))
-            for neighbour in NEIGHBOURS[layer]:
-                # The lane's M6 straps stay open for the top's grid.
-                top = box[3]
+        for name, rects in by_pin.items():
+            side = edge(bounds(rects), size)
+            if side is None:
+                raise SystemExit(f"pin {name} on {layer} is not on an edge of the macro")
+            box = widened(bounds(rects), side)
+            for neighbour in neighbours(layer):
+                # Supply straps on the neighbouring layer stay open for the grid above.
+                closed = box
                 for supply in supply_rects.get(neighbour, []):
                     if overlaps(box, supply):
-                        top = min(top, supply[1] - FOOTPRINT_MARGIN)
-                if top > box[1]:
-                    footprints[neighbour].append((box[0], box[1], box[2], top))
+                        closed = short_of(closed, supply, side)
+                if closed[2] > closed[0] and closed[3] > closed[1]:
+                    footprints[neighbour].append(closed)
 
     # OUTPUT
     out, section, pin, port_done = [], None, None, set()
