@@ -156,16 +156,26 @@ $(addprefix eco-,$(ECO_OWN_CHECKS)): eco-%: eco2-source
 
 # HAND-OFF VIEWS
 # One folder for each database: GDS, netlist, parasitics and Liberty for
-# each corner, and the sign-off constraints of each mode. The lanes'
-# abstract is the one the top was routed with.
+# each corner, the sign-off constraints of each mode and the block's
+# abstract. The lanes' abstract is the one the top was routed with. Each
+# abstract is read back against the folder's slow Liberty and the die of
+# its database, and the manifest is written last, so a folder without one
+# is incomplete.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_SCRIPTS := scripts/check_abstract.tcl scripts/handoff_manifest.py
+
+# Layout runs of the released databases, named in the manifests.
+LANE_RUN ?= lane-r5
+TOP_RUN ?= top-r4
+ECO1_RUN ?= eco1-r1
+ECO2_RUN ?= eco2-r1
 
 .PHONY: handoff
 
-handoff: $(addprefix $(HANDOFF)/,tfu_lane/.done ordesa_tfu/.done tfu_lane_eco1/.done ordesa_tfu_eco2/.done)
+handoff: $(addsuffix /MANIFEST.sha256,$(addprefix $(HANDOFF)/,tfu_lane ordesa_tfu tfu_lane_eco1 ordesa_tfu_eco2))
 
-# $(call handoff_copy,source folder,design)
+# $(call handoff_copy,source folder,design,abstract)
 define handoff_copy
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -173,19 +183,29 @@ define handoff_copy
 	cp $(1)/views/$(2).v $(@D)/$(2).v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(1)/views/$(2)_$(corner).spef $(1)/views/$(2)_$(corner).lib $(@D)/ &&) true
 	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(@D)/
-	touch $@
+	cp $(3) $(@D)/$(2).lef
 endef
 
-$(HANDOFF)/tfu_lane/.done: $(LANE)/6_final.gds $(LANE)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef
-	$(call handoff_copy,$(LANE),tfu_lane)
-	cp $(TOP)/lane/tfu_lane.lef $(@D)/tfu_lane.lef
+# $(call handoff_finish,source folder,design,run)
+define handoff_finish
+	CELL=$(2) ABSTRACT=$(@D)/$(2).lef LIBERTY=$(@D)/$(2)_slow.lib DEF=$(1)/6_final.def \
+	  $(PIN) openroad -no_init -exit scripts/check_abstract.tcl > $(1)/logs/handoff_abstract.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^abstract check' $(1)/logs/handoff_abstract.log; exit $$status
+	python3 scripts/handoff_manifest.py $(@D) --run $(3) --database $(1)/6_final.odb
+endef
 
-$(HANDOFF)/tfu_lane_eco1/.done: $(ECO1)/6_final.gds $(ECO1)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef
-	$(call handoff_copy,$(ECO1),tfu_lane)
-	cp $(TOP)/lane/tfu_lane.lef $(@D)/tfu_lane.lef
+$(HANDOFF)/tfu_lane/MANIFEST.sha256: $(LANE)/6_final.gds $(LANE)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(LANE),tfu_lane,$(TOP)/lane/tfu_lane.lef)
+	$(call handoff_finish,$(LANE),tfu_lane,$(LANE_RUN))
 
-$(HANDOFF)/ordesa_tfu/.done: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef
-	$(call handoff_copy,$(TOP),ordesa_tfu)
+$(HANDOFF)/tfu_lane_eco1/MANIFEST.sha256: $(ECO1)/6_final.gds $(ECO1)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(ECO1),tfu_lane,$(TOP)/lane/tfu_lane.lef)
+	$(call handoff_finish,$(ECO1),tfu_lane,$(ECO1_RUN))
 
-$(HANDOFF)/ordesa_tfu_eco2/.done: $(ECO2)/6_final.gds $(ECO2)/views/ordesa_tfu.lef
-	$(call handoff_copy,$(ECO2),ordesa_tfu)
+$(HANDOFF)/ordesa_tfu/MANIFEST.sha256: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef $(TOP)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(TOP),ordesa_tfu,$(TOP)/abstract/ordesa_tfu.lef)
+	$(call handoff_finish,$(TOP),ordesa_tfu,$(TOP_RUN))
+
+$(HANDOFF)/ordesa_tfu_eco2/MANIFEST.sha256: $(ECO2)/6_final.gds $(ECO2)/views/ordesa_tfu.lef $(ECO2)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(ECO2),ordesa_tfu,$(ECO2)/abstract/ordesa_tfu.lef)
+	$(call handoff_finish,$(ECO2),ordesa_tfu,$(ECO2_RUN))
