@@ -176,15 +176,50 @@ Each folder holds these views.
        routed database
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the sign-off constraints of the function and scan shift modes
-   * - ``tfu_lane.lef``
-     - (lanes only) the abstract that the top was placed and routed with
+   * - ``NAME.lef``
+     - the block's abstract: the lanes' is the one that the top was placed
+       and routed with, and the top's is written from the routed top by
+       the same steps
+   * - ``MANIFEST.sha256``
+     - the SHA-256 checksum of every other file in the folder, with the
+       layout run, the commit and the routed database it was made from
+
+Each abstract keeps the block's real shapes within 1 um of its edges and
+closes every layer inside. Every signal pin lies on an edge and includes
+the block's own metal that overlaps it, and the metal layers above and
+below each signal pin are closed over the pin and 0.05 um either side of it. The chip's router
+must therefore reach each pin on the pin's own layer from outside the block,
+because the abstract has no cut layers and the block's via under the pin is
+not visible. The top's pins are on M4 and M6 at the west edge and on M7 at
+the north and south edges, so the top's abstract closes M3, M5 and M7 beside
+the west pins and M6 and M8 beside the others.
+
+The top's abstract carries VDD and VSS only where its grid reaches an edge
+(M1, M2, M6 and M8). The M9 straps under the bumps lie in the closed area
+and are not pins, so they are found in the GDS only.
+
+``make handoff`` reads each abstract back in a new session with the
+technology LEF and the folder's slow Liberty. Every port of the Liberty cell
+must be a signal pin of the macro and every signal pin a port, with the
+same direction. Every signal pin must have a shape on the outline, VDD and
+VSS must be pins, and the macro's size must equal the die of the routed
+database's DEF. A difference stops the hand-off before the manifest is
+written, so a folder without a manifest is incomplete. The check was seen to
+fail on a copy of the top's abstract without the pin ``sreq_data[0]``, on one
+with the size 332.64 x 205.0 um and on one with ``cfg_ack`` as an input.
+
+The manifest is checked with ``sha256sum -c MANIFEST.sha256`` in the folder.
+Its header names the layout run (lane-r5, top-r4, eco1-r1 and eco2-r1 for
+release 1.0), the commit that wrote the folder, whether that work tree was
+clean, and the SHA-256 checksum of the routed database.
 
 Both lane folders hold the same abstract. ECO 1 changes only cells and
 wires well inside the lane, and ``make eco-abstract`` writes the abstract of
 the ECO 1 database by the same steps and checks that it equals the frozen
-one. The ports, pins and clock tree of every level are the same in both
-revisions, so the revisions differ only inside. The rounding rule of ECO 1
-and the credit rule of ECO 2 are given in the interface specification.
+one. The two top folders hold identical abstracts for the same reason. The
+ports, pins and clock tree of every level are the same in both revisions,
+so the revisions differ only inside. The rounding rule of ECO 1 and the
+credit rule of ECO 2 are given in the interface specification.
 
 Both ECOs are scripts on the frozen routed databases. Each finds the gates
 of the old decision by function in the database's netlist, adds new gates in
