@@ -199,7 +199,8 @@ both levels from 570837f. Its record gives the top's slacks and the lane's
 verdict (PASS), but no other figure.
 
 Analyses of a recorded layout, such as eco-room and top-port-margins, are
-not runs and have no row. Run eco1-t1 took the lane ECO with a draft of the
+not runs and have no row, nor has handoff-h1, which wrote and checked the
+hand-off folders of the release databases without changing them. Run eco1-t1 took the lane ECO with a draft of the
 rounding patch; its frozen check stopped because a new gate and its output
 net had the same name, which the netlist reader refused, and it was stopped
 before the later checks (eco1-r1.rst). The bench records eco1-f1 and
