@@ -49,13 +49,30 @@ signoff-build:
 	$(MAKE) --no-print-directory eco1-gds eco1-views
 	$(MAKE) --no-print-directory eco2-gds eco2-views
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory stage-table
+
+# STAGE FIGURES OF THE FOUR DATABASES
+# One table of every saved stage's figures, read from the reports beside
+# the databases. A missing report or a line it cannot read stops the build.
+STAGE_TABLE := $(CHECKS)/stage_figures.csv
+STAGE_RUN ?= build
+
+.PHONY: stage-table
+
+stage-table: lane-figures top-figures eco-figures
+	@mkdir -p $(CHECKS)
+	python3 scripts/stage_table.py $(STAGE_TABLE) \
+	  $(foreach stage,$(LANE_STAGES),$(STAGE_RUN)/tfu_lane=$(LANE)/$(word 1,$(subst :, ,$(stage))).figures) \
+	  $(foreach stage,$(TOP_STAGES),$(STAGE_RUN)/ordesa_tfu=$(TOP)/$(word 1,$(subst :, ,$(stage))).figures) \
+	  $(STAGE_RUN)/tfu_lane_eco1=$(ECO1)/6_final.figures $(STAGE_RUN)/ordesa_tfu_eco2=$(ECO2)/6_final.figures
+	@cat $(STAGE_TABLE)
 
 # SIGN-OFF COMMAND
-# Only SIGNOFF PASS counts. An open verdict also exits 0.
+# Only SIGNOFF PASS counts. The release bars leave nothing open.
 # $(call signoff_run,name)
 define signoff_run
 	@mkdir -p $(CHECKS)
-	$(PIN) signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)_release > $(CHECKS)/signoff_$(1).log 2>&1; \
+	$(PIN) signoff run signoff/$(1).toml --release --out $(SIGNOFF_OUT)/$(1)_release > $(CHECKS)/signoff_$(1).log 2>&1; \
 	  status=$$?; tail -3 $(CHECKS)/signoff_$(1).log; \
 	  [ $$status -eq 0 ] && tail -1 $(CHECKS)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
 endef
