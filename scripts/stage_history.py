@@ -103,6 +103,24 @@ def check_written(log, build, name, first=0, last=None):
     return index
 
 
+def check_all_written(log, build):
+    # Every file the stage wrote into the design's folder must still be the
+    # one it wrote last under that name.
+    last = {}
+    for index, match in log.find(layout_log.WROTE):
+        name = match.group(1)
+        marker = f"/{build.name}/"
+        if marker not in name:
+            continue
+        last[name.split(marker, 1)[1]] = (index, match.group(2))
+    for relative, (index, digest) in last.items():
+        path = build / relative
+        if not path.is_file():
+            raise ReadError(f"{path}: missing, written at {log.path}:{index + 1}")
+        if not matches_prefix(path, digest):
+            raise ReadError(f"{path}: differs from what {log.path}:{index + 1} wrote")
+
+
 def matches_prefix(path, digest):
     # A report appended to after its redirect (the top's hold report takes
     # the slow corner's paths behind the fast ones) is logged for its first
@@ -181,7 +199,12 @@ def count_cells(def_path, sizes, blocks):
 # and the top's per-corner group tables with the path reports beside them.
 def corner_slacks(summary):
     slacks = {}
-    for index, match in summary.find(r"^(slow|typical|fast)\s+(setup|hold)\s+worst slack\s+" + NUMBER + r" ps$"):
+    for index, line in enumerate(summary.lines):
+        if not re.match(r"^(slow|typical|fast)\s", line):
+            continue
+        match = re.match(r"^(slow|typical|fast)\s+(setup|hold)\s+worst slack\s+" + NUMBER + r" ps$", line)
+        if not match:
+            summary.fail(index + 1, "corner line not understood")
         slacks[(match.group(1), match.group(2))] = float(match.group(3))
     return slacks
 
@@ -397,6 +420,7 @@ def read_stage(build, design, stage, layers):
     kind, table, _ = DESIGNS[design]
     log_name, summary_name, prefix, def_name = table[stage]
     log = Text(build / "logs" / log_name)
+    check_all_written(log, build)
     lines = {}
     sources = []
 
