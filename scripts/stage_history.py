@@ -108,11 +108,9 @@ def check_all_written(log, build):
     # one it wrote last under that name.
     last = {}
     for index, match in log.find(layout_log.WROTE):
-        name = match.group(1)
-        marker = f"/{build.name}/"
-        if marker not in name:
-            continue
-        last[name.split(marker, 1)[1]] = (index, match.group(2))
+        inside = re.search(r"(?:^|/)build/" + re.escape(build.name) + r"/(.+)$", match.group(1))
+        if inside:
+            last[inside.group(1)] = (index, match.group(2))
     for relative, (index, digest) in last.items():
         path = build / relative
         if not path.is_file():
@@ -379,17 +377,19 @@ def congestion(build, log, layers, report_name):
             total += int(match.group(1))
         if not text.find(r"^violation type: .*congestion"):
             text.fail(1, "no congestion entry")
-        source = f"{report_name} of the {final_name} (sum of its entries)"
+        source = f"{report_name} of the {final_name}"
+    elif pass_warning(final_first, final_last):
+        log.fail(final_last, f"the {final_name} warns of edges over their tracks but wrote no congestion report")
     else:
-        total = pass_warning(final_first, final_last)
-        source = f"{log.path.name} {final_name}, " + ("its overflow warning" if total else "no overflow warning or report")
+        total = 0
+        source = f"no congestion report from the {final_name}"
 
     if per_layer:
         layer_values = {layer: str(per_layer[layer]) for layer in layers}
         source += f", layers from the first route's table (total {per_layer['Total']})"
     elif first_edges == 0 and total == 0 and not writes:
         layer_values = {layer: "0" for layer in layers}
-        source += ", layers 0 since neither pass reported any overflow"
+        source += " or the first route, so every layer 0"
     else:
         layer_values = {layer: "n/a the log has no per-layer table" for layer in layers}
     return total, layer_values, source
