@@ -1069,6 +1069,277 @@ module tfu_tb;
     check_all_registers_idle();
   endtask
 
+  // LANE ALONE
+  // The reset_core run also drives a lane of its own at its ports, as the
+  // partition is handed over. Its clock runs in that run alone, so that the
+  // other runs take no longer.
+  logic lane_enable = 1'b0;
+  wire lane_clk = clk & lane_enable;
+  logic lane_rst_n = 1'b0;
+  logic lane_ret_valid = 1'b0;
+  logic lane_ret_weight = 1'b0;
+  logic [7:0] lane_ret_tag = '0;
+  logic [CDATA_W-1:0] lane_ret_data = '0;
+  logic lane_dsc_valid = 1'b0;
+  logic [TFU_DSC_W-1:0] lane_dsc_data = '0;
+  logic lane_res_credit = 1'b0;
+  wire lane_dsc_credit;
+  wire lane_res_valid;
+  wire [ROB_W-1:0] lane_res_slot;
+  wire [RES_W-1:0] lane_res_data;
+  wire lane_res_error;
+  wire lane_crd_return;
+  wire [LANE_SCAN_CHAINS-1:0] lane_scan_out;
+
+  tfu_lane u_lane_alone (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .ret_valid(lane_ret_valid),
+    .ret_weight(lane_ret_weight),
+    .ret_tag(lane_ret_tag),
+    .ret_data(lane_ret_data),
+    .dsc_valid(lane_dsc_valid),
+    .dsc_data(lane_dsc_data),
+    .dsc_credit(lane_dsc_credit),
+    .res_valid(lane_res_valid),
+    .res_slot(lane_res_slot),
+    .res_data(lane_res_data),
+    .res_error(lane_res_error),
+    .res_credit(lane_res_credit),
+    .crd_return(lane_crd_return),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(lane_scan_out)
+  );
+
+  typedef struct {
+    logic [ROB_W-1:0] slot;
+    logic [RES_W-1:0] data;
+    logic             error;
+  } lane_result_t;
+
+  tfu_model lane_model;
+  lane_result_t lane_expected [$];
+  bit lane_alone_done = 0;
+  bit lane_counting = 0;
+  bit lane_credits_held = 0;                          // the top's result queue keeps its credits
+  int lane_low_edges = 0;
+  int lane_high_edges = 0;
+  int lane_slot = 0;                                  // FIFO slot of the next pair
+  int lane_descriptors = 0;
+  int lane_pairs = 0;
+  int lane_results = 0;
+  int lane_results_queued = 0;
+  int lane_credits_owed = 0;
+  int lane_descriptor_credits = 0;
+  int lane_fifo_credits = 0;
+  int lane_checked = 0;
+
+  function automatic logic [TFU_DSC_W-1:0] lane_descriptor(request_t request, logic [ROB_W-1:0] slot);
+    logic [TFU_DSC_W-1:0] descriptor;
+
+    descriptor = '0;
+    descriptor[DSC_MODE_LSB +: 2] = request[REQ_MODE_LSB +: 2];
+    descriptor[DSC_WIDTH_LSB +: 4] = request[REQ_WIDTH_LSB +: 4];
+    descriptor[DSC_HEIGHT_LSB +: 4] = request[REQ_HEIGHT_LSB +: 4];
+    descriptor[DSC_HPHASE_LSB +: 6] = request[REQ_HPHASE_LSB +: 6];
+    descriptor[DSC_VPHASE_LSB +: 6] = request[REQ_VPHASE_LSB +: 6];
+    descriptor[DSC_X0_ODD] = request[REQ_X0_LSB];
+    descriptor[DSC_COV_LEFT_LSB +: 32] = request[REQ_COV_LEFT_LSB +: 32];
+    descriptor[DSC_ROB_LSB +: ROB_W] = slot;
+    return descriptor;
+  endfunction
+
+  // Lane outputs. From the third edge with rst_n low to the second edge after
+  // it rises, the lane must give nothing out.
+  always @(posedge clk) begin
+    lane_result_t result;
+
+    if (lane_enable) begin
+      if (lane_rst_n !== 1'b1) begin
+        lane_low_edges++;
+        lane_high_edges = 0;
+      end else if (lane_low_edges > 0) begin
+        lane_high_edges++;
+        if (lane_high_edges > 2) lane_low_edges = 0;
+      end
+      if (lane_low_edges >= 3) begin
+        if ({lane_res_valid, lane_dsc_credit, lane_crd_return} !== 3'b000) begin
+          fail($sformatf("lane alone: res_valid %b dsc_credit %b crd_return %b at edge %0d of its reset",
+                         lane_res_valid, lane_dsc_credit, lane_crd_return,
+                         lane_high_edges > 0 ? lane_high_edges : lane_low_edges));
+        end
+      end else if (lane_counting) begin
+        if ($isunknown({lane_res_valid, lane_dsc_credit, lane_crd_return})) begin
+          fail($sformatf("lane alone: res_valid %b dsc_credit %b crd_return %b unknown", lane_res_valid,
+                         lane_dsc_credit, lane_crd_return));
+        end
+        if (lane_dsc_credit === 1'b1) lane_descriptor_credits++;
+        if (lane_crd_return === 1'b1) lane_fifo_credits++;
+        if (lane_res_valid === 1'b1) begin
+          lane_results++;
+          lane_results_queued++;
+          lane_credits_owed++;
+          if (lane_results_queued > RES_CREDITS) begin
+            fail($sformatf("lane alone: %0d results sent against %0d result credits", lane_results_queued,
+                           RES_CREDITS));
+          end
+          if (lane_expected.size() == 0) begin
+            fail($sformatf("lane alone: result for reorder slot %0d with no sample outstanding", lane_res_slot));
+          end else begin
+            result = lane_expected.pop_front();
+            if (lane_res_slot !== result.slot || lane_res_data !== result.data || lane_res_error !== result.error) begin
+              fail($sformatf("lane alone: result slot %0d data %h error %b, expected slot %0d data %h error %b",
+                             lane_res_slot, lane_res_data, lane_res_error, result.slot, result.data, result.error));
+            end
+            lane_checked++;
+          end
+        end
+      end
+    end
+  end
+
+  // One cycle of inputs, which the lane samples at the next edge. Credits go
+  // back one a cycle unless held, and res_credit stays high while holding.
+  task automatic lane_cycle(bit dsc_valid, logic [TFU_DSC_W-1:0] dsc_data, bit ret_valid, bit ret_weight,
+                            logic [7:0] ret_tag, logic [CDATA_W-1:0] ret_data, bit holding = 0);
+    lane_dsc_valid <= dsc_valid;
+    lane_dsc_data <= dsc_data;
+    lane_ret_valid <= ret_valid;
+    lane_ret_weight <= ret_weight;
+    lane_ret_tag <= ret_tag;
+    lane_ret_data <= ret_data;
+    if (holding) begin
+      lane_res_credit <= 1'b1;
+    end else if (lane_credits_owed > 0 && !lane_credits_held) begin
+      lane_res_credit <= 1'b1;
+      lane_credits_owed--;
+      lane_results_queued--;
+    end else begin
+      lane_res_credit <= 1'b0;
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic lane_idle(int cycles);
+    repeat (cycles) lane_cycle(1'b0, '0, 1'b0, 1'b0, '0, '0);
+  endtask
+
+  // rst_n low for the given cycles after the first, with every valid and
+  // credit input high. The inputs stay high in the cycle after rst_n rises,
+  // which the lane's own reset register still holds. Pairs go to texel_tag
+  // and weight words to weight_tag, alternately, ending with a weight word
+  // when last_weight is set. A taken word or pair would change the results,
+  // a taken descriptor would add one.
+  task automatic lane_reset(int cycles, logic [7:0] weight_tag, logic [7:0] texel_tag, bit last_weight);
+    bit weight;
+    request_t filler;
+
+    lane_counting = 0;
+    lane_rst_n <= 1'b0;
+    lane_credits_owed = 0;
+    lane_results_queued = 0;
+    lane_expected.delete();
+    lane_cycle(1'b0, '0, 1'b0, 1'b0, '0, '0);
+    for (int index = 0; index <= cycles; index++) begin
+      weight = last_weight ^ ((cycles - index) % 2 == 1);
+      filler = make_request(8'hEE, MODE_BOX, 1 + index % 16, 1 + index % 4, 0, 0, index, 0, 0, 8'd255, 8'd255,
+                            8'd255, 8'd255);
+      if (index == cycles) lane_rst_n <= 1'b1;
+      lane_cycle(1'b1, lane_descriptor(filler, 6'(ROB_SLOTS - 1 - index % 8)), 1'b1, weight,
+                 weight ? weight_tag : texel_tag, {8{16'h8001}}, 1'b1);
+    end
+    lane_slot = 0;
+    lane_descriptors = 0;
+    lane_pairs = 0;
+    lane_results = 0;
+    lane_descriptor_credits = 0;
+    lane_fifo_credits = 0;
+    lane_counting = 1;
+  endtask
+
+  // A descriptor with its first pair, and one pair a cycle after it, the last
+  // one late if asked. A sample cut short by a reset expects no result.
+  task automatic lane_sample(request_t request, logic [ROB_W-1:0] slot, int pairs_sent = -1, int last_delay = 0);
+    pair_addr_t addrs [$];
+    result_t result;
+
+    lane_model.footprint(request, addrs);
+    if (pairs_sent < 0) begin
+      result = lane_model.expect_result(request);
+      lane_expected.push_back('{slot, result.data, result.error});
+      pairs_sent = addrs.size();
+    end
+    lane_descriptors++;
+    for (int pair = 0; pair < pairs_sent; pair++) begin
+      if (pair == pairs_sent - 1) lane_idle(last_delay);
+      lane_cycle(pair == 0, lane_descriptor(request, slot), 1'b1, 1'b0, {2'b00, 6'(lane_slot)},
+                 lane_model.read_pair(addrs[pair]));
+      lane_slot = (lane_slot + 1) % FIFO_SLOTS;
+      lane_pairs++;
+    end
+  endtask
+
+  // Every result in, then every descriptor and pair credited once
+  task automatic lane_drain(string step);
+    int waited;
+
+    waited = 0;
+    while (lane_expected.size() > 0 && waited < 2000) begin
+      lane_idle(1);
+      waited++;
+    end
+    lane_idle(50);
+    if (lane_expected.size() > 0) fail($sformatf("lane alone: %s: %0d results missing", step, lane_expected.size()));
+    if (lane_results != lane_descriptors || lane_descriptor_credits != lane_descriptors
+        || lane_fifo_credits != lane_pairs) begin
+      fail($sformatf("lane alone: %s: %0d results and %0d descriptor credits for %0d descriptors, %0d FIFO credits for %0d pairs",
+                     step, lane_results, lane_descriptor_credits, lane_descriptors, lane_fifo_credits, lane_pairs));
+    end
+  endtask
+
+  task automatic run_lane_alone();
+    lane_model = new();
+    lane_model.tex_base[0] = 31'h0123_4560;
+    lane_model.tex_pitch[0] = 16'd40;
+    lane_model.table_smooth();
+    lane_model.weight_base = lane_model.table_base;
+    lane_model.load_weights();
+
+    // Power-up reset, then the weight load from the first cycle after it. A
+    // pair for slot 9 is held last, and the samples' own pair for that slot,
+    // their last, comes 40 cycles after the others.
+    lane_reset(20, 8'd20, 8'd9, 1'b0);
+    for (int word = 0; word < 256; word++) begin
+      lane_cycle(1'b0, '0, 1'b1, 1'b1, 8'(word), lane_model.read_pair(lane_model.weight_base + 31'(word)));
+    end
+    lane_idle(4);
+    lane_sample(make_request(8'h01, MODE_POLYPHASE, 3, 2, 5, 9, 1, 0, 0), 6'd5);
+    lane_sample(make_request(8'h02, MODE_BOX, 4, 3, 0, 0, -2, 3, 0, 8'd200, 8'd100, 8'd255, 8'd60), 6'd6, -1, 40);
+    lane_drain("after power-up");
+
+    // Reset with a sample whose pairs are partly in. The weight word of
+    // phase 12 is held last. A sample of that phase has its descriptor and
+    // first pair in the first cycle after the reset, and the result queue
+    // keeps its credits until three samples are in, so exactly two results
+    // may leave.
+    lane_sample(make_request(8'h03, MODE_POLYPHASE, 8, 8, 7, 7, 0, 4, 0), 6'd9, 10);
+    lane_idle(3);
+    lane_reset(16, 8'(4 * 12), 8'd1, 1'b1);
+    lane_credits_held = 1;
+    lane_sample(make_request(8'h04, MODE_POLYPHASE, 4, 3, 12, 12, 2, 1, 0), 6'd33);
+    lane_sample(make_request(8'h05, MODE_BOX, 3, 2, 0, 0, 5, -1, 0, 8'd255, 8'd128, 8'd40, 8'd255), 6'd34);
+    lane_sample(make_request(8'h06, MODE_POLYPHASE, 2, 4, 12, 3, -1, 2, 0), 6'd35);
+    lane_idle(150);
+    if (lane_results != RES_CREDITS) begin
+      fail($sformatf("lane alone: %0d results sent with the result credits held, not %0d", lane_results, RES_CREDITS));
+    end
+    lane_credits_held = 0;
+    lane_drain("after a reset in a sample");
+    $display("reset_core: lane alone: %0d results compared", lane_checked);
+    lane_alone_done = 1;
+  endtask
+
   task automatic cfg_reset(real length_ns);
     cfg_rst_n = 1'b0;
     #(length_ns);
@@ -1308,6 +1579,7 @@ module tfu_tb;
     stim = new(model, 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9));
     u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
     u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
+    lane_enable = (test_name == "reset_core");
     if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
                              "reset_core", "reset_cfg", "reset_both"})) begin
       fail($sformatf("unknown test %s", test_name));
@@ -1376,7 +1648,11 @@ module tfu_tb;
   initial begin
     wait (started);
     if (test_name == "reset_core") begin
+      fork
+        run_lane_alone();
+      join_none
       run_reset_core();
+      wait (lane_alone_done);
       finish_run();
     end
   end

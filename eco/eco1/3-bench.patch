@@ -1,6 +1,6 @@
 --- a/tb/tfu_tb.sv
 +++ b/tb/tfu_tb.sv
-@@ -1261,6 +1261,145 @@
+@@ -1532,6 +1532,145 @@
      check_all_registers_idle();
    endtask
  
@@ -146,16 +146,16 @@
    // END OF RUN
    task automatic finish_run();
      wait_idle();
-@@ -1309,7 +1448,7 @@
-     u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
+@@ -1581,7 +1720,7 @@
      u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
+     lane_enable = (test_name == "reset_core");
      if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
 -                             "reset_core", "reset_cfg", "reset_both"})) begin
 +                             "reset_core", "reset_cfg", "reset_both", "corner_rounding"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -1396,5 +1535,16 @@
+@@ -1672,5 +1811,16 @@
        finish_run();
      end
    end
