@@ -157,7 +157,7 @@
        end
      end
  
-@@ -1273,7 +1285,7 @@
+@@ -1683,7 +1695,7 @@
  
      repeat (10) @(posedge clk);
      total = errors + u_cache.errors + u_host.errors + u_check_creq0.errors + u_check_creq1.errors
@@ -166,7 +166,7 @@
      if (total == 0 && u_cache.outstanding() != 0) begin
        fail($sformatf("%0d cache requests expected but never made", u_cache.outstanding()));
        total++;
-@@ -1288,6 +1300,7 @@
+@@ -1698,6 +1710,7 @@
        reason = first_error;
        if (reason == "") reason = u_cache.first_error;
        if (reason == "") reason = u_host.first_error;
@@ -174,24 +174,25 @@
        if (reason == "") reason = "output stability";
        $display("BENCH FAIL: %0d errors, first: %s", total, reason);
      end
-@@ -1309,7 +1322,7 @@
-     u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
-     u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
-     if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
--                             "reset_core", "reset_cfg", "reset_both", "corner_rounding"})) begin
-+                             "reset_core", "reset_cfg", "reset_both", "corner_rounding", "credits"})) begin
-       fail($sformatf("unknown test %s", test_name));
-       finish_bench();
-     end
-@@ -1396,5 +1409,119 @@
+@@ -1748,6 +1761,8 @@
+     wait (started);
+     if (test_name == "throughput") begin
+       run_throughput();
++      wait_idle();
++      run_credits();
        finish_run();
      end
    end
-+
-+  // CREDITS RUN
+@@ -1823,4 +1838,107 @@
+     end
+   end
+ 
++  // CREDITS CASE
 +  // Returns are held back or come late, so that lanes run out of FIFO credits
 +  // while the walker goes on with the others. The credit monitor checks every
-+  // step at the ports.
++  // step at the ports, in every run. The sign-off bench takes at most twelve
++  // runs, so the case follows the throughput case in both throughput runs,
++  // with the layout and weights that case loaded.
 +  function automatic string credits_in_use();
 +    string text;
 +
@@ -212,11 +213,6 @@
 +
 +  task automatic run_credits();
 +    longint others_before;
-+
-+    start_bench(0);
-+    configure(0);
-+    model.table_smooth();
-+    load_table();
 +
 +    // All lanes held. Two samples of three pairs a row fill each lane, and
 +    // each lane must stop after 21 steps of three pairs, the last taken with
@@ -294,18 +290,10 @@
 +    if (u_credits.steps_unchecked != 0) fail($sformatf("%0d steps not checked", u_credits.steps_unchecked));
 +  endtask
 +
-+  initial begin
-+    wait (started);
-+    if (test_name == "credits") begin
-+      run_credits();
-+      finish_run();
-+    end
-+  end
- 
  endmodule
 --- a/tools/sim.mk
 +++ b/tools/sim.mk
-@@ -7,12 +7,12 @@
+@@ -7,11 +7,11 @@
  
  SIM_RTL = rtl/tfu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard macros/*.sv)) \
    $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/ordesa_tfu.sv
@@ -314,17 +302,8 @@
  SIM_CELLS = tb/cells/ICGx1_ASAP7_75t_R.sv
  SIM_FILES = $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
  
- SIM_RUNS = workload latency throughput_10 throughput_40 unaligned random_1 random_2 weights corner \
--  reset_core reset_cfg reset_both
-+  reset_core reset_cfg reset_both credits
+-SIM_RUNS = workload latency throughput_10 throughput_40 unaligned random_1 random_2 weights corner \
++SIM_RUNS = workload latency throughput_10 throughput_40 unaligned random_1 random_2 weights corner_rounding \
+   reset_core reset_cfg reset_both
  SIM_PERIOD = +period_ns=0.943
  
- sim_args_workload = +test=workload
-@@ -27,6 +27,7 @@
- sim_args_reset_core = +test=reset_core
- sim_args_reset_cfg = +test=reset_cfg
- sim_args_reset_both = +test=reset_both
-+sim_args_credits = +test=credits
- 
- VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-   --top-module tfu_tb -j $(SIM_THREADS) --Mdir $(SIM_BUILD)/obj
