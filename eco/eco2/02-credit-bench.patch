@@ -183,7 +183,7 @@
        finish_run();
      end
    end
-@@ -1823,4 +1838,107 @@
+@@ -1823,4 +1838,120 @@
      end
    end
  
@@ -191,8 +191,12 @@
 +  // Returns are held back or come late, so that lanes run out of FIFO credits
 +  // while the walker goes on with the others. The credit monitor checks every
 +  // step at the ports, in every run. The sign-off bench takes at most twelve
-+  // runs, so the case follows the throughput case in both throughput runs,
-+  // with the layout and weights that case loaded.
++  // runs, so the case follows the throughput case in both throughput runs.
++  // It starts from a reset with the run's first seeds and a cache latency of
++  // its own, because how often a lane nears its last credits depends on both,
++  // and at 10 cycles returns come back too soon for some lanes.
++  localparam int CREDITS_LATENCY = 25;
++
 +  function automatic string credits_in_use();
 +    string text;
 +
@@ -213,6 +217,15 @@
 +
 +  task automatic run_credits();
 +    longint others_before;
++
++    core_reset(16.0 * period_ns);
++    wait_ports_open();
++    stim = new(model, 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9));
++    u_cache.attach(model, 32'h7F4A_7C15 ^ (32'(seed) * 32'h85EB_CA6B));
++    u_cache.set_timing(CREDITS_LATENCY, CREDITS_LATENCY, 0, 100, 100);
++    configure(0);
++    model.table_smooth();
++    load_table();
 +
 +    // All lanes held. Two samples of three pairs a row fill each lane, and
 +    // each lane must stop after 21 steps of three pairs, the last taken with
