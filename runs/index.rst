@@ -202,8 +202,8 @@ Analyses of a recorded layout, such as eco-room and top-port-margins, are
 not runs and have no row. Run eco1-t1 took the lane ECO with a draft of the
 rounding patch; its frozen check stopped because a new gate and its output
 net had the same name, which the netlist reader refused, and it was stopped
-before the later checks (eco1-r1.rst). The bench records eco1-f1 and
-eco2-bench ran only the design and bench checks and have no row.
+before the later checks (eco1-r1.rst). The bench records eco1-f1,
+eco2-bench and lane-reset ran only checks of the sources and have no row.
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane
