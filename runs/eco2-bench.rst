@@ -7,56 +7,81 @@ patches are in ``eco/eco2/``. We ran the simulator on the ECO 2 sources, then
 ran the patched bench against the base RTL to see that it tells the two
 revisions apart.
 
+The sign-off bench takes at most twelve runs. The credits case therefore
+follows the throughput case in both throughput runs, and the credit monitor
+checks every step in every run, so that ECO 2's bench holds every base run
+(``corner_rounding`` in place of ``corner``). The case starts from a reset
+with the run's first seeds and a cache latency of 25 cycles, as the credits
+run had. Folded in at the throughput run's own latency of 10 cycles, it
+failed its own bar in the four-state simulator (lane 2 neared its last
+credits 8 times, against at least 10).
+
 Bench against the base RTL
 --------------------------
 
-The patched bench was built on the frozen RTL. The credits run and the corner
-run fail, as they should. These are the first failure lines of each:
+The patched bench was built on the ECO 2 copy with the base's credit check
+put back, which is the base top with ECO 1's lanes, the revision whose
+rounding the patched model follows. Both throughput runs and
+``corner_rounding`` fail, as they should, and the other nine runs pass. These
+are the first failure lines:
 
 .. code-block:: text
 
-   credits: BENCH FAIL: credits: cycle 1563: lane 0 given a step (1 pairs) with at most 1 free credits (63 pairs in use)
-   corner: BENCH FAIL: cycle 5226: 64 pairs requested for lane 0 behind a missing pair, not 62
+   throughput_10: BENCH FAIL: credits: cycle 4826: lane 0 given a step (1 pairs) with at most 1 free credits (63 pairs in use)
+   throughput_40: BENCH FAIL: credits: cycle 4890: lane 0 given a step (1 pairs) with at most 1 free credits (63 pairs in use)
+   corner_rounding: BENCH FAIL: cycle 5226: 64 pairs requested for lane 0 behind a missing pair, not 62
 
-The simulator stops at the first error. With the error limit lifted, the
-credits run on the base RTL gave 81 errors. The credit monitor reported 77 of
-them, in every part of the run. The other four come from the exact count at
-the end of the all-lanes hold, where each lane stopped at 64 pairs in use
-instead of 63.
+Each throughput run prints its figure (15.66 cycles a sample) before the
+credits case starts, and every failure in it comes from that case. The
+simulator stops at the first error. With the error limit lifted, the
+throughput runs gave 159 errors at a cache latency of 10 cycles and 169 at
+40, of which the credit monitor reported 155 and 165. The other four in each
+come from the exact count at the end of the all-lanes hold, where each lane
+stopped at 64 pairs in use instead of 63. The credits run alone had given 81
+errors, 77 of them from the monitor. The monitor now also counts the steps of
+the throughput case, which come near the last credits only in the credits
+case.
 
 Bench on the ECO 2 sources
 --------------------------
 
-All 13 runs of the patched run list pass, the credits run included. In that
-run every lane stops at 63 pairs in use with all returns held, which is 21
-steps of three pairs with the last one taken at four free credits. The monitor
-checked 385 to 427 steps a lane, and 27 to 35 a lane with fewer than eight
-credits free. No request port stalls in that run, so every step was checked.
-The four-state simulator passes the credits run as well. Every lane drained
-after the hold and the trickle, with every result compared against the model,
-so a lane with 61 or more pairs in use does not deadlock.
+All 12 runs of the patched run list pass (``make -f tools/sim.mk sim`` in
+the ECO 2 copy, whose run list is now the sign-off list). In both throughput
+runs every lane stops at 63 pairs in use with all returns held, which is 21
+steps of three pairs with the last one taken at four free credits. Over each
+run the monitor checked 610 to 666 steps a lane, and 26 to 31 a lane with
+fewer than eight credits free. No request port stalls in these runs, so
+every step was checked. The four-state simulator passes both throughput
+runs as well (25 to 38 steps a lane with fewer than eight credits free).
+Every lane drained after the hold and the trickle, with every result
+compared against the model, so a lane with 61 or more pairs in use does not
+deadlock.
 
 The design and bench checks of ``signoff/ordesa_tfu_eco2.toml`` pass (14 of
-14 design items, 12 of 12 runs, 3.7 s of simulation in all).
+14 design items and 16 of 16 bench items, the twelve runs among them).
 
 Mutants
 -------
 
 The mutant check on the ECO 2 sources passes: 28 of 30 caught over all
-modules and 20 of 20 in control logic. One survivor is the base's known one,
-the FIFO write clock of lane 0 inverted. The other is new:
+modules and 20 of 20 in control logic, before and after the credits case was
+folded into the throughput runs (``signoff run signoff/ordesa_tfu_eco2.toml
+--only design,bench,coverage,mutants``, 589 s for the mutants on three
+cores). One survivor is the base's known one, the FIFO write clock of lane 0
+inverted. The other is new:
 
 .. code-block:: text
 
-   survivor 22 (all): tfu_credit_check.sv:13: u_walker.g_lane[0].u_credit_check.free_credits[1]
+   survivor 21 (all): tfu_credit_check.sv:13: u_walker.g_lane[0].u_credit_check.free_credits[1]
    stuck at 0 in '(free_credits < 7'(step_pairs)) ? free_credits[2:0] : step_pairs'
 
 Under ECO 2 the trimmed arm of ``pairs`` is chosen only with three or fewer
 free credits, when ``issue`` is low and nothing reads ``pairs``. No test can
 reach it. We kept the expression so that the change stays on ``issue``.
 
-To check the threshold itself, we also built the credits run on two copies of
-the ECO 2 sources with the threshold changed. Both fail:
+To check the threshold itself, we also built the credits run, before it was
+folded into the throughput runs, on two copies of the ECO 2 sources with the
+threshold changed. Both fail:
 
 .. code-block:: text
 
@@ -104,9 +129,11 @@ measurement alone.
 Open points
 -----------
 
-- The design file can name only twelve runs. The credits run takes the place
-  of the throughput run at cache latency 10, which the simulator's run list
-  still holds. ECO 1's rounding run will need another place.
+- The design file can name only twelve runs, so the credits case shares the
+  throughput runs. A failure there can come from either case, and the log
+  tells which, since the throughput figure is printed first.
 - The lock check was not run outside the main checkout, since it needs the
   locked limits beside it.
-- The netlist runs and coverage of the ECO 2 sources were not run.
+- Coverage of the ECO 2 sources passes with every line (1018) and 402 of
+  424 branches (94.8%). The netlist runs were not run, since this
+  workspace holds no ECO 2 netlists.
