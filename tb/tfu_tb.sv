@@ -1201,22 +1201,25 @@ module tfu_tb;
 
   // One cycle of inputs, which the lane samples at the next edge. Credits go
   // back one a cycle unless held, and res_credit stays high while holding.
+  // Inputs change 50 ps after the edge, as from a register. Changed at the
+  // edge itself, they reached the input registers of the routed netlist one
+  // edge early in the netlist runs.
   task automatic lane_cycle(bit dsc_valid, logic [TFU_DSC_W-1:0] dsc_data, bit ret_valid, bit ret_weight,
                             logic [7:0] ret_tag, logic [CDATA_W-1:0] ret_data, bit holding = 0);
-    lane_dsc_valid <= dsc_valid;
-    lane_dsc_data <= dsc_data;
-    lane_ret_valid <= ret_valid;
-    lane_ret_weight <= ret_weight;
-    lane_ret_tag <= ret_tag;
-    lane_ret_data <= ret_data;
+    lane_dsc_valid <= #0.05 dsc_valid;
+    lane_dsc_data <= #0.05 dsc_data;
+    lane_ret_valid <= #0.05 ret_valid;
+    lane_ret_weight <= #0.05 ret_weight;
+    lane_ret_tag <= #0.05 ret_tag;
+    lane_ret_data <= #0.05 ret_data;
     if (holding) begin
-      lane_res_credit <= 1'b1;
+      lane_res_credit <= #0.05 1'b1;
     end else if (lane_credits_owed > 0 && !lane_credits_held) begin
-      lane_res_credit <= 1'b1;
+      lane_res_credit <= #0.05 1'b1;
       lane_credits_owed--;
       lane_results_queued--;
     end else begin
-      lane_res_credit <= 1'b0;
+      lane_res_credit <= #0.05 1'b0;
     end
     @(posedge clk);
   endtask
@@ -1236,7 +1239,7 @@ module tfu_tb;
     request_t filler;
 
     lane_counting = 0;
-    lane_rst_n <= 1'b0;
+    lane_rst_n <= #0.05 1'b0;
     lane_credits_owed = 0;
     lane_results_queued = 0;
     lane_expected.delete();
@@ -1245,7 +1248,7 @@ module tfu_tb;
       weight = last_weight ^ ((cycles - index) % 2 == 1);
       filler = make_request(8'hEE, MODE_BOX, 1 + index % 16, 1 + index % 4, 0, 0, index, 0, 0, 8'd255, 8'd255,
                             8'd255, 8'd255);
-      if (index == cycles) lane_rst_n <= 1'b1;
+      if (index == cycles) lane_rst_n <= #0.05 1'b1;
       lane_cycle(1'b1, lane_descriptor(filler, 6'(ROB_SLOTS - 1 - index % 8)), 1'b1, weight,
                  weight ? weight_tag : texel_tag, {8{16'h8001}}, 1'b1);
     end

@@ -1,6 +1,6 @@
 --- a/tb/tfu_tb.sv
 +++ b/tb/tfu_tb.sv
-@@ -1532,6 +1532,145 @@
+@@ -1535,6 +1535,145 @@
      check_all_registers_idle();
    endtask
  
@@ -146,7 +146,7 @@
    // END OF RUN
    task automatic finish_run();
      wait_idle();
-@@ -1581,7 +1720,7 @@
+@@ -1584,7 +1723,7 @@
      u_cache.set_timing(cache_latency, cache_latency, 0, 100, 100);
      lane_enable = (test_name == "reset_core");
      if (!(test_name inside {"workload", "latency", "throughput", "unaligned", "random", "weights", "corner",
@@ -155,7 +155,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
      end
-@@ -1672,5 +1811,16 @@
+@@ -1675,5 +1814,16 @@
        finish_run();
      end
    end

@@ -157,7 +157,7 @@
        end
      end
  
-@@ -1683,7 +1695,7 @@
+@@ -1686,7 +1698,7 @@
  
      repeat (10) @(posedge clk);
      total = errors + u_cache.errors + u_host.errors + u_check_creq0.errors + u_check_creq1.errors
@@ -166,7 +166,7 @@
      if (total == 0 && u_cache.outstanding() != 0) begin
        fail($sformatf("%0d cache requests expected but never made", u_cache.outstanding()));
        total++;
-@@ -1698,6 +1710,7 @@
+@@ -1701,6 +1713,7 @@
        reason = first_error;
        if (reason == "") reason = u_cache.first_error;
        if (reason == "") reason = u_host.first_error;
@@ -174,7 +174,7 @@
        if (reason == "") reason = "output stability";
        $display("BENCH FAIL: %0d errors, first: %s", total, reason);
      end
-@@ -1748,6 +1761,8 @@
+@@ -1751,6 +1764,8 @@
      wait (started);
      if (test_name == "throughput") begin
        run_throughput();
@@ -183,7 +183,7 @@
        finish_run();
      end
    end
-@@ -1823,4 +1838,120 @@
+@@ -1826,4 +1841,120 @@
      end
    end
  
