@@ -22,7 +22,8 @@ reorder slots 56 to 63 and the held pairs and weight words hold 0x8001 in
 every channel, so anything taken shows in the results. The inputs stay high
 in the cycle after ``rst_n`` rises, which the lane's reset register still
 holds, and the real transfers start in the cycle after that, the lane's
-first cycle out of reset.
+first cycle out of reset. Every lane input changes 50 ps after the rising
+edge, as it would from a register (see Netlist runs).
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +75,17 @@ its first sample:
 
 .. code-block:: text
 
-   reset_core: BENCH FAIL: cycle 297: lane alone: result slot 59 data d4cfee32e94aca81 error 0, expected slot 5 data 28800ab6dd50d575 error 0
+   reset_core: BENCH FAIL: cycle 298: lane alone: result slot 59 data d4cfee32e94aca81 error 0, expected slot 5 data 28800ab6dd50d575 error 0
 
 With the simulator's error limit raised the run goes on and gives seven
 errors, in both resets:
 
 .. code-block:: text
 
-   BENCH FAIL: cycle 308: lane alone: result slot 5 data ff710ebff6791238 error 0, expected slot 6 data eb011b12f78325b6 error 0
+   BENCH FAIL: cycle 309: lane alone: result slot 5 data ff710ebff6791238 error 0, expected slot 6 data eb011b12f78325b6 error 0
    BENCH FAIL: cycle 382: lane alone: after power-up: 2 results and 3 descriptor credits for 2 descriptors, 10 FIFO credits for 10 pairs
-   BENCH FAIL: cycle 432: lane alone: result slot 63 data 60a22e7a3e955e04 error 0, expected slot 33 data 14f711e90707dec4 error 0
-   BENCH FAIL: cycle 638: lane alone: after a reset in a sample: 3 results and 4 descriptor credits for 3 descriptors, 18 FIFO credits for 18 pairs
+   BENCH FAIL: cycle 433: lane alone: result slot 63 data 60a22e7a3e955e04 error 0, expected slot 33 data 14f711e90707dec4 error 0
+   BENCH FAIL: cycle 639: lane alone: after a reset in a sample: 3 results and 4 descriptor credits for 3 descriptors, 18 FIFO credits for 18 pairs
    BENCH FAIL: 7 errors, first: lane alone: result slot 59 data d4cfee32e94aca81 error 0, expected slot 5 data 28800ab6dd50d575 error 0
 
 The same hand edit on the other two reset input registers also fails the
@@ -95,10 +96,13 @@ third result credit (``3 results sent against 2 result credits``).
 Mutants
 -------
 
-``signoff run signoff/tfu_lane.toml --only mutants --out
-build/signoff_lane_mutants`` on three cores took 356 s. The draw is the same
-as in release-1.0, and mutant 20 (``reset_n`` stuck at 1 in the logic of
-``dsc_valid_q``) is now caught by ``test=reset_core``.
+``signoff run signoff/tfu_lane.toml --only design,bench,mutants --out
+build/signoff_lane_mutants`` on three cores took 226 s for the mutants. The
+draw is the same as in release-1.0, and mutant 20 (``reset_n`` stuck at 1 in
+the logic of ``dsc_valid_q``) is now caught by ``test=reset_core``. ECO 1's
+lane gains the same mutant, from 26 to 27 of 30 and 19 of 20, with its
+known survivors left (``signoff run signoff/tfu_lane_eco1.toml --only
+mutants``, run before the inputs were moved off the edge).
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +127,37 @@ Other checks
 
 * ``make sim`` passes all twelve runs, and the four-state simulator passes
   ``reset_core`` as well.
-* The lane's design and bench checks pass (14 of 14 and 15 of 15). The bench
+* The lane's design and bench checks pass (14 of 14 and 15 of 15), and its
+  coverage stays at every line and branch (366 and 134). The bench
   check names the lane as tested at ``tfu_tb.u_lane_alone`` and at the four
   lanes of the top.
 * ECO 1's lane design and bench checks pass on its patched copy (14 of 14 and
-  15 of 15), with the lane-alone case run on ECO 1's lane.
+  15 of 15), with the lane-alone case run on ECO 1's lane. The design and
+  bench checks of both tops pass as well (14 of 14 and 16 of 16 each).
 
-Not run: the netlist runs (gatesim), because this workspace holds no built
-netlists, and the lock check, which needs the locked limits beside the
-checkout.
+Netlist runs
+------------
+
+We ran the netlist check on ``reset_core`` alone, with a copy of the lane's
+configuration whose run list holds only that run (kept in build/), against
+the synthesized and routed netlists of release-1.0. In the first version of
+the case the inputs changed at the clock edge itself. The synthesized
+netlist passed, but the routed one failed from all four starts:
+
+.. code-block:: text
+
+   fail final/test=reset_core: fails from seed1, seed2, seed3, ones: BENCH FAIL: cycle 289: lane alone: result slot 0 data 0000000000000000 error 1, expected slot 5 data 28800ab6dd50d575 error 0
+
+A trace of the lane's registers showed ``dsc_valid_q`` set one edge after
+``reset_n`` rose, although ``dsc_valid`` was already low then, so the held
+descriptor's valid met the next cycle's data. The routed netlist computes
+``dsc_valid_q`` from ``reset_n`` and ``dsc_valid`` as the RTL does. With the
+same netlist and every lane input changed 50 ps after the edge, the run
+passes, so the fault lay in the order in which the simulator took inputs
+that change at the edge, not in the lane. The bench now drives the lane that
+way, and the check passes on both netlists from all four starts (346 s).
+The other eleven runs were not repeated on the netlists. In them the lane
+alone has no clock and nothing reads it.
+
+Not run: the lock check, which needs the locked limits beside the checkout,
+and the netlist runs of the top and of the ECO revisions.
