@@ -5,9 +5,17 @@ One row a run that decided something. Slack is the worst at the slow corner
 for setup and at the fast corner for hold, after extraction where the stage
 reached routing. The records beside this file give cause and fix.
 
+The overflow and the stage slacks come from rebuilds of each run at its
+recorded commits (stage-history.rst, figures in stage-history.csv). The
+stage slacks are the layout tool's own, at placement (place), after the
+clock tree (tree), at global route after its repair (groute), after
+detailed routing (route) and after the ECO stage (ECO). They differ from
+sign-off's by the tool's wire estimates and its timing of the clock, so
+sign-off's figures stay in the WNS and hold columns.
+
 .. list-table::
    :header-rows: 1
-   :widths: 9 8 17 9 8 8 9 8 8 16
+   :widths: 8 7 13 8 7 6 7 13 6 12 17
 
    * - run
      - level
@@ -19,6 +27,7 @@ reached routing. The records beside this file give cause and fix.
      - overflow
      - DRC
      - area
+     - stage slacks, setup/hold (ps)
    * - lane-p1
      - lane
      - a0810a1, 8 columns
@@ -26,9 +35,10 @@ reached routing. The records beside this file give cause and fix.
      - +6.8
      - 0
      - not timed
-     - n/a
+     - n/a, placed only
      - n/a
      - 15,306 um2 core, 46.6%
+     - place +6.8/not timed
    * - top-p1
      - top
      - 4bb0b81, dev scan copy
@@ -36,9 +46,10 @@ reached routing. The records beside this file give cause and fix.
      - +42.7
      - 0
      - not timed
-     - n/a
+     - not rebuilt: 4bb0b81 lacks the top placement and lane abstract scripts, and the scan copy was never committed
      - n/a
      - 354.24 x 215.19 um die
+     - not rebuilt, as for overflow
    * - lane-r1
      - lane
      - a5dab5d, 525a0a1, 8 columns
@@ -46,9 +57,10 @@ reached routing. The records beside this file give cause and fix.
      - +35.6
      - 0
      - +11.3
-     - not recorded
+     - 0
      - 0
      - 15,306 um2 core, 47.8%
+     - place +13.1/-0.5, tree +28.9/+8.0, groute +21.7/+11.9, route +26.5/+11.5, ECO +26.5/+11.5
    * - lane-r2
      - lane
      - 73ce3dc, d9bc541, 4 columns
@@ -56,9 +68,10 @@ reached routing. The records beside this file give cause and fix.
      - +55.0
      - 0
      - +11.6
-     - not recorded
+     - 0
      - 0
      - 15,306 um2 core, 42.3%
+     - place +27.6/-4.0, tree +34.2/+8.2, groute +33.6/+12.4, route +47.5/+12.1, ECO +47.5/+12.1
    * - lane-r3
      - lane
      - 73ce3dc, 839c1d4, 4 columns
@@ -66,9 +79,10 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - not recorded
+     - 0
      - 0
      - 13,474 um2 core, 47.9%
+     - place +8.2/-4.9, tree +37.7/+8.0, groute +17.3/+11.5, route +25.3/+10.2, ECO +25.3/+10.2
    * - lane-r4
      - lane
      - 73ce3dc, 839c1d4, 4 columns
@@ -76,9 +90,10 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - not recorded
+     - 0
      - 0
      - 13,474 um2 core, 47.9%
+     - place +8.2/-4.9, tree +37.7/+8.0, groute +17.3/+11.5, route +25.3/+10.2, ECO +25.3/+10.2
    * - lane-r5
      - lane
      - 73ce3dc, e38d7d3, 4 columns
@@ -86,9 +101,10 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - not recorded
+     - 0
      - 0
      - 13,474 um2 core, 47.9%
+     - place +8.2/-4.9, tree +37.7/+8.0, groute +17.3/+11.5, route +25.3/+10.2, ECO +25.3/+10.2
    * - top-r1
      - top
      - 7f46490, c660225
@@ -96,9 +112,10 @@ reached routing. The records beside this file give cause and fix.
      - +63.1
      - 0
      - +4.9
-     - 5 tracks, cleared by the detailed route
+     - 5 (M4) after the first route, 26 after the repair (M2 9, M4 10, M6 7), cleared by the detailed route
      - router 0, sign-off DRC not finished
      - 332.64 x 205.20 um die
+     - place +75.8/-7.0, tree +4.5/+7.0, groute +37.5/+5.0, route +52.4/+4.7, ECO +52.4/+4.7
    * - top-r2
      - top
      - 73ce3dc, 300f9a8
@@ -106,9 +123,10 @@ reached routing. The records beside this file give cause and fix.
      - +9.8
      - 0
      - +1.6
-     - not recorded
+     - 1 (M6) after the first route, 13 after the repair (M4 6, M6 7), cleared by the detailed route
      - 0
      - 332.64 x 205.20 um die
+     - place +63.9/-8.3, tree +29.1/+6.8, groute +20.9/+5.0, route +27.9/+0.5, ECO +2.8/+0.5
    * - lane-r6
      - lane
      - 73ce3dc, d69fce7, bench a42456f
@@ -116,9 +134,10 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - not recorded
+     - 0
      - 0
      - layout of lane-r5
+     - place +8.2/-4.9, tree +37.7/+8.0, groute +17.3/+11.5, route +25.3/+10.2, ECO +25.3/+10.2
    * - top-r3
      - top
      - 73ce3dc, d69fce7, bench a42456f
@@ -126,19 +145,21 @@ reached routing. The records beside this file give cause and fix.
      - +9.8
      - 0
      - +1.6
-     - not recorded
+     - 1 (M6) after the first route, 13 after the repair (M4 6, M6 7), cleared by the detailed route
      - 0
      - layout of top-r2
+     - place +63.9/-8.3, tree +29.1/+6.8, groute +20.9/+5.0, route +27.9/+0.5, ECO +2.8/+0.5
    * - clean clone
      - both
      - 73ce3dc, 570837f
      - make signoff, top FAIL on record only
-     - +9.8 top, lane not recorded
+     - +9.8 top, lane's not recorded at sign-off
      - 0
-     - +1.6 top, lane not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - +1.6 top, lane's not recorded at sign-off
+     - lane 0, top 1 (M6) after the first route, 13 after the repair (M4 6, M6 7), cleared by the detailed route
+     - router 0 in the rebuild, sign-off's not recorded
+     - layouts of lane-r5 and top-r2 (the rebuild's DEFs)
+     - lane: place +8.2/-4.9, tree +37.7/+8.0, groute +17.3/+11.5, route +25.3/+10.2, ECO +25.3/+10.2; top: place +63.9/-8.3, tree +29.1/+6.8, groute +20.9/+5.0, route +27.9/+0.5, ECO +2.8/+0.5
    * - top-r4
      - top
      - 73ce3dc, 30cbafd
@@ -146,9 +167,10 @@ reached routing. The records beside this file give cause and fix.
      - +15.7
      - 0
      - +6.4
-     - not recorded
+     - 1 (M6) after the first route, 13 after the repair (M4 6, M6 7), cleared by the detailed route
      - 0
      - layout of top-r2 to routing
+     - place +63.9/-8.3, tree +29.1/+6.8, groute +20.9/+5.0, route +27.9/+0.5, ECO +10.3/+6.7
    * - eco1-t1
      - lane ECO 1
      - draft patch, 5f8f31d
@@ -156,9 +178,10 @@ reached routing. The records beside this file give cause and fix.
      - not reached
      - not reached
      - not reached
-     - not recorded
+     - not rebuilt: the draft patch of the run was never committed, so 5f8f31d repeats neither its ECO stage nor its stop
      - not reached
      - 13,474 um2 die
+     - not rebuilt, as for overflow
    * - eco1-r1
      - lane ECO 1
      - eco/eco1, 30cbafd
@@ -166,9 +189,10 @@ reached routing. The records beside this file give cause and fix.
      - +30.7
      - 0
      - +10.0
-     - not recorded
+     - no global route of its own: incremental on the frozen lane's routes
      - 0
      - 13,474 um2 die, 9 cells added
+     - ECO +25.3/+10.2
    * - eco2-r1
      - top ECO 2
      - eco/eco2, abadbe5
@@ -176,9 +200,10 @@ reached routing. The records beside this file give cause and fix.
      - +15.7
      - 0
      - +6.4
-     - not recorded
+     - no global route of its own: incremental on the frozen top's routes
      - 0
      - 68,258 um2 die, 4 cells added
+     - ECO +10.3/+6.7
    * - release-1.0
      - all four
      - 73ce3dc, abadbe5
@@ -186,12 +211,13 @@ reached routing. The records beside this file give cause and fix.
      - +30.7 lane, +15.7 top
      - 0
      - +10.0 lane, +6.4 top
-     - not recorded
+     - lane 0, top 13 (M4 6, M6 7), ECO revisions incremental
      - 0
      - as lane-r5, top-r4, eco1-r1, eco2-r1
+     - lane as lane-r5, top as top-r4, ECO 1 lane ECO +25.3/+10.2, ECO 2 top ECO +10.3/+6.7
 
-The global-route overflow is recorded for top-r1 alone. The detailed router
-left no violation in any routed run. Runs lane-r6 and top-r3 timed the
+The detailed router left no violation in any routed run, and every
+global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
 layouts of lane-r5 and top-r2 again. The record of lane-r6 gives its figures
 only as within 2% of runs/signoff.csv, whose lane row holds lane-r5's. The
 clean clone is the ``make signoff`` run recorded with top-r3, which rebuilt
