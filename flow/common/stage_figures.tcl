@@ -42,9 +42,9 @@ puts $out "parasitics $parasitics"
 # TIMING
 # Worst setup slack at the slow corner, worst hold slack at the fast one.
 proc slack {corner min_max} {
-  return [expr {[sta::worst_slack_scene [sta::find_corner $corner] $min_max] * 1e12}]
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e12}]
 }
-set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_corner slow] max] * 1e9}]
+set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]
 puts $out [format "setup_wns_ps slow %+.1f" [slack slow max]]
 puts $out [format "setup_tns_ns slow %.3f" $tns]
 puts $out [format "hold_wns_ps fast %+.1f" [slack fast min]]
