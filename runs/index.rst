@@ -215,6 +215,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - as lane-r5, top-r4, eco1-r1, eco2-r1
      - lane as lane-r5, top as top-r4, ECO 1 lane ECO +25.3/+10.2, ECO 2 top ECO +10.3/+6.7
+   * - release-1.0.1
+     - all four
+     - 73ce3dc, 2ef7ea9
+     - make signoff at the release bars, PASS
+     - +30.7 lane, +15.7 top
+     - 0
+     - +10.0 lane, +6.4 top
+     - lane 0, top 13 (M4 6, M6 7), ECO revisions incremental
+     - 0
+     - as release-1.0 (every stage DEF equal)
+     - as release-1.0, from the release build itself (release-1.0.1-stages.csv); lane groute +17.0/+11.6 from its saved global routes
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the

@@ -57,3 +57,15 @@ cache ports from west to east under the texture cache, so the pin placement
 is kept, and the margin is listed in the README. The flat figures are those
 of the ECO revision's own checks on top-r4's layout, since the base's flat
 timing was not repeated on its own before the release run.
+
+Congestion at global route
+--------------------------
+
+top-r4 started from top-r2's global routes, so its congestion is theirs.
+The rebuild of release-1.0.1 read it from the saved global-route database
+(release-1.0.1.rst, with the map). The spine's horizontal layers bind:
+between 140 and 240 um, M4 and M6 are 85 to 95% full, and 12 of the 13
+gcells over capacity after the repair lie in the spine. The channels
+between the lanes are at most 57% full on average. The cache-port wires
+cross the north lanes on M7, which is 76 to 79% full there against about
+50% (the straps) elsewhere over the lanes.
