@@ -24,5 +24,6 @@ include flow/lane.mk
 -include flow/top.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/grade.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk

@@ -62,10 +62,11 @@ top-views: $(TOP)/views/ordesa_tfu.lef
 
 # SYNTHESIS
 # The lanes are black boxes timed by their slow view.
+TOP_LEAK_PRICE ?= 0.04
 TOP_SYNTH_ENV := SYNTH_TOP=ordesa_tfu SYNTH_DIR=$(TOP)/synth SYNTH_SDC=$(TOP_SDC) \
   SYNTH_RTL="$(TOP_RTL)" SYNTH_KEEP=tfu_credit_check SYNTH_BLACKBOX=tfu_lane \
   SYNTH_BLOCK_LIBS=$(LANE_VIEWS)/tfu_lane_slow.lib \
-  SYNTH_LEAK_PRICE=0.04 SYNTH_EFFORT=medium THREADS=$(TOP_THREADS)
+  SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_EFFORT=medium THREADS=$(TOP_THREADS)
 
 $(TOP)/stamps/synth: FORCE
 	$(call checksum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TCL) $(LANE_VIEWS)/tfu_lane_slow.lib,$(TOP_SYNTH_ENV))
