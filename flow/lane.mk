@@ -3,7 +3,9 @@ LANE_RTL ?= rtl/tfu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
 LANE_SDC ?= constraints/tfu_lane_func.sdc
 COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
-LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}"
+LANE_PIN_PLAN ?=
+LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}" \
+  $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN))
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 
@@ -34,7 +36,7 @@ $(LANE)/synth/synth.v: $(LANE)/stamps/synth
 
 # LAYOUT STAGES
 $(LANE)/stamps/floorplan: FORCE | $(LANE)/synth/synth.v
-	$(call checksum,flow/lane/floorplan.tcl $(COMMON_TCL) $(LANE)/synth/synth.v $(LANE_SDC))
+	$(call checksum,flow/lane/floorplan.tcl $(COMMON_TCL) $(LANE)/synth/synth.v $(LANE_SDC) $(if $(LANE_PIN_PLAN),flow/common/pin_plan.tcl $(LANE_PIN_PLAN)))
 
 $(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
 	@mkdir -p $(LANE)/logs $(LANE)/reports

@@ -41,7 +41,9 @@ TOP_THREADS ?= 6
 TOP_CPUS ?= 8-13
 $(TOP)/%: PIN := taskset -c $(TOP_CPUS)
 
+TOP_PIN_PLAN ?=
 TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+  $(if $(TOP_PIN_PLAN),PIN_PLAN=$(TOP_PIN_PLAN)) \
   BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
@@ -78,7 +80,7 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth
 
 # LAYOUT STAGES
 $(TOP)/stamps/floorplan: FORCE | $(TOP)/synth/synth.v $(LANE_LEF)
-	$(call checksum,flow/top/floorplan.tcl $(TOP_TCL) $(TOP)/synth/synth.v $(TOP_SDC) $(LANE_LEF))
+	$(call checksum,flow/top/floorplan.tcl $(TOP_TCL) $(TOP)/synth/synth.v $(TOP_SDC) $(LANE_LEF) $(if $(TOP_PIN_PLAN),flow/common/pin_plan.tcl $(TOP_PIN_PLAN)))
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	@mkdir -p $(TOP)/logs $(TOP)/reports

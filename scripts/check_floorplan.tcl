@@ -1,7 +1,7 @@
 # TARGETS
 set level $::env(LEVEL)
 set def_file $::env(DEF)
-set max_chain_length 1600
+set max_chain_length [expr {[info exists ::env(MAX_CHAIN_LENGTH)] ? $::env(MAX_CHAIN_LENGTH) : 1600}]
 set min_keepout 1.0                                ;# um of cut rows around every macro
 switch $level {
   tfu_lane {
@@ -92,6 +92,68 @@ if {[info exists aspect]} {
   set ratio [expr {double([$die dx]) / [$die dy]}]
   verdict outline [expr {abs($ratio - $aspect) <= 0.02 * $aspect}] \
     [format "%.2f x %.2f um, aspect %.3f (target %.1f)" [um [$die dx]] [um [$die dy]] $ratio $aspect]
+}
+
+# RELEASED OUTLINE AND PINS
+# A speed grade takes the released block's place on the die, so its die
+# area and every pin (layer, shape, place and orientation) must equal those
+# of the released layout named by REFERENCE_DEF.
+proc def_pins {file} {
+  set channel [open $file]
+  set die ""
+  set pins [dict create]
+  set section 0
+  set name ""
+  set shapes {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DIEAREA (.*) ;} $line -> area]} {
+      set die $area
+    } elseif {[regexp {^PINS [0-9]+ ;} $line]} {
+      set section 1
+    } elseif {$section && [regexp {^END PINS} $line]} {
+      set section 2
+      break
+    } elseif {$section && [regexp {^\s*- (\S+) } $line -> name]} {
+      set shapes {}
+      dict set pins $name {}
+    } elseif {$section && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend shapes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$section && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      # Boxes on the die; a pin that is not upright keeps its text.
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$orient eq "N"} {
+          dict lappend pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        } else {
+          dict lappend pins $name [list $layer $x0 $y0 $x1 $y1 $x $y $orient]
+        }
+      }
+      set shapes {}
+    }
+  }
+  close $channel
+  if {$die eq "" || $section != 2 || ![dict size $pins]} {
+    error "$file has no complete DIEAREA and PINS section"
+  }
+  dict for {name boxes} $pins {
+    dict set pins $name [lsort $boxes]
+  }
+  return [list $die $pins]
+}
+if {[info exists ::env(REFERENCE_DEF)]} {
+  lassign [def_pins $def_file] die_text pins
+  lassign [def_pins $::env(REFERENCE_DEF)] reference_die reference_pins
+  verdict released_outline [expr {$die_text eq $reference_die}] "die $die_text (released $reference_die)"
+  set moved {}
+  foreach name [lsort -unique [concat [dict keys $pins] [dict keys $reference_pins]]] {
+    set here [expr {[dict exists $pins $name] ? [dict get $pins $name] : "missing"}]
+    set there [expr {[dict exists $reference_pins $name] ? [dict get $reference_pins $name] : "missing"}]
+    if {$here ne $there} {
+      lappend moved "$name: $here (released $there)"
+    }
+  }
+  verdict released_pins [expr {![llength $moved]}] \
+    "[dict size $pins] pins, [llength $moved] differ from the released layout[expr {[llength $moved] ? " (first [lindex $moved 0])" : ""}]"
 }
 
 # KEEP-OUTS

@@ -68,42 +68,48 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # (also the horizontal weight word) enters in the west half, the texel 1 half
 # (the vertical word) in the east half, and control, result, credit, clock and
 # scan pins in the middle. The clock pin is at the centre of the edge.
-set middle [expr {$width / 2}]
-set control_half_width 30.0
-set macro_clearance 12.0
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.084} -force_to_die_boundary
-set west_data {}
-set east_data {}
-for {set bit 0} {$bit < 64} {incr bit} {
-  lappend west_data "ret_data\[$bit\]"
-  lappend east_data "ret_data\[[expr {$bit + 64}]\]"
-}
-set_io_pin_constraint -pin_names $west_data \
-  -region bottom:$macro_clearance-[expr {$middle - $control_half_width}]
-set_io_pin_constraint -pin_names $east_data \
-  -region bottom:[expr {$middle + $control_half_width}]-[expr {$width - $macro_clearance}]
-set control {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name ne "clk" && ![string match "ret_data*" $name]} {
-    lappend control $name
+# A speed grade takes the released pin plan, so that it fits the released
+# block's place on the die.
+if {[info exists ::env(PIN_PLAN)]} {
+  source flow/common/pin_plan.tcl
+} else {
+  set middle [expr {$width / 2}]
+  set control_half_width 30.0
+  set macro_clearance 12.0
+  place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.084} -force_to_die_boundary
+  set west_data {}
+  set east_data {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend west_data "ret_data\[$bit\]"
+    lappend east_data "ret_data\[[expr {$bit + 64}]\]"
   }
+  set_io_pin_constraint -pin_names $west_data \
+    -region bottom:$macro_clearance-[expr {$middle - $control_half_width}]
+  set_io_pin_constraint -pin_names $east_data \
+    -region bottom:[expr {$middle + $control_half_width}]-[expr {$width - $macro_clearance}]
+  set control {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ne "clk" && ![string match "ret_data*" $name]} {
+      lappend control $name
+    }
+  }
+  set_io_pin_constraint -pin_names $control \
+    -region bottom:[expr {$middle - $control_half_width}]-[expr {$middle + $control_half_width}]
+  # Pins keep 0.2 um clear of the power grid's M5 strap pairs (VSS centres at
+  # 1.35 + 2.7 k um, VDD 0.288 um east of them), which reach the south edge with
+  # their via stacks. Pins stand at least 0.3 um apart on each layer. At two
+  # tracks an M3 and an M5 pin came 33 nm apart, and their M4 access wires broke
+  # spacing at the edge.
+  set strap_clearance 0.2
+  set excluded {}
+  for {set vss 1.35} {$vss < $width} {set vss [expr {$vss + $strap_pitch}]} {
+    set west [expr {max(0.0, $vss - 0.108 - $strap_clearance)}]
+    set east [expr {min($width, $vss + 0.288 + 0.108 + $strap_clearance)}]
+    lappend excluded -exclude bottom:$west-$east
+  }
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.3 {*}$excluded
 }
-set_io_pin_constraint -pin_names $control \
-  -region bottom:[expr {$middle - $control_half_width}]-[expr {$middle + $control_half_width}]
-# Pins keep 0.2 um clear of the power grid's M5 strap pairs (VSS centres at
-# 1.35 + 2.7 k um, VDD 0.288 um east of them), which reach the south edge with
-# their via stacks. Pins stand at least 0.3 um apart on each layer. At two
-# tracks an M3 and an M5 pin came 33 nm apart, and their M4 access wires broke
-# spacing at the edge.
-set strap_clearance 0.2
-set excluded {}
-for {set vss 1.35} {$vss < $width} {set vss [expr {$vss + $strap_pitch}]} {
-  set west [expr {max(0.0, $vss - 0.108 - $strap_clearance)}]
-  set east [expr {min($width, $vss + 0.288 + 0.108 + $strap_clearance)}]
-  lappend excluded -exclude bottom:$west-$east
-}
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.3 {*}$excluded
 
 # REPORTS
 report_design_area > $build/reports/2_floorplan_area.rpt

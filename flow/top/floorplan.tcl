@@ -132,70 +132,74 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Sample, result, clock and reset on the west edge at the spine; cache ports
 # on the north edge over the inner halves of the north lanes, in port order
 # from west to east; register port and scan on the south edge.
-proc port_bits {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+if {[info exists ::env(PIN_PLAN)]} {
+  source flow/common/pin_plan.tcl
+} else {
+  proc port_bits {patterns} {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    return $names
+  }
+
+  set spine_low [format %.3f [expr {$spine_bottom + 1.0}]]
+  set spine_high [format %.3f [expr {$spine_top - 1.0}]]
+  set spine_middle [format %.3f [expr {($spine_bottom + $spine_top) / 2.0}]]
+  set_io_pin_constraint -pin_names [port_bits {sreq_*}] -region left:$spine_middle-$spine_high
+  set_io_pin_constraint -pin_names [port_bits {clk rst_n sres_*}] -region left:$spine_low-$spine_middle
+
+  # The north and south pins stand over lanes, which the pin placer counts as
+  # blocked on every layer, so they are placed one by one on the M7 tracks.
+  proc place_edge_pins {names edge low high} {
+    set pitch 0.064
+    set offset 0.016
+    set step [expr {($high - $low) / [llength $names]}]
+    set y [expr {$edge eq "top" ? $::die_height : 0.0}]
+    set x [expr {$low + $step / 2.0}]
+    foreach name $names {
+      set track_x [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
+      place_pin -pin_name $name -layer M7 -location [list $track_x $y] -force_to_die_boundary
+      set x [expr {$x + $step}]
     }
   }
-  return $names
-}
 
-set spine_low [format %.3f [expr {$spine_bottom + 1.0}]]
-set spine_high [format %.3f [expr {$spine_top - 1.0}]]
-set spine_middle [format %.3f [expr {($spine_bottom + $spine_top) / 2.0}]]
-set_io_pin_constraint -pin_names [port_bits {sreq_*}] -region left:$spine_middle-$spine_high
-set_io_pin_constraint -pin_names [port_bits {clk rst_n sres_*}] -region left:$spine_low-$spine_middle
-
-# The north and south pins stand over lanes, which the pin placer counts as
-# blocked on every layer, so they are placed one by one on the M7 tracks.
-proc place_edge_pins {names edge low high} {
-  set pitch 0.064
-  set offset 0.016
-  set step [expr {($high - $low) / [llength $names]}]
-  set y [expr {$edge eq "top" ? $::die_height : 0.0}]
-  set x [expr {$low + $step / 2.0}]
-  foreach name $names {
-    set track_x [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
-    place_pin -pin_name $name -layer M7 -location [list $track_x $y] -force_to_die_boundary
-    set x [expr {$x + $step}]
+  proc bus_order {a b} {
+    regexp {^(.*?)(\[(\d+)\])?$} $a -> base_a - index_a
+    regexp {^(.*?)(\[(\d+)\])?$} $b -> base_b - index_b
+    if {$base_a ne $base_b} {
+      return 0
+    }
+    return [expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}]
   }
-}
 
-proc bus_order {a b} {
-  regexp {^(.*?)(\[(\d+)\])?$} $a -> base_a - index_a
-  regexp {^(.*?)(\[(\d+)\])?$} $b -> base_b - index_b
-  if {$base_a ne $base_b} {
-    return 0
+  proc ordered_bits {groups} {
+    set names {}
+    foreach group $groups {
+      lappend names {*}[lsort -command bus_order [port_bits $group]]
+    }
+    return $names
   }
-  return [expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}]
-}
 
-proc ordered_bits {groups} {
-  set names {}
-  foreach group $groups {
-    lappend names {*}[lsort -command bus_order [port_bits $group]]
+  set half_lane [expr {$lane_width / 2.0}]
+  set cache_names {}
+  foreach port_index {0 1 2 3} {
+    lappend cache_names {*}[ordered_bits [list \
+      creq${port_index}_valid creq${port_index}_ready creq${port_index}_addr* creq${port_index}_tag* \
+      cret${port_index}_valid cret${port_index}_ready cret${port_index}_data* cret${port_index}_tag*]]
   }
-  return $names
+  set split [expr {[llength $cache_names] / 2}]
+  place_edge_pins [lrange $cache_names 0 [expr {$split - 1}]] top $half_lane $lane_width
+  place_edge_pins [lrange $cache_names $split end] top $east_x [expr {$east_x + $half_lane}]
+
+  place_edge_pins [ordered_bits {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}] \
+    bottom $half_lane $lane_width
+  place_edge_pins [ordered_bits {scan_en scan_in* scan_out*}] \
+    bottom $east_x [expr {$east_x + $half_lane}]
+
+  place_pins -hor_layers {M4 M6} -ver_layers {M7} -exclude top:* -exclude bottom:*
 }
-
-set half_lane [expr {$lane_width / 2.0}]
-set cache_names {}
-foreach port_index {0 1 2 3} {
-  lappend cache_names {*}[ordered_bits [list \
-    creq${port_index}_valid creq${port_index}_ready creq${port_index}_addr* creq${port_index}_tag* \
-    cret${port_index}_valid cret${port_index}_ready cret${port_index}_data* cret${port_index}_tag*]]
-}
-set split [expr {[llength $cache_names] / 2}]
-place_edge_pins [lrange $cache_names 0 [expr {$split - 1}]] top $half_lane $lane_width
-place_edge_pins [lrange $cache_names $split end] top $east_x [expr {$east_x + $half_lane}]
-
-place_edge_pins [ordered_bits {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}] \
-  bottom $half_lane $lane_width
-place_edge_pins [ordered_bits {scan_en scan_in* scan_out*}] \
-  bottom $east_x [expr {$east_x + $half_lane}]
-
-place_pins -hor_layers {M4 M6} -ver_layers {M7} -exclude top:* -exclude bottom:*
 
 save_stage 2_floorplan
