@@ -181,18 +181,22 @@ TOP_RUN ?= top-r4
 ECO1_RUN ?= eco1-r1
 ECO2_RUN ?= eco2-r1
 
-.PHONY: handoff
+.PHONY: handoff handoff-base
 
-handoff: $(addsuffix /MANIFEST.sha256,$(addprefix $(HANDOFF)/,tfu_lane ordesa_tfu tfu_lane_eco1 ordesa_tfu_eco2))
+handoff: handoff-base $(addsuffix /MANIFEST.sha256,$(addprefix $(HANDOFF)/,tfu_lane_eco1 ordesa_tfu_eco2))
 
-# $(call handoff_copy,source folder,design,abstract)
+# A speed grade's folders carry its name (GRADE_SUFFIX).
+GRADE_SUFFIX ?=
+handoff-base: $(addsuffix /MANIFEST.sha256,$(addprefix $(HANDOFF)/,tfu_lane$(GRADE_SUFFIX) ordesa_tfu$(GRADE_SUFFIX)))
+
+# $(call handoff_copy,source folder,design,abstract,function-mode constraints)
 define handoff_copy
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(1)/6_final.gds $(@D)/$(2).gds
 	cp $(1)/views/$(2).v $(@D)/$(2).v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(1)/views/$(2)_$(corner).spef $(1)/views/$(2)_$(corner).lib $(@D)/ &&) true
-	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(@D)/
+	cp $(4) constraints/$(2)_shift.sdc $(@D)/
 	cp $(3) $(@D)/$(2).lef
 endef
 
@@ -204,18 +208,18 @@ define handoff_finish
 	python3 scripts/handoff_manifest.py $(@D) --run $(3) --database $(1)/6_final.odb
 endef
 
-$(HANDOFF)/tfu_lane/MANIFEST.sha256: $(LANE)/6_final.gds $(LANE)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef $(HANDOFF_SCRIPTS)
-	$(call handoff_copy,$(LANE),tfu_lane,$(TOP)/lane/tfu_lane.lef)
+$(HANDOFF)/tfu_lane$(GRADE_SUFFIX)/MANIFEST.sha256: $(LANE)/6_final.gds $(LANE)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(LANE),tfu_lane,$(TOP)/lane/tfu_lane.lef,$(LANE_SDC))
 	$(call handoff_finish,$(LANE),tfu_lane,$(LANE_RUN))
 
 $(HANDOFF)/tfu_lane_eco1/MANIFEST.sha256: $(ECO1)/6_final.gds $(ECO1)/views/tfu_lane.lef $(TOP)/lane/tfu_lane.lef $(HANDOFF_SCRIPTS)
-	$(call handoff_copy,$(ECO1),tfu_lane,$(TOP)/lane/tfu_lane.lef)
+	$(call handoff_copy,$(ECO1),tfu_lane,$(TOP)/lane/tfu_lane.lef,constraints/tfu_lane_func.sdc)
 	$(call handoff_finish,$(ECO1),tfu_lane,$(ECO1_RUN))
 
-$(HANDOFF)/ordesa_tfu/MANIFEST.sha256: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef $(TOP)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
-	$(call handoff_copy,$(TOP),ordesa_tfu,$(TOP)/abstract/ordesa_tfu.lef)
+$(HANDOFF)/ordesa_tfu$(GRADE_SUFFIX)/MANIFEST.sha256: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef $(TOP)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(TOP),ordesa_tfu,$(TOP)/abstract/ordesa_tfu.lef,$(TOP_SDC))
 	$(call handoff_finish,$(TOP),ordesa_tfu,$(TOP_RUN))
 
 $(HANDOFF)/ordesa_tfu_eco2/MANIFEST.sha256: $(ECO2)/6_final.gds $(ECO2)/views/ordesa_tfu.lef $(ECO2)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
-	$(call handoff_copy,$(ECO2),ordesa_tfu,$(ECO2)/abstract/ordesa_tfu.lef)
+	$(call handoff_copy,$(ECO2),ordesa_tfu,$(ECO2)/abstract/ordesa_tfu.lef,constraints/ordesa_tfu_func.sdc)
 	$(call handoff_finish,$(ECO2),ordesa_tfu,$(ECO2_RUN))

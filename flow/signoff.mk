@@ -1,8 +1,9 @@
 # SIGN-OFF
 # Every level is built to its GDS and views, the lane first, since the top
-# reads the lane's, and then both ECO revisions on the frozen databases. The
-# sign-off command and the project's own checks then run on the base and on
-# the ECO revisions side by side, each on cores of its own. Every check runs
+# reads the lane's, and then both ECO revisions on the frozen databases; the
+# speed grade's two levels are built beside them. The sign-off command and
+# the project's own checks then run on the base, on the ECO revisions and on
+# the speed grade side by side, each on cores of its own. Every check runs
 # even after an earlier one failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
 CHECK_LANE ?= $(LANE)
@@ -12,22 +13,25 @@ SIGNOFF_BASE_STEPS := signoff-lane signoff-top flat-timing vt-share channels flo
   scan-shift-lane scan-shift-top reset-xstate
 SIGNOFF_ECO_STEPS := signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels \
   eco-floorplan-final eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
-SIGNOFF_BASE_CPUS ?= 0-6
-SIGNOFF_ECO_CPUS ?= 7-13
+SIGNOFF_BASE_CPUS ?= 0-4
+SIGNOFF_ECO_CPUS ?= 5-9
+SIGNOFF_GRADE_CPUS ?= 10-14
 
-.PHONY: signoff signoff-steps signoff-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
+.PHONY: signoff signoff-steps signoff-build release-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
 
 signoff: signoff-build
 	@mkdir -p $(CHECKS)
 	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_BASE_STEPS)" \
 	  CPUS=$(SIGNOFF_BASE_CPUS) TOP_CPUS=$(SIGNOFF_BASE_CPUS) > $(CHECKS)/steps_base.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_GRADE_STEPS)" \
+	  CPUS=$(SIGNOFF_GRADE_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_CPUS) > $(CHECKS)/steps_grade.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" \
 	  CPUS=$(SIGNOFF_ECO_CPUS) TOP_CPUS=$(SIGNOFF_ECO_CPUS) > $(CHECKS)/steps_eco.log 2>&1; \
 	  wait; \
-	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log; \
-	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log | \
+	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log; \
+	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log | \
 	  awk '/passed,.*failed$$/ { passed += $$1; failed += $$3; lines++ } \
-	    END { if (lines != 2) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+	    END { if (lines != 3) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
 
 signoff-steps:
 	@passed=0; failed=0; \
@@ -43,7 +47,20 @@ signoff-steps:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The release's levels and the speed grade's are built side by side, each
+# on cores of its own at the thread counts of their runs.
+SIGNOFF_BUILD_CPUS ?= 0-5
+SIGNOFF_GRADE_BUILD_CPUS ?= 8-13
+
 signoff-build:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory grade-signoff-build CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) \
+	  > $(BUILD)/grade_build.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory release-build CPUS=$(SIGNOFF_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_BUILD_CPUS); release=$$?; \
+	  wait $$grade; status=$$?; tail -40 $(BUILD)/grade_build.log; \
+	  [ $$release -eq 0 ] && [ $$status -eq 0 ]
+
+release-build:
 	$(MAKE) --no-print-directory lane-gds lane-views
 	$(MAKE) --no-print-directory top-gds top-views
 	$(MAKE) --no-print-directory eco1-gds eco1-views
@@ -57,14 +74,21 @@ signoff-build:
 STAGE_TABLE := $(CHECKS)/stage_figures.csv
 STAGE_RUN ?= build
 
-.PHONY: stage-table
+.PHONY: stage-table stage-table-base
 
 stage-table: lane-figures top-figures eco-figures
 	@mkdir -p $(CHECKS)
-	python3 scripts/stage_table.py $(STAGE_TABLE) \
-	  $(foreach stage,$(LANE_STAGES),$(STAGE_RUN)/tfu_lane=$(LANE)/$(word 1,$(subst :, ,$(stage))).figures) \
-	  $(foreach stage,$(TOP_STAGES),$(STAGE_RUN)/ordesa_tfu=$(TOP)/$(word 1,$(subst :, ,$(stage))).figures) \
+	python3 scripts/stage_table.py $(STAGE_TABLE) $(STAGE_TABLE_BASE) \
 	  $(STAGE_RUN)/tfu_lane_eco1=$(ECO1)/6_final.figures $(STAGE_RUN)/ordesa_tfu_eco2=$(ECO2)/6_final.figures
+	@cat $(STAGE_TABLE)
+
+# A speed grade's table holds its two levels alone.
+STAGE_TABLE_BASE = $(foreach stage,$(LANE_STAGES),$(STAGE_RUN)/tfu_lane$(GRADE_SUFFIX)=$(LANE)/$(word 1,$(subst :, ,$(stage))).figures) \
+  $(foreach stage,$(TOP_STAGES),$(STAGE_RUN)/ordesa_tfu$(GRADE_SUFFIX)=$(TOP)/$(word 1,$(subst :, ,$(stage))).figures)
+
+stage-table-base: lane-figures top-figures
+	@mkdir -p $(CHECKS)
+	python3 scripts/stage_table.py $(STAGE_TABLE) $(STAGE_TABLE_BASE)
 	@cat $(STAGE_TABLE)
 
 # SIGN-OFF COMMAND
@@ -97,7 +121,8 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_CASES))
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	@mkdir -p $(FLAT_TIMING)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
-	  MODE=$$mode CORNER=$$corner \
+	  sdc=$(TOP_SDC); [ $$mode = func ] || sdc=constraints/ordesa_tfu_$$mode.sdc; \
+	  MODE=$$mode CORNER=$$corner SDC=$$sdc \
 	  TOP_NETLIST=$(FLAT_TOP_VIEWS)/ordesa_tfu.v TOP_SPEF=$(FLAT_TOP_VIEWS)/ordesa_tfu_$$corner.spef \
 	  LANE_NETLIST=$(LANE_VIEWS)/tfu_lane.v LANE_SPEF=$(LANE_VIEWS)/tfu_lane_$$corner.spef \
 	  $(PIN) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1; \
@@ -113,6 +138,12 @@ channels:
 	DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
 
 # FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUTS
+# A speed grade's outline and pins are compared with the released layout's.
+REFERENCE_LANE_DEF ?=
+REFERENCE_TOP_DEF ?=
+
 floorplan-final:
-	LEVEL=tfu_lane DEF=$(CHECK_LANE)/6_final.def $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=ordesa_tfu DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=tfu_lane DEF=$(CHECK_LANE)/6_final.def $(if $(REFERENCE_LANE_DEF),REFERENCE_DEF=$(REFERENCE_LANE_DEF)) \
+	  $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=ordesa_tfu DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(if $(REFERENCE_TOP_DEF),REFERENCE_DEF=$(REFERENCE_TOP_DEF)) \
+	  $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
