@@ -359,7 +359,7 @@ proc chain_loads {net} {
         lappend found flop $inst
       } elseif {$master eq "tfu_lane" && [string match scan_in* $pin]} {
         lappend found lane $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [output_net $inst]
       }
     }
