@@ -113,6 +113,19 @@ $(LANE)/%.figures: $(LANE)/%.odb $(STAGE_FIGURES_TCL) flow/lane/regions.tcl $(LA
 	$(LANE_ENV) STAGE=$* STEP=$(call stage_step,$*,$(LANE_STAGES)) SIGNAL_LAYERS=M2-M6 REGIONS_TCL=flow/lane/regions.tcl \
 	  $(call layout,flow/common/stage_figures.tcl,$(LANE)/logs/$*_figures.log)
 
+# PATH CLASSES
+# The worst setup path of each class of the plan at the slow corner, with
+# the place of every pin on the die.
+PATH_CLASSES_TCL := flow/common/path_classes.tcl flow/common/corners.tcl flow/common/platform.tcl
+
+.PHONY: lane-path-classes
+
+lane-path-classes: $(foreach stage,4_place 6_groute 6_final,$(LANE)/reports/$(stage)_path_classes.rpt)
+
+$(LANE)/reports/%_path_classes.rpt: $(LANE)/%.odb $(PATH_CLASSES_TCL) flow/lane/path_classes.tcl $(LANE_SDC)
+	$(LANE_ENV) CORNERS=slow STAGE=$* STEP=$(call stage_step,$*,$(LANE_STAGES)) SIGNAL_LAYERS=M2-M6 \
+	  CLASSES_TCL=flow/lane/path_classes.tcl $(call layout,flow/common/path_classes.tcl,$(LANE)/logs/$*_path_classes.log)
+
 # GDS
 # The macros have no layout of their own and stay empty cells.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -153,6 +153,15 @@ $(TOP)/%.figures: $(TOP)/%.odb $(STAGE_FIGURES_TCL) flow/top/regions.tcl $(TOP_S
 	$(TOP_ENV) STAGE=$* STEP=$(call stage_step,$*,$(TOP_STAGES)) SIGNAL_LAYERS=M2-M7 REGIONS_TCL=flow/top/regions.tcl \
 	  $(call layout,flow/common/stage_figures.tcl,$(TOP)/logs/$*_figures.log)
 
+# PATH CLASSES
+.PHONY: top-path-classes
+
+top-path-classes: $(foreach stage,4_place 5_1_grt 6_final,$(TOP)/reports/$(stage)_path_classes.rpt)
+
+$(TOP)/reports/%_path_classes.rpt: $(TOP)/%.odb $(PATH_CLASSES_TCL) flow/top/path_classes.tcl $(TOP_SDC)
+	$(TOP_ENV) CORNERS=slow STAGE=$* STEP=$(call stage_step,$*,$(TOP_STAGES)) SIGNAL_LAYERS=M2-M7 \
+	  CLASSES_TCL=flow/top/path_classes.tcl $(call layout,flow/common/path_classes.tcl,$(TOP)/logs/$*_path_classes.log)
+
 # GDS
 # The top's cells from the kit, each lane from its own GDS, and the register
 # files as empty cells. The lane's GDS is followed by checksum, so that its
