@@ -4,7 +4,8 @@
 # at once, so a failed placement is not retried.
 CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
-  ci-eco1-function ci-eco2-function
+  ci-eco1-function ci-eco2-function \
+  ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -60,3 +61,29 @@ ci-lane-floorplan:
 # ECO 2 FUNCTION
 ci-eco2-function: eco2-source
 	signoff run signoff/ordesa_tfu_eco2.toml --only lock,design,bench --out $(CI)/eco2_function
+
+# SPEED GRADE AT 1.2 GHZ
+# The same steps on the grade's configurations. Its lane's pins and outline
+# are compared with the released lane's placement.
+ci-grade-function:
+	signoff run signoff/ordesa_tfu_1200.toml --only lock,design,bench,mutants,coverage --out $(CI)/grade_function
+
+ci-grade-lane-place: grade-lane-place
+
+ci-grade-lane-equivalence:
+	test -f $(GRADE_LANE)/4_place.odb
+	$(MAKE) --no-print-directory grade-lane-equivalence
+
+ci-grade-lane-early:
+	test -f $(GRADE_LANE)/4_place.odb
+	signoff run signoff/tfu_lane_1200.toml --early $(GRADE_LANE)/4_place.def --out $(CI)/early_lane_1200
+
+ci-grade-lane-floorplan:
+	test -f $(GRADE_LANE)/4_place.odb
+	test -f $(LANE)/4_place.odb
+	LEVEL=tfu_lane DEF=$(GRADE_LANE)/4_place.def REFERENCE_DEF=$(LANE)/4_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-grade-top-early:
+	test -f $(GRADE_LANE)/4_place.odb
+	$(MAKE) --no-print-directory grade-lane-abstract grade-top-synth
+	signoff run signoff/ordesa_tfu_1200.toml --early $(GRADE_TOP)/synth/synth.v --out $(CI)/early_top_1200
