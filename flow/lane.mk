@@ -5,7 +5,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_PIN_PLAN ?=
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}" \
-  $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN))
+  $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)")
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 

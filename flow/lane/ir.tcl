@@ -4,7 +4,11 @@ load_stage 4_place
 
 # SRAM POWER
 # The macros have no power model, so the specification's figures stand in.
+# A speed grade gives its own in mW (SRAM_POWER_MW).
 set macro_power {fakeram_256x64 3.5e-3 fakeregfile_64x64 2.5e-3}
+if {[info exists ::env(SRAM_POWER_MW)]} {
+  set macro_power [dict map {master milliwatts} $::env(SRAM_POWER_MW) {expr {$milliwatts * 1e-3}}]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {

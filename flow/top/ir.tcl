@@ -12,12 +12,17 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # MACRO AND LANE POWER
-# The register files draw the specification's 2.5 mW each. Each lane draws
-# its own figure as a block, from the lane's placed power report.
+# The register files draw the specification's 2.5 mW each, or a speed
+# grade's own figure in mW (SRAM_POWER_MW). Each lane draws its own figure
+# as a block, from the lane's placed power report.
+set register_file_power 2.5e-3
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeregfile_* $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 2.5e-3
+    if {[info exists ::env(SRAM_POWER_MW)] && [dict exists $::env(SRAM_POWER_MW) $master]} {
+      set register_file_power [expr {[dict get $::env(SRAM_POWER_MW) $master] * 1e-3}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $register_file_power
   } elseif {$master eq "tfu_lane"} {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(LANE_POWER_MW) * 1e-3}]
   }
