@@ -12,9 +12,6 @@ GRADE_LANE_LEAK_PRICE ?= 0.15
 GRADE_TOP_LEAK_PRICE ?= 0.04
 GRADE_SRAM_POWER_MW := fakeram_256x64 4.0 fakeregfile_64x64 2.9 fakeregfile_128x64 2.9
 
-# Return queues under their own ports' pins
-GRADE_RETURN_QUEUE_REGIONS ?= 1
-
 # Layout runs of the grade's databases, named in the hand-off manifests.
 GRADE_LANE_RUN ?= lane-g2
 GRADE_TOP_RUN ?= top-g2
@@ -23,7 +20,7 @@ GRADE_VARS := LANE=$(GRADE_LANE) TOP=$(GRADE_TOP) GRADE_SUFFIX=_1200 \
   LANE_SDC=constraints/tfu_lane_1200_func.sdc TOP_SDC=constraints/ordesa_tfu_1200_func.sdc \
   LANE_LEAK_PRICE=$(GRADE_LANE_LEAK_PRICE) TOP_LEAK_PRICE=$(GRADE_TOP_LEAK_PRICE) \
   LANE_PIN_PLAN=flow/lane/pin_plan.tcl TOP_PIN_PLAN=flow/top/pin_plan.tcl \
-  LANE_RUN=$(GRADE_LANE_RUN) TOP_RUN=$(GRADE_TOP_RUN) RETURN_QUEUE_REGIONS=$(GRADE_RETURN_QUEUE_REGIONS) \
+  LANE_RUN=$(GRADE_LANE_RUN) TOP_RUN=$(GRADE_TOP_RUN) \
   CHECKS=$(BUILD)/checks_1200 SCAN_BUILD=$(BUILD)/scan_1200 SIM_BUILD=$(BUILD)/tb_1200 \
   SIM_PERIOD=+period_ns=0.833 SRAM_POWER_MW="$(GRADE_SRAM_POWER_MW)" \
   REFERENCE_LANE_DEF=$(BUILD)/tfu_lane/6_final.def REFERENCE_TOP_DEF=$(BUILD)/ordesa_tfu/6_final.def

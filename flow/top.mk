@@ -42,10 +42,8 @@ TOP_CPUS ?= 8-13
 $(TOP)/%: PIN := taskset -c $(TOP_CPUS)
 
 TOP_PIN_PLAN ?=
-RETURN_QUEUE_REGIONS ?=
 TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
   $(if $(TOP_PIN_PLAN),PIN_PLAN=$(TOP_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
-  $(if $(RETURN_QUEUE_REGIONS),RETURN_QUEUE_REGIONS=$(RETURN_QUEUE_REGIONS)) \
   BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
   LANE_POWER_MW=$(LANE_POWER_MW)
@@ -100,13 +98,8 @@ $(TOP)/stamps/pdn: FORCE | $(TOP)/3_1_scan.odb
 $(TOP)/3_2_pdn.odb: $(TOP)/stamps/pdn
 	$(TOP_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/3_2_pdn.log)
 
-# The return queue regions enter the stamp only when asked for, so that the
-# release's stamp lists the same files and settings as before.
-QUEUE_REGION_TCL := flow/top/queue_regions.tcl flow/top/queue_report.tcl
-
 $(TOP)/stamps/place: FORCE | $(TOP)/3_2_pdn.odb
-	$(call checksum,flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC) \
-	  $(if $(RETURN_QUEUE_REGIONS),$(QUEUE_REGION_TCL)),$(if $(RETURN_QUEUE_REGIONS),RETURN_QUEUE_REGIONS=$(RETURN_QUEUE_REGIONS)))
+	$(call checksum,flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC))
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log)

@@ -23,13 +23,6 @@ foreach row [$block getRows] {
 set density [expr {min(0.75, $cell_area / $row_area + 0.10)}]
 puts [format "placement density %.3f (cells %.0f um2 over rows %.0f um2)" $density $cell_area $row_area]
 
-# RETURN QUEUE REGIONS
-# Speed grade only
-set queue_regions_on [expr {[info exists ::env(RETURN_QUEUE_REGIONS)] && $::env(RETURN_QUEUE_REGIONS)}]
-if {$queue_regions_on} {
-  source flow/top/queue_regions.tcl
-}
-
 # FIRST PLACEMENT AND SCAN
 # Five chains for the core clock and one for the register port clock. The
 # lanes' chains pass straight from scan_in[4k+3:4k] to scan_out[4k+3:4k].
@@ -79,8 +72,5 @@ puts $summary [format "setup tns %.1f ps" [sta::total_negative_slack_cmd max]]
 close $summary
 report_design_area >> $build/reports/4_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_electrical.rpt
-if {$queue_regions_on} {
-  source flow/top/queue_report.tcl
-}
 
 save_stage 4_place
