@@ -52,6 +52,22 @@ tfu_lane,setup_slack_ns,0.030749
 tfu_lane,synth_cells,29003
 tfu_lane,timed_endpoints,16028
 tfu_lane,wire_length_um,198885
+tfu_lane_1200,bench_cycles_per_sample,15.75
+tfu_lane_1200,bench_latency_cycles,22
+tfu_lane_1200,bench_mult_columns,4
+tfu_lane_1200,bench_unaligned_cycles_per_sample,30.89
+tfu_lane_1200,cell_area_um2,4722.08
+tfu_lane_1200,core_area_um2,13474.3
+tfu_lane_1200,die_area_um2,13474.3
+tfu_lane_1200,excepted_endpoints,0
+tfu_lane_1200,exceptions,2
+tfu_lane_1200,hold_slack_ns,0.010904
+tfu_lane_1200,period_ns,0.833
+tfu_lane_1200,power_mw,39.2297
+tfu_lane_1200,setup_slack_ns,0.024864
+tfu_lane_1200,synth_cells,30553
+tfu_lane_1200,timed_endpoints,16028
+tfu_lane_1200,wire_length_um,220433
 tfu_lane_eco1,bench_cycles_per_sample,15.74
 tfu_lane_eco1,bench_latency_cycles,22
 tfu_lane_eco1,bench_mult_columns,4
