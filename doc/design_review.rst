@@ -369,6 +369,67 @@ Changes after the plan
      - sign-off drop check of run top-r2 (passed); the project's channel
        check lists the gap as placement area with its rows and cells
 
+Speed grade review
+==================
+
+The plan of the 1.2 GHz grade was reviewed the same way before its first
+run. Its four findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Scaling the port budgets with the period would have relaxed the
+       interfaces outside the block to 336, 415, 371 and 415 ps. A 370 ps
+       path from the clock to ``sres_data`` would then pass sign-off while
+       35 ps late against the specified 470 ps output delay.
+     - serious
+     - The grade keeps 380, 470, 420 and 470 ps outside the block, which
+       leaves 425, 335, 385 and 335 ps inside. Each interface's worst path
+       is recorded with the places of its pins, and the gated handshake
+       outputs are read first, since the plan expected them to miss.
+     - sign-off timing of ``ordesa_tfu_1200`` at those budgets; the path
+       classes of runs grade-g1 and grade-g2 (gated handshake outputs at
+       +57.7 ps in grade-g1, each interface taking its own enable copy
+       next to its pins)
+   * - S2
+     - The top's ``clk`` chains hold 7,816 flip-flops against 5 x 1,600,
+       so a stage on the four crossbar lane outputs (552 flops) or one more
+       return-queue entry a port (548) stops scan stitching.
+     - serious
+     - Remedies that add no top flip-flop come first, and every added
+       register counts against the 184 left. The grade needed none, so its
+       chains stay at 1,600 at most.
+     - the grade's scan stitching, the scan shift run through all 22
+       chains of ``ordesa_tfu_1200``, and the floorplan and scan target
+       check on its final layout
+   * - S3
+     - A ceiling alone on die area passes a lane of 164.16 x 82.2 um,
+       which is not the released outline and no longer fits the top's
+       lane sites.
+     - minor
+     - The limits hold each die area between a floor and a ceiling, and the
+       floorplan check compares the grade's die and every pin with the
+       released layouts. The grade takes its pins from the released
+       floorplans, because the pin placer moved 190 lane pins and 126 top
+       pins in the first trial.
+     - the floorplan check on both grade levels, which failed once on a
+       lane DEF with ``res_valid`` moved by one site (0.054 um)
+   * - S4
+     - The cell ceilings (twice the plan's estimate) lie far above the
+       release's counts, so growth from pipelining cannot fail sign-off.
+     - minor
+     - The ceilings stay, and the grade's run records give its synthesis
+       counts against the release's 29,003 and 24,015 with each difference
+       explained.
+     - the synthesis tables of runs grade-g1 and grade-g2
+
 Status of the runs
 ==================
 

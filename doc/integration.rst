@@ -137,7 +137,8 @@ Hand-off views
 ==============
 
 ``make handoff`` (and ``make signoff``, which runs it) copies the views of the
-four databases into folders of their own under ``build/handoff``.
+four databases into folders of their own under ``build/handoff``, and
+``make grade-handoff-base`` those of the 1.2 GHz speed grade's two levels.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +156,12 @@ four databases into folders of their own under ``build/handoff``.
    * - ``ordesa_tfu_eco2``
      - the top after ECO 2 with four ECO 1 lanes: the walker issues to a
        lane only with four free credits
+   * - ``tfu_lane_1200``
+     - the lane of the 1.2 GHz speed grade: the frozen lane's RTL, built
+       and timed at 0.833 ns
+   * - ``ordesa_tfu_1200``
+     - the top of the 1.2 GHz speed grade, which holds four lanes of the
+       grade (``tfu_lane_1200``), never the 1.06 GHz lanes
 
 Each folder holds these views.
 
@@ -175,7 +182,8 @@ Each folder holds these views.
      - timing model at each corner, written one corner a session from the
        routed database
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the sign-off constraints of the function and scan shift modes
+     - the sign-off constraints of the function and scan shift modes; a
+       grade's function mode is ``NAME_1200_func.sdc``
    * - ``NAME.lef``
      - the block's abstract: the lanes' is the one that the top was placed
        and routed with, and the top's is written from the routed top by
@@ -210,7 +218,7 @@ with the size 332.64 x 205.0 um and on one with ``cfg_ack`` as an input.
 
 The manifest is checked with ``sha256sum -c MANIFEST.sha256`` in the folder.
 Its header names the layout run (lane-r5, top-r4, eco1-r1 and eco2-r1 for
-release 1.0), the commit that wrote the folder, whether that work tree was
+release 1.0, lane-g2 and top-g2 for the speed grade), the commit that wrote the folder, whether that work tree was
 clean, and the SHA-256 checksum of the routed database.
 
 Both lane folders hold the same abstract. ECO 1 changes only cells and
@@ -220,6 +228,11 @@ one. The two top folders hold identical abstracts for the same reason. The
 ports, pins and clock tree of every level are the same in both revisions,
 so the revisions differ only inside. The rounding rule of ECO 1 and the
 credit rule of ECO 2 are given in the interface specification.
+
+A grade's cells keep the release's names (``tfu_lane`` and ``ordesa_tfu``),
+its outlines and its pins, so the two grades are placed alike, and a chip
+uses one grade's folders throughout. The grade's lane abstract and views
+differ from the release's inside the outline and in their timing arcs.
 
 Both ECOs are scripts on the frozen routed databases. Each finds the gates
 of the old decision by function in the database's netlist, adds new gates in

@@ -1148,3 +1148,81 @@ repair has renamed and restructured some of those gates, and drives its loads
 from new gates placed in the sites of filler cells. ECO 1 adds nine cells to
 the lane and ECO 2 adds one to each lane's credit check, and each removes as
 many gates that are left without loads. No flip-flop is added.
+
+
+Speed grade at 1.2 GHz
+======================
+
+The block has a second speed grade at a core clock of 1.2 GHz (0.833 ns).
+It is the base design of the release (ties away from zero, one free credit),
+with the same function, ports, pin places, macros, outlines and cycle
+counts. The ECO revisions are not part of it. Its sign-off configurations
+are ``tfu_lane_1200`` and ``ordesa_tfu_1200``, and the grade's top holds the
+grade's lanes. The register port and the scan shift clocks stay at 100 MHz,
+and uncertainty, derates, corners, layers, IR shares and the SLVT ceiling
+are those of the release.
+
+Port budgets
+------------
+
+The delays outside the block are the specification's figures in ps at
+either grade, so the whole shortening of the period falls on the block's
+own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - outside budget
+     - inside share at 0.833 ns
+     - inside share at 0.943 ns
+   * - sample request
+     - 380 ps
+     - 425 ps
+     - 535 ps
+   * - cache return
+     - 470 ps
+     - 335 ps
+     - 445 ps
+   * - cache request
+     - 420 ps
+     - 385 ps
+     - 495 ps
+   * - result
+     - 470 ps
+     - 335 ps
+     - 445 ps
+   * - register port
+     - 4.0 ns (40%)
+     - 5.97 ns
+     - 5.97 ns
+
+The lane boundary keeps half the period a side, so the grade's lane
+constraints set 416 ps of input and output delay on every lane port.
+
+Design
+------
+
+* The RTL is the release's. Every path class that the plan names met the
+  shorter period at placement, global route and after routing, so no
+  pipeline stage was added. Latency stays 22 cycles from the last pair to
+  the result, and the throughput figures of the testbench are unchanged in
+  cycles.
+* No flip-flop is added, so the scan chains are those of the release, at
+  most 1,600 flip-flops a chain. The top's five ``clk`` chains hold 7,816
+  flip-flops.
+* Synthesis at the shorter period gives more and faster cells, and uses
+  more SLVT cells, within the ceiling of 32% of each level's cells.
+* Every signal pin of both levels takes its place from the released
+  floorplans (the pin plans in flow/lane and flow/top), so the grade's lane
+  fits the released top's lane sites and the grade's top the released
+  block's place. The floorplan check compares the die and every pin with
+  the released layouts.
+
+SRAM power for IR
+-----------------
+
+The SRAM power used for IR analysis scales with the clock: 4.0 mW per
+256x64 macro and 2.9 mW per one-read one-write macro (3.5 and 2.5 mW at
+1.06 GHz, times 1.2 / 1.06, rounded up).
