@@ -9,6 +9,11 @@ document can be seen at the top's ports, except the lane interface at the
 end, which is the boundary of the hardened partition. Field positions are
 the constants of the package ``tfu_pkg``.
 
+The 1.2 GHz speed grade (``ordesa_tfu_1200``) has the same ports, the same
+behaviour at them and the same latencies in cycles. Only the period of
+``clk`` changes, to 0.833 ns, and with it the time inside the block at each
+port (the timing budgets of the specification).
+
 
 Ports
 =====
@@ -26,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 0.943 ns
+     - core clock, 0.943 ns (0.833 ns in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
