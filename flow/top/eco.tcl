@@ -52,19 +52,41 @@ proc scan_enable_free {script} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Sign-off wants a buffer between every port and the logic. Timing repair
+# may take a port's buffer out as it removes buffers from a path (the 1.2 GHz
+# grade's placement lost the one of cfg_rst_n), so such ports are counted
+# too, and buffered again below.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 proc violations {} {
   set setup [thin_paths max $::setup_margin]
   set hold [thin_paths min $::hold_margin]
   scan_enable_free {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   }
-  return [list $setup $hold $electrical]
+  return [list $setup $hold $electrical [llength [unbuffered_ports]]]
 }
 
-lassign [violations] setup hold electrical
-puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations on the routed database"
+lassign [violations] setup hold electrical ports
+puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations, $ports ports without a buffer on the routed database"
 
-if {$setup + $hold + $electrical == 0} {
+if {$setup + $hold + $electrical + $ports == 0} {
   file copy -force $build/5_2_route.odb $build/6_final.odb
   file copy -force $build/5_2_route.def $build/6_final.def
 } else {
@@ -88,6 +110,11 @@ if {$setup + $hold + $electrical == 0} {
 
   remove_fillers
   global_route -start_incremental
+  foreach bterm [unbuffered_ports] {
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name [$bterm getName]_buffer]
+    puts "eco: [$bterm getName] buffered by [get_full_name $buffer]"
+  }
   if {$electrical > 0} {
     scan_enable_free {
       repair_design
@@ -142,8 +169,8 @@ if {$setup + $hold + $electrical == 0} {
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   read_constraints
   extract_parasitics -for_timing -ext_model_file $rcx_rules
-  lassign [violations] setup hold electrical
-  puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations after the repair"
+  lassign [violations] setup hold electrical ports
+  puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations, $ports ports without a buffer after the repair"
 }
 
 # REPORTS
