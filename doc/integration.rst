@@ -218,8 +218,9 @@ with the size 332.64 x 205.0 um and on one with ``cfg_ack`` as an input.
 
 The manifest is checked with ``sha256sum -c MANIFEST.sha256`` in the folder.
 Its header names the layout run (lane-r5, top-r4, eco1-r1 and eco2-r1 for
-release 1.0, lane-g2 and top-g2 for the speed grade), the commit that wrote the folder, whether that work tree was
-clean, and the SHA-256 checksum of the routed database.
+release 1.0, grade-g2 and grade-g3 for the speed grade), the commit that
+wrote the folder, whether that work tree was clean, and the SHA-256
+checksum of the routed database.
 
 Both lane folders hold the same abstract. ECO 1 changes only cells and
 wires well inside the lane, and ``make eco-abstract`` writes the abstract of

@@ -13,8 +13,8 @@ GRADE_TOP_LEAK_PRICE ?= 0.04
 GRADE_SRAM_POWER_MW := fakeram_256x64 4.0 fakeregfile_64x64 2.9 fakeregfile_128x64 2.9
 
 # Layout runs of the grade's databases, named in the hand-off manifests.
-GRADE_LANE_RUN ?= lane-g2
-GRADE_TOP_RUN ?= top-g2
+GRADE_LANE_RUN ?= grade-g2
+GRADE_TOP_RUN ?= grade-g3
 
 GRADE_VARS := LANE=$(GRADE_LANE) TOP=$(GRADE_TOP) GRADE_SUFFIX=_1200 \
   LANE_SDC=constraints/tfu_lane_1200_func.sdc TOP_SDC=constraints/ordesa_tfu_1200_func.sdc \
