@@ -17,6 +17,24 @@ ordesa_tfu,setup_slack_ns,0.015709
 ordesa_tfu,synth_cells,24015
 ordesa_tfu,timed_endpoints,34582
 ordesa_tfu,wire_length_um,455756
+ordesa_tfu_1200,bench_cycles_per_sample,15.75
+ordesa_tfu_1200,bench_latency_cycles,22
+ordesa_tfu_1200,bench_mult_columns,4
+ordesa_tfu_1200,bench_unaligned_cycles_per_sample,30.89
+ordesa_tfu_1200,cell_area_um2,6089.63
+ordesa_tfu_1200,core_area_um2,12933
+ordesa_tfu_1200,die_area_um2,68257.7
+ordesa_tfu_1200,excepted_endpoints,1156
+ordesa_tfu_1200,exceptions,18
+ordesa_tfu_1200,hold_slack_ns,0.006276
+ordesa_tfu_1200,max_delays_ns,10.833
+ordesa_tfu_1200,period_ns,0.833
+ordesa_tfu_1200,power_mw,199.601
+ordesa_tfu_1200,sample_interval_at_8_columns,7.875
+ordesa_tfu_1200,setup_slack_ns,0.042974
+ordesa_tfu_1200,synth_cells,24704
+ordesa_tfu_1200,timed_endpoints,34582
+ordesa_tfu_1200,wire_length_um,443460
 ordesa_tfu_eco2,bench_cycles_per_sample,15.74
 ordesa_tfu_eco2,bench_latency_cycles,22
 ordesa_tfu_eco2,bench_mult_columns,4
