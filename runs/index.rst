@@ -226,6 +226,50 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - as release-1.0 (every stage DEF equal)
      - as release-1.0, from the release build itself (release-1.0.1-stages.csv); lane groute +17.0/+11.6 from its saved global routes
+   * - grade-g1
+     - lane, top at 0.833 ns
+     - 73ce3dc, 340c46e
+     - routed, not signed off (pins not the released ones)
+     - +22.7 lane, +37.5 top (flow)
+     - 0
+     - +10.7 lane, +5.7 top (flow)
+     - lane 0, top 7 (M2 1, M6 6), cleared by the detailed route
+     - 0
+     - 6,620 um2 lane cells, 49%
+     - lane place +22.6, tree +27.9/+8.1, groute +19.3/+11.0, route +22.7/+10.7, ECO +22.7/+10.7; top tree +14.2/+7.4, groute +29.3/+5.4, route +37.5/+5.7, ECO +37.5/+5.7
+   * - grade-q1
+     - top at 0.833 ns
+     - 73ce3dc, b51d3d2
+     - global route (queue regions)
+     - +26.3 (flow)
+     - 0
+     - +5.1 (flow)
+     - 57 (grade-g2: 4 at the same stage and thread count)
+     - n/a
+     - lanes of grade-g2
+     - place +26.4/+30.0, tree +23.7/+5.6, groute +26.3/+5.1, on three threads
+   * - grade-g2
+     - lane, top at 0.833 ns
+     - 73ce3dc, ec7ed6f
+     - sign-off, lane PASS; top FAIL (an unbuffered port, and three checks without the lane's report)
+     - +24.9 lane, +43.0 top
+     - 0
+     - +10.9 lane, +6.3 top
+     - lane 0, top 8 (M2 1, M4 5, M6 2), cleared by the detailed route
+     - 0
+     - 4,722 um2 lane cells, 49.2%
+     - lane place +13.5/-2.6, tree +26.3/+8.0, groute +11.8/+11.4, route +18.9/+11.3, ECO +18.9/+11.3; top place +45.9/-8.2, tree +16.1/+5.0, groute +16.7/+7.1, route +41.1/+6.2, ECO +41.1/+6.2
+   * - grade-g3
+     - top at 0.833 ns
+     - 73ce3dc, 095f0c9
+     - sign-off, PASS
+     - +43.0
+     - 0
+     - +6.3
+     - as grade-g2
+     - 0
+     - 6,090 um2 top cells
+     - ECO +41.1/+6.2, earlier stages as grade-g2
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
