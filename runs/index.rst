@@ -270,6 +270,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - 6,090 um2 top cells
      - ECO +41.1/+6.2, earlier stages as grade-g2
+   * - release-1.1
+     - all six
+     - 73ce3dc, c86b52c
+     - make signoff at the release bars, PASS
+     - +30.7 lane, +15.7 top, +24.9 grade lane, +43.0 grade top
+     - 0
+     - +10.0 lane, +6.4 top, +10.9 grade lane, +6.3 grade top
+     - as release-1.0 and grade-g2
+     - 0
+     - as release-1.0, grade-g2 and grade-g3 (every stage DEF equal)
+     - as release-1.0.1, grade-g2 and grade-g3, from the release build itself
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
