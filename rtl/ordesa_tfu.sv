@@ -1,7 +1,11 @@
 // Sampler top: request intake, walker, cache ports, return crossbar, reorder buffer and four lanes.
 module ordesa_tfu
   import tfu_pkg::*;
-(
+#(
+  // 1 selects the low-power revision. The lanes are hardened blocks, so they
+  // take the revision from the same build define (LOW_POWER_BUILD).
+  parameter bit LOW_POWER = LOW_POWER_BUILD
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  cfg_clk,
@@ -182,8 +186,11 @@ module ordesa_tfu
   assign cfg_ack = cfg_ack_out & cfg_port_enable;
 
   // REQUEST PORT AND DESCRIPTOR FIFO
-  tfu_request u_request (
+  tfu_request #(
+    .LOW_POWER(LOW_POWER)
+  ) u_request (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .port_enable(core_port_enable),
     .sreq_valid(sreq_valid),
@@ -297,7 +304,9 @@ module ordesa_tfu
   );
 
   // REORDER BUFFER
-  tfu_reorder u_reorder (
+  tfu_reorder #(
+    .LOW_POWER(LOW_POWER)
+  ) u_reorder (
     .clk(clk),
     .rst_n(core_rst_n),
     .port_enable(core_port_enable),

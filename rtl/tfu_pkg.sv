@@ -76,6 +76,18 @@ package tfu_pkg;
   localparam int SCAN_CHAINS = 22;
   localparam int LANE_SCAN_CHAINS = 4;
 
+  // LOW-POWER REVISION
+  // The revision's changes are selected by the LOW_POWER parameter of the
+  // lane and the top. Its default is the release's (0) unless the build
+  // defines TFU_LOW_POWER, which is how the revision's builds, benches and
+  // sign-off set both levels at once: the top's lanes are hardened blocks
+  // and take no parameter from the top's netlist.
+`ifdef TFU_LOW_POWER
+  localparam bit LOW_POWER_BUILD = 1'b1;
+`else
+  localparam bit LOW_POWER_BUILD = 1'b0;
+`endif
+
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;

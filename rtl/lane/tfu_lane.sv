@@ -1,7 +1,10 @@
 // Filter lane: texel FIFO, weight banks, multiplier columns and normalization.
 module tfu_lane
   import tfu_pkg::*;
-(
+#(
+  // 1 selects the low-power revision: clock gates on the macros' clocks
+  parameter bit LOW_POWER = LOW_POWER_BUILD
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -156,7 +159,9 @@ module tfu_lane
   // TEXEL FIFO
   logic [TEXEL_W*LANE_COLUMNS/CHANNELS-1:0] texel_data;
 
-  tfu_lane_fifo u_fifo (
+  tfu_lane_fifo #(
+    .LOW_POWER(LOW_POWER)
+  ) u_fifo (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
@@ -173,7 +178,9 @@ module tfu_lane
   logic [TEXEL_W-1:0] horizontal_word;
   logic [TEXEL_W-1:0] vertical_word;
 
-  tfu_weight_bank u_weight_bank (
+  tfu_weight_bank #(
+    .LOW_POWER(LOW_POWER)
+  ) u_weight_bank (
     .clk(clk),
     .scan_en(scan_en),
     .write(ret_valid_q && ret_weight_q),

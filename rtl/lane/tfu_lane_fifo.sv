@@ -1,7 +1,9 @@
 // Slot-addressed texel FIFO with a bypass into the read register.
 module tfu_lane_fifo
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -49,8 +51,11 @@ module tfu_lane_fifo
   logic               read_pending;
   logic               east_read;
 
-  tfu_sram_64x64 u_fifo_west (
+  tfu_sram_64x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_fifo_west (
     .clk(clk),
+    .scan_en(scan_en),
     .write(write),
     .waddr(write_slot),
     .wdata(write_data[TEXEL_W-1:0]),
@@ -59,8 +64,11 @@ module tfu_lane_fifo
     .rdata(west_rdata)
   );
 
-  tfu_sram_64x64 u_fifo_east (
+  tfu_sram_64x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_fifo_east (
     .clk(clk),
+    .scan_en(scan_en),
     .write(write),
     .waddr(write_slot),
     .wdata(write_data[CDATA_W-1:TEXEL_W]),

@@ -1,7 +1,9 @@
 // Horizontal and vertical weight banks, written by weight broadcasts.
 module tfu_weight_bank
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+) (
   input  logic                  clk,
   input  logic                  scan_en,
 
@@ -23,8 +25,11 @@ module tfu_weight_bank
   logic [TEXEL_W-1:0] horizontal_rdata;
   logic [TEXEL_W-1:0] vertical_rdata;
 
-  tfu_sram_256x64 u_bank_horizontal (
+  tfu_sram_256x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_bank_horizontal (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write || read),
     .write(write),
     .addr(write ? write_address : horizontal_address),
@@ -32,8 +37,11 @@ module tfu_weight_bank
     .rdata(horizontal_rdata)
   );
 
-  tfu_sram_256x64 u_bank_vertical (
+  tfu_sram_256x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_bank_vertical (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write || read),
     .write(write),
     .addr(write ? write_address : vertical_address),

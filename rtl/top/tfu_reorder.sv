@@ -1,7 +1,9 @@
 // Reorder buffer: lane results in, results out in request order.
 module tfu_reorder
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          port_enable,
@@ -153,8 +155,11 @@ module tfu_reorder
   end
 
   // REORDER MACRO
-  tfu_sram_64x64 u_rob (
+  tfu_sram_64x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_rob (
     .clk(clk),
+    .scan_en(scan_en),
     .write(write),
     .waddr(write_slot),
     .wdata(write_data),

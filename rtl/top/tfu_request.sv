@@ -1,8 +1,11 @@
 // Sample request port and the descriptor FIFO in two register-file macros.
 module tfu_request
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             port_enable,
 
@@ -82,8 +85,11 @@ module tfu_request
   assign word_high = {16'd0, tex_pitch[data_in[REQ_TEX_LSB +: 2]], data_in[95:64]};
 
   // FIFO MACROS
-  tfu_sram_128x64 u_dfifo_low (
+  tfu_sram_128x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_dfifo_low (
     .clk(clk),
+    .scan_en(scan_en),
     .write(accepted),
     .waddr(write_ptr),
     .wdata(word_low),
@@ -92,8 +98,11 @@ module tfu_request
     .rdata(fifo_data[63:0])
   );
 
-  tfu_sram_128x64 u_dfifo_high (
+  tfu_sram_128x64 #(
+    .CLOCK_GATES(LOW_POWER)
+  ) u_dfifo_high (
     .clk(clk),
+    .scan_en(scan_en),
     .write(accepted),
     .waddr(write_ptr),
     .wdata(word_high),
