@@ -17,7 +17,13 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOX) {
   lappend blackboxes -blackbox $module
 }
-read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}$::env(SYNTH_RTL)
 
 # REGISTERS
 # Registers that are constant, equal or complementary from reset must stay
