@@ -25,3 +25,7 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(LAYOUT_TOOL) -version
 	@openroad -version
+
+# LOW-POWER REVISION
+# Sourced before global routing of the revision's levels.
+LOW_POWER_ROUTE_HOOK := tools/hooks/quiet_repair.tcl
