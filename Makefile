@@ -3,6 +3,12 @@ THREADS ?= 6
 CPUS ?= 0-5
 PIN := taskset -c $(CPUS)
 
+# LAYOUT SETTINGS
+# Hold repair at the clock tree stage, and a script sourced before global
+# routing. The low-power revision changes both.
+CTS_HOLD_REPAIR ?= 1
+PRE_GLOBAL_ROUTE_TCL ?=
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE help
 
@@ -25,5 +31,6 @@ include flow/lane.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/lp.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk

@@ -69,16 +69,16 @@ $(LANE)/4_place.def: $(LANE)/4_place.odb
 LANE_LATE_TCL := flow/common/corners.tcl flow/common/reports.tcl $(COMMON_TCL)
 
 $(LANE)/stamps/cts: FORCE | $(LANE)/4_place.odb
-	$(call checksum,flow/lane/cts.tcl $(LANE_LATE_TCL) $(LANE)/4_place.odb $(LANE_SDC),$(CTS_ARGS))
+	$(call checksum,flow/lane/cts.tcl $(LANE_LATE_TCL) $(LANE)/4_place.odb $(LANE_SDC),$(CTS_ARGS) $(CTS_HOLD_REPAIR))
 
 $(LANE)/5_cts.odb: $(LANE)/stamps/cts
-	$(LANE_ENV) CTS_ARGS="$(CTS_ARGS)" $(call layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log)
+	$(LANE_ENV) CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR) $(call layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log)
 
 $(LANE)/stamps/route: FORCE | $(LANE)/5_cts.odb
-	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC))
+	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC) $(PRE_GLOBAL_ROUTE_TCL))
 
 $(LANE)/6_route.odb: $(LANE)/stamps/route
-	$(LANE_ENV) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)
+	$(LANE_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)
 
 # The ECO stage always runs on the routed lane and changes it only where
 # timing or an electrical limit fails after extraction.

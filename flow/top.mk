@@ -113,17 +113,17 @@ $(TOP)/4_place.def: $(TOP)/4_place.odb
 TOP_CORNER_TCL := flow/common/corners.tcl flow/common/platform.tcl flow/top/reports.tcl
 
 $(TOP)/stamps/cts: FORCE | $(TOP)/4_place.odb
-	$(call checksum,flow/top/cts.tcl $(TOP_CORNER_TCL) $(TOP)/4_place.odb $(TOP_SDC) $(LANE_LEF) $(LANE_LIBS),$(CTS_ARGS))
+	$(call checksum,flow/top/cts.tcl $(TOP_CORNER_TCL) $(TOP)/4_place.odb $(TOP_SDC) $(LANE_LEF) $(LANE_LIBS),$(CTS_ARGS) $(CTS_HOLD_REPAIR))
 
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts
-	$(TOP_ENV) CTS_ARGS="$(CTS_ARGS)" $(call layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log)
+	$(TOP_ENV) CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR) $(call layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log)
 
 # ROUTING
 $(TOP)/stamps/route: FORCE | $(TOP)/5_cts.odb
-	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb)
+	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb $(PRE_GLOBAL_ROUTE_TCL))
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(TOP_ENV) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
+	$(TOP_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
 
 # ECO
 # Always run on the routed database, so that the final database has one

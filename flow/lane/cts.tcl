@@ -16,14 +16,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The SDC is read again with the tree built, so that the clocks are propagated
 # and the port budgets count from the registers' mean clock arrival. Hold
 # keeps 8 ps in hand, because hold inside a block reads 4 to 6 ps worse in
-# flat timing of the top than in the block alone.
+# flat timing of the top than in the block alone. A level may leave hold to
+# the routed stages (CTS_HOLD_REPAIR 0), whose wires are nearer the final.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 8
+}
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,9 @@ set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # An overflow stops the run here, before detailed routing.
+if {$::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -congestion_report_file $build/reports/6_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_summary $build/reports/6_groute_summary.rpt

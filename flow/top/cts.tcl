@@ -55,7 +55,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 5
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 5
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE
+if {$::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -1,0 +1,49 @@
+# LOW-POWER REVISION AT 1.06 GHZ
+# The revision builds the released base with LOW_POWER set (the build define
+# TFU_LOW_POWER) in the released outlines and pin plans, with the release's
+# constraints and its own settings and build folders. Every lane and top
+# target has a twin named lp-TARGET (lp-lane-place, lp-top-eco and so on).
+# The revision's top takes the revision's lanes.
+LP_LANE := $(BUILD)/tfu_lane_lp
+LP_TOP := $(BUILD)/ordesa_tfu_lp
+
+# Layout runs of the revision's databases, named in the hand-off manifests.
+LP_LANE_RUN ?= lp-l1
+LP_TOP_RUN ?= lp-t1
+
+# SETTINGS
+# Hold is repaired on the routed stages' wires only, and repair at global
+# route buffers no net for crosstalk alone.
+LP_VARS = LANE=$(LP_LANE) TOP=$(LP_TOP) GRADE_SUFFIX=_lp \
+  RTL_DEFINES=TFU_LOW_POWER SIM_DEFINES=TFU_LOW_POWER \
+  LANE_PIN_PLAN=flow/lane/pin_plan.tcl TOP_PIN_PLAN=flow/top/pin_plan.tcl \
+  LANE_RUN=$(LP_LANE_RUN) TOP_RUN=$(LP_TOP_RUN) \
+  CHECKS=$(BUILD)/checks_lp SCAN_BUILD=$(BUILD)/scan_lp SIM_BUILD=$(BUILD)/tb_lp \
+  CTS_HOLD_REPAIR=0 PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
+  REFERENCE_LANE_DEF=$(BUILD)/tfu_lane/6_final.def REFERENCE_TOP_DEF=$(BUILD)/ordesa_tfu/6_final.def
+
+.PHONY: lp lp-signoff-build signoff-lane-lp signoff-top-lp
+
+lp-%: FORCE
+	$(MAKE) --no-print-directory $(LP_VARS) $*
+
+# Files of the revision's build folders: make lp GOALS="build/..."
+lp: FORCE
+	$(MAKE) --no-print-directory $(LP_VARS) $(GOALS)
+
+# BUILD
+lp-signoff-build:
+	$(MAKE) --no-print-directory lp-lane-gds lp-lane-views
+	$(MAKE) --no-print-directory lp-top-gds lp-top-views
+	$(MAKE) --no-print-directory lp-handoff-base
+	$(MAKE) --no-print-directory lp-stage-table-base
+
+# SIGN-OFF OF THE REVISION
+SIGNOFF_LP_STEPS := lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
+  lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate
+
+signoff-lane-lp:
+	$(call signoff_run,tfu_lane_lp)
+
+signoff-top-lp:
+	$(call signoff_run,ordesa_tfu_lp)
