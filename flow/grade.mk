@@ -45,7 +45,7 @@ grade-signoff-build:
 # SIGN-OFF OF THE GRADE
 # The sign-off command and the release's own checks, with the outline and
 # pins compared with the released layouts.
-SIGNOFF_GRADE_STEPS := grade-signoff-lane-1200 grade-signoff-top-1200 grade-flat-timing grade-vt-share \
+SIGNOFF_GRADE_STEPS := grade-defs grade-signoff-lane-1200 grade-signoff-top-1200 grade-flat-timing grade-vt-share \
   grade-channels grade-floorplan-final grade-scan-shift-lane grade-scan-shift-top grade-reset-xstate
 
 .PHONY: signoff-lane-1200 signoff-top-1200

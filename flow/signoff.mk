@@ -9,7 +9,7 @@ CHECKS := $(BUILD)/checks
 CHECK_LANE ?= $(LANE)
 CHECK_TOP ?= $(TOP)
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_BASE_STEPS := signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
+SIGNOFF_BASE_STEPS := release-defs signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
   scan-shift-lane scan-shift-top reset-xstate
 SIGNOFF_ECO_STEPS := signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels \
   eco-floorplan-final eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
@@ -147,3 +147,17 @@ floorplan-final:
 	  $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=ordesa_tfu DEF=$(CHECK_TOP)/6_final.def LANE_LEF=$(LANE_LEF) $(if $(REFERENCE_TOP_DEF),REFERENCE_DEF=$(REFERENCE_TOP_DEF)) \
 	  $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# STAGE DEFS OF THE RELEASE AND THE GRADE
+# Later revisions must leave the release's and the grade's layouts exactly
+# as released: every stage DEF is compared with the checksums of release 1.0
+# and of the grade's layout runs.
+.PHONY: release-defs grade-defs
+RELEASE_DEF_SUMS ?= runs/release-1.0-defs.sha256
+GRADE_DEF_SUMS ?= runs/grade-defs.sha256
+
+release-defs:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_DEF_SUMS))
+
+grade-defs:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(GRADE_DEF_SUMS))
