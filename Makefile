@@ -32,5 +32,6 @@ include flow/signoff.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/power.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk
