@@ -204,8 +204,11 @@ module ordesa_tfu
   );
 
   // DISPATCH
-  tfu_dispatch u_dispatch (
+  tfu_dispatch #(
+    .LOW_POWER(LOW_POWER)
+  ) u_dispatch (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .fetch(fetch),
     .fifo_filled(fifo_filled),
@@ -234,7 +237,9 @@ module ordesa_tfu
   );
 
   // WALKER
-  tfu_walker u_walker (
+  tfu_walker #(
+    .LOW_POWER(LOW_POWER)
+  ) u_walker (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -333,8 +338,11 @@ module ordesa_tfu
   );
 
   // REGISTER PORT
-  tfu_config u_config (
+  tfu_config #(
+    .LOW_POWER(LOW_POWER)
+  ) u_config (
     .cfg_clk(cfg_clk),
+    .scan_en(scan_en),
     .rst_n(cfg_core_rst_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
@@ -351,8 +359,11 @@ module ordesa_tfu
     .core_open(core_open)
   );
 
-  tfu_registers u_registers (
+  tfu_registers #(
+    .LOW_POWER(LOW_POWER)
+  ) u_registers (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .request_level(request_level),
     .access_addr(access_addr),

@@ -1,6 +1,9 @@
 // Register port in the cfg_clk domain: port registers, holding registers and handshake.
-module tfu_config (
+module tfu_config #(
+  parameter bit LOW_POWER = 1'b0                 // gates the holding registers' clock
+) (
   input  logic        cfg_clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // REGISTER PORT
@@ -30,6 +33,7 @@ module tfu_config (
   logic        armed;
   logic        running;
   logic        start;
+  logic        holding_clk;
 
   // PORT REGISTERS
   always_ff @(posedge cfg_clk) begin
@@ -88,7 +92,18 @@ module tfu_config (
 
   // HOLDING REGISTERS
   // No reset, so a reset of either side never turns a held access into another one.
-  always_ff @(posedge cfg_clk) begin
+  if (LOW_POWER) begin : g_holding_gate
+    tfu_clock_gate u_gate (
+      .clk(cfg_clk),
+      .enable(start || (request_level && acknowledge_sync)),
+      .test_enable(scan_en),
+      .gated_clk(holding_clk)
+    );
+  end else begin : g_holding_free
+    assign holding_clk = cfg_clk;
+  end
+
+  always_ff @(posedge holding_clk) begin
     if (start) begin
       access_addr <= addr_in;
       access_write <= we_in;
@@ -96,7 +111,7 @@ module tfu_config (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge holding_clk) begin
     if (request_level && acknowledge_sync && !access_write) begin
       cfg_rdata <= read_data;
     end

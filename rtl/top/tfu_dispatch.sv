@@ -1,8 +1,11 @@
 // Descriptor read, footprint start address, and dispatch to a lane and walker context.
 module tfu_dispatch
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the descriptor registers' clocks
+) (
   input  logic                              clk,
+  input  logic                              scan_en,
   input  logic                              rst_n,
 
   // DESCRIPTOR FIFO
@@ -176,14 +179,49 @@ module tfu_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && queue_count == 2'd2) begin
-      head <= second;
-    end else if (queue_count == 2'd0 || (pop && queue_count == 2'd1)) begin
-      head <= entry_new;
+  // The head follows the product stage while the queue is empty, so its gate
+  // is open in those cycles as well as at every pop.
+  if (LOW_POWER) begin : g_queue_gate
+    logic head_clk;
+    logic second_clk;
+
+    tfu_clock_gate u_gate_head (
+      .clk(clk),
+      .enable(queue_count == 2'd0 || pop),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    tfu_clock_gate u_gate_second (
+      .clk(clk),
+      .enable(queue_count - 2'(pop) == 2'd1),
+      .test_enable(scan_en),
+      .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (pop && queue_count == 2'd2) begin
+        head <= second;
+      end else if (queue_count == 2'd0 || (pop && queue_count == 2'd1)) begin
+        head <= entry_new;
+      end
     end
-    if (queue_count - 2'(pop) == 2'd1) begin
-      second <= entry_new;
+
+    always_ff @(posedge second_clk) begin
+      if (queue_count - 2'(pop) == 2'd1) begin
+        second <= entry_new;
+      end
+    end
+  end else begin : g_queue_free
+    always_ff @(posedge clk) begin
+      if (pop && queue_count == 2'd2) begin
+        head <= second;
+      end else if (queue_count == 2'd0 || (pop && queue_count == 2'd1)) begin
+        head <= entry_new;
+      end
+      if (queue_count - 2'(pop) == 2'd1) begin
+        second <= entry_new;
+      end
     end
   end
 
@@ -263,17 +301,43 @@ module tfu_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (context_load[lane]) begin
-        dsc_data[lane][DSC_MODE_LSB +: 2] <= head.shape.mode;
-        dsc_data[lane][DSC_WIDTH_LSB +: 4] <= head.shape.width_m1;
-        dsc_data[lane][DSC_HEIGHT_LSB +: 4] <= head.shape.height_m1;
-        dsc_data[lane][DSC_HPHASE_LSB +: 6] <= head.shape.hphase;
-        dsc_data[lane][DSC_VPHASE_LSB +: 6] <= head.shape.vphase;
-        dsc_data[lane][DSC_X0_ODD] <= head.shape.x0_odd;
-        dsc_data[lane][DSC_COV_LEFT_LSB +: 32] <= head.shape.coverage;
-        dsc_data[lane][DSC_ROB_LSB +: ROB_W] <= rob_slot;
+  if (LOW_POWER) begin : g_descriptor_gate
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic descriptor_clk;
+
+      tfu_clock_gate u_gate (
+        .clk(clk),
+        .enable(context_load[lane]),
+        .test_enable(scan_en),
+        .gated_clk(descriptor_clk)
+      );
+
+      always_ff @(posedge descriptor_clk) begin
+        if (context_load[lane]) begin
+          dsc_data[lane][DSC_MODE_LSB +: 2] <= head.shape.mode;
+          dsc_data[lane][DSC_WIDTH_LSB +: 4] <= head.shape.width_m1;
+          dsc_data[lane][DSC_HEIGHT_LSB +: 4] <= head.shape.height_m1;
+          dsc_data[lane][DSC_HPHASE_LSB +: 6] <= head.shape.hphase;
+          dsc_data[lane][DSC_VPHASE_LSB +: 6] <= head.shape.vphase;
+          dsc_data[lane][DSC_X0_ODD] <= head.shape.x0_odd;
+          dsc_data[lane][DSC_COV_LEFT_LSB +: 32] <= head.shape.coverage;
+          dsc_data[lane][DSC_ROB_LSB +: ROB_W] <= rob_slot;
+        end
+      end
+    end
+  end else begin : g_descriptor_free
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (context_load[lane]) begin
+          dsc_data[lane][DSC_MODE_LSB +: 2] <= head.shape.mode;
+          dsc_data[lane][DSC_WIDTH_LSB +: 4] <= head.shape.width_m1;
+          dsc_data[lane][DSC_HEIGHT_LSB +: 4] <= head.shape.height_m1;
+          dsc_data[lane][DSC_HPHASE_LSB +: 6] <= head.shape.hphase;
+          dsc_data[lane][DSC_VPHASE_LSB +: 6] <= head.shape.vphase;
+          dsc_data[lane][DSC_X0_ODD] <= head.shape.x0_odd;
+          dsc_data[lane][DSC_COV_LEFT_LSB +: 32] <= head.shape.coverage;
+          dsc_data[lane][DSC_ROB_LSB +: ROB_W] <= rob_slot;
+        end
       end
     end
   end

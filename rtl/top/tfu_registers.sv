@@ -1,8 +1,11 @@
 // Control and status registers in the core clock domain, and the core side of the register port.
 module tfu_registers
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the held registers' clocks
+) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
 
   // REGISTER ACCESS
@@ -38,6 +41,8 @@ module tfu_registers
   logic [7:0]  outstanding;
   logic        idle;
   logic [31:0] result_count;
+  logic        access_clk;
+  logic        status_clk;
 
   // HANDSHAKE
   // After a reset of the core alone a request can still be pending from before it;
@@ -65,10 +70,35 @@ module tfu_registers
     end
   end
 
+  // CLOCK GATES
+  // The enables take the registered core reset, so a reset of the core alone
+  // still clears the gated registers.
+  if (LOW_POWER) begin : g_access_gate
+    tfu_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || perform),
+      .test_enable(scan_en),
+      .gated_clk(access_clk)
+    );
+  end else begin : g_access_free
+    assign access_clk = clk;
+  end
+
+  if (LOW_POWER) begin : g_status_gate
+    tfu_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || request_accepted || result_sent),
+      .test_enable(scan_en),
+      .gated_clk(status_clk)
+    );
+  end else begin : g_status_free
+    assign status_clk = clk;
+  end
+
   // WRITES
   assign error_clear = write && address == REG_STATUS && access_wdata[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       weight_base <= '0;
       tex_base <= '0;
@@ -90,15 +120,35 @@ module tfu_registers
 
   // STATUS
   // A new error in the cycle of a clearing write stays set.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error <= 1'b0;
-      outstanding <= '0;
-      result_count <= '0;
-    end else begin
-      error <= (error && !error_clear) || lane_error || dispatch_error;
-      outstanding <= outstanding + 8'(request_accepted) - 8'(result_sent);
-      result_count <= result_count + 32'(result_sent);
+  if (LOW_POWER) begin : g_status_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        error <= 1'b0;
+      end else begin
+        error <= (error && !error_clear) || lane_error || dispatch_error;
+      end
+    end
+
+    always_ff @(posedge status_clk) begin
+      if (!rst_n) begin
+        outstanding <= '0;
+        result_count <= '0;
+      end else begin
+        outstanding <= outstanding + 8'(request_accepted) - 8'(result_sent);
+        result_count <= result_count + 32'(result_sent);
+      end
+    end
+  end else begin : g_status_joint
+    always_ff @(posedge status_clk) begin
+      if (!rst_n) begin
+        error <= 1'b0;
+        outstanding <= '0;
+        result_count <= '0;
+      end else begin
+        error <= (error && !error_clear) || lane_error || dispatch_error;
+        outstanding <= outstanding + 8'(request_accepted) - 8'(result_sent);
+        result_count <= result_count + 32'(result_sent);
+      end
     end
   end
 
@@ -126,7 +176,7 @@ module tfu_registers
   end
 
   // The read data register has no reset, so a reset never changes an answer in flight.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (perform && !access_write) begin
       read_data <= value;
     end

@@ -2,7 +2,7 @@
 module tfu_reorder
   import tfu_pkg::*;
 #(
-  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+  parameter bit LOW_POWER = 1'b0                 // gates the macro's and the slot registers' clocks
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -179,40 +179,126 @@ module tfu_reorder
   assign next_data = read_pending ? read_data : (bypass ? bypass_data : '0);
   assign next_tag = read_pending ? pending_tag : head_tag;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail <= '0;
-      head <= '0;
-      count <= '0;
-      read_pending <= 1'b0;
-      slot_valid <= '0;
-    end else begin
-      tail <= tail + ROB_W'(alloc);
-      head <= head + ROB_W'(retire);
-      count <= count + (ROB_W+1)'(alloc) - (ROB_W+1)'(retire);
-      read_pending <= read_issue || (read_pending && !accept);
-      if (read_issue || zero_retire) begin
-        slot_valid[head] <= 1'b0;
-      end
-      if (write) begin
-        slot_valid[write_slot] <= 1'b1;
-      end
-      if (alloc && alloc_done) begin
-        slot_valid[tail] <= 1'b1;
-      end
-      if (complete) begin
-        slot_valid[complete_slot] <= 1'b1;
-      end
-    end
-  end
+  if (LOW_POWER) begin : g_slot_gate
+    // Each quarter of the slots has a gate for its valid bits and one for its
+    // tags. The valid bits' gates also open on the registered core reset, so
+    // a reset of the core alone still clears every slot.
+    localparam int QUARTER = ROB_SLOTS / 4;
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      slot_zero[tail] <= alloc_zero;
-      slot_tag[tail] <= alloc_tag;
+    logic [3:0] valid_clk;
+    logic [3:0] tag_clk;
+    logic       pending_clk;
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      tfu_clock_gate u_gate_valid (
+        .clk(clk),
+        .enable(!rst_n
+             || ((read_issue || zero_retire) && head[ROB_W-1 -: 2] == 2'(quarter))
+             || (write && write_slot[ROB_W-1 -: 2] == 2'(quarter))
+             || (alloc && alloc_done && tail[ROB_W-1 -: 2] == 2'(quarter))
+             || (complete && complete_slot[ROB_W-1 -: 2] == 2'(quarter))),
+        .test_enable(scan_en),
+        .gated_clk(valid_clk[quarter])
+      );
+
+      tfu_clock_gate u_gate_tag (
+        .clk(clk),
+        .enable(alloc && tail[ROB_W-1 -: 2] == 2'(quarter)),
+        .test_enable(scan_en),
+        .gated_clk(tag_clk[quarter])
+      );
     end
-    if (read_issue) begin
-      pending_tag <= head_tag;
+
+    tfu_clock_gate u_gate_pending (
+      .clk(clk),
+      .enable(read_issue),
+      .test_enable(scan_en),
+      .gated_clk(pending_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail <= '0;
+        head <= '0;
+        count <= '0;
+        read_pending <= 1'b0;
+      end else begin
+        tail <= tail + ROB_W'(alloc);
+        head <= head + ROB_W'(retire);
+        count <= count + (ROB_W+1)'(alloc) - (ROB_W+1)'(retire);
+        read_pending <= read_issue || (read_pending && !accept);
+      end
+    end
+
+    for (genvar slot = 0; slot < ROB_SLOTS; slot++) begin : g_slot
+      always_ff @(posedge valid_clk[slot / QUARTER]) begin
+        if (!rst_n) begin
+          slot_valid[slot] <= 1'b0;
+        end else begin
+          if ((read_issue || zero_retire) && head == ROB_W'(slot)) begin
+            slot_valid[slot] <= 1'b0;
+          end
+          if (write && write_slot == ROB_W'(slot)) begin
+            slot_valid[slot] <= 1'b1;
+          end
+          if (alloc && alloc_done && tail == ROB_W'(slot)) begin
+            slot_valid[slot] <= 1'b1;
+          end
+          if (complete && complete_slot == ROB_W'(slot)) begin
+            slot_valid[slot] <= 1'b1;
+          end
+        end
+      end
+
+      always_ff @(posedge tag_clk[slot / QUARTER]) begin
+        if (alloc && tail == ROB_W'(slot)) begin
+          slot_zero[slot] <= alloc_zero;
+          slot_tag[slot] <= alloc_tag;
+        end
+      end
+    end
+
+    always_ff @(posedge pending_clk) begin
+      if (read_issue) begin
+        pending_tag <= head_tag;
+      end
+    end
+  end else begin : g_slot_free
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail <= '0;
+        head <= '0;
+        count <= '0;
+        read_pending <= 1'b0;
+        slot_valid <= '0;
+      end else begin
+        tail <= tail + ROB_W'(alloc);
+        head <= head + ROB_W'(retire);
+        count <= count + (ROB_W+1)'(alloc) - (ROB_W+1)'(retire);
+        read_pending <= read_issue || (read_pending && !accept);
+        if (read_issue || zero_retire) begin
+          slot_valid[head] <= 1'b0;
+        end
+        if (write) begin
+          slot_valid[write_slot] <= 1'b1;
+        end
+        if (alloc && alloc_done) begin
+          slot_valid[tail] <= 1'b1;
+        end
+        if (complete) begin
+          slot_valid[complete_slot] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc) begin
+        slot_zero[tail] <= alloc_zero;
+        slot_tag[tail] <= alloc_tag;
+      end
+      if (read_issue) begin
+        pending_tag <= head_tag;
+      end
     end
   end
 
@@ -232,7 +318,23 @@ module tfu_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The output register's gate never sees sres_ready. It opens on every
+  // source of a result (skid, macro read, finished head slot, lane queue
+  // heads), and ready stays on the data select alone.
+  logic output_clk;
+
+  if (LOW_POWER) begin : g_output_gate
+    tfu_clock_gate u_gate (
+      .clk(clk),
+      .enable(skid_valid || read_pending || head_ready || (|head_valid)),
+      .test_enable(scan_en),
+      .gated_clk(output_clk)
+    );
+  end else begin : g_output_free
+    assign output_clk = clk;
+  end
+
+  always_ff @(posedge output_clk) begin
     if (pending && (sres_ready ? load_if_ready : load_if_held)) begin
       sres_data <= skid_valid ? skid_data : next_data;
       sres_tag <= skid_valid ? skid_tag : next_tag;

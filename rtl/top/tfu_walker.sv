@@ -1,7 +1,9 @@
 // Footprint walker: one context per lane and the weight-load context, one step a cycle.
 module tfu_walker
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the weight context's clock
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -265,7 +267,22 @@ module tfu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The weight grant waits on the lane grant, so the gate is opened by the
+  // start and the active flag instead, for the whole weight load.
+  logic weight_clk;
+
+  if (LOW_POWER) begin : g_weight_gate
+    tfu_clock_gate u_gate (
+      .clk(clk),
+      .enable(weight_start || weight_active),
+      .test_enable(scan_en),
+      .gated_clk(weight_clk)
+    );
+  end else begin : g_weight_free
+    assign weight_clk = clk;
+  end
+
+  always_ff @(posedge weight_clk) begin
     if (weight_start) begin
       weight_addr <= weight_base;
       weight_high_inc <= weight_base[ADDR_W-1:2] + high_t'(1);
