@@ -2,7 +2,8 @@
 module tfu_lane
   import tfu_pkg::*;
 #(
-  // 1 selects the low-power revision: clock gates on the macros' clocks
+  // 1 selects the low-power revision: clock gates on the macros' clocks and
+  // on registers that hold a value over many cycles
   parameter bit LOW_POWER = LOW_POWER_BUILD
 ) (
   input  logic                  clk,
@@ -112,7 +113,9 @@ module tfu_lane
   logic                          texel_last;
   logic                          normalize_start;
 
-  tfu_lane_sequencer u_sequencer (
+  tfu_lane_sequencer #(
+    .LOW_POWER(LOW_POWER)
+  ) u_sequencer (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
@@ -268,7 +271,9 @@ module tfu_lane
   logic               sample_error;
   logic [ROB_W-1:0]   sample_slot;
 
-  tfu_reciprocal u_reciprocal (
+  tfu_reciprocal #(
+    .LOW_POWER(LOW_POWER)
+  ) u_reciprocal (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),

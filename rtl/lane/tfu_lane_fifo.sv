@@ -2,7 +2,7 @@
 module tfu_lane_fifo
   import tfu_pkg::*;
 #(
-  parameter bit LOW_POWER = 1'b0                 // gates the macros' clocks
+  parameter bit LOW_POWER = 1'b0                 // gates the macros' and the slot valid bits' clocks
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,14 +29,45 @@ module tfu_lane_fifo
   assign bypass = write && (write_slot == read_slot);
   assign read_ready = slot_valid[read_slot] || bypass;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < FIFO_SLOTS; slot++) begin
-      if (!rst_n) begin
-        slot_valid[slot] <= 1'b0;
-      end else if (read && (read_slot == SLOT_W'(slot))) begin
-        slot_valid[slot] <= 1'b0;
-      end else if (write && (write_slot == SLOT_W'(slot))) begin
-        slot_valid[slot] <= 1'b1;
+  if (LOW_POWER) begin : g_valid_gate
+    // One gate for each quarter of the slots. The enable takes the lane's
+    // registered reset, so a reset of the lane still clears every slot.
+    localparam int QUARTER = FIFO_SLOTS / 4;
+
+    logic [3:0] valid_clk;
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      tfu_clock_gate u_gate (
+        .clk(clk),
+        .enable(!rst_n
+             || (read && read_slot[SLOT_W-1 -: 2] == 2'(quarter))
+             || (write && write_slot[SLOT_W-1 -: 2] == 2'(quarter))),
+        .test_enable(scan_en),
+        .gated_clk(valid_clk[quarter])
+      );
+    end
+
+    for (genvar slot = 0; slot < FIFO_SLOTS; slot++) begin : g_slot
+      always_ff @(posedge valid_clk[slot / QUARTER]) begin
+        if (!rst_n) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (read && (read_slot == SLOT_W'(slot))) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (write && (write_slot == SLOT_W'(slot))) begin
+          slot_valid[slot] <= 1'b1;
+        end
+      end
+    end
+  end else begin : g_valid_free
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < FIFO_SLOTS; slot++) begin
+        if (!rst_n) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (read && (read_slot == SLOT_W'(slot))) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (write && (write_slot == SLOT_W'(slot))) begin
+          slot_valid[slot] <= 1'b1;
+        end
       end
     end
   end

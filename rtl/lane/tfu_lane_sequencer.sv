@@ -1,7 +1,9 @@
 // Footprint walk of the lane: descriptor queue, weight side ahead, texel side in slot order.
 module tfu_lane_sequencer
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the running sum's clock
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
@@ -268,7 +270,20 @@ module tfu_lane_sequencer
   assign sum_valid = weight_valid && weight_last;
   assign sum_slot = weight_slot;
 
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  if (LOW_POWER) begin : g_sum_gate
+    tfu_clock_gate u_gate_sum (
+      .clk(clk),
+      .enable(weight_valid),
+      .test_enable(scan_en),
+      .gated_clk(sum_clk)
+    );
+  end else begin : g_sum_free
+    assign sum_clk = clk;
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (weight_valid) begin
       running_sum <= sum;
     end

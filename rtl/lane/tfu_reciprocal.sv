@@ -1,7 +1,9 @@
 // Exact reciprocal of each weight sum by restoring radix-4 division, two digits a cycle.
 module tfu_reciprocal
   import tfu_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0                 // gates the records' clocks
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
@@ -180,7 +182,20 @@ module tfu_reciprocal
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic record_clk;
+
+    if (LOW_POWER) begin : g_gate
+      tfu_clock_gate u_gate (
+        .clk(clk),
+        .enable((sum_valid && (write_index == 2'(index))) || (finish && (divide_index == 2'(index)))),
+        .test_enable(scan_en),
+        .gated_clk(record_clk)
+      );
+    end else begin : g_free
+      assign record_clk = clk;
+    end
+
+    always_ff @(posedge record_clk) begin
       if (sum_valid && (write_index == 2'(index))) begin
         record_value[index] <= sum;
         record_slot[index] <= sum_slot;
