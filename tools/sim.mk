@@ -147,3 +147,22 @@ sim_args_corner_rounding = +test=corner_rounding
 eco1-sim: eco1-source
 	@$(MAKE) --no-print-directory -C $(BUILD)/eco1/src -f $(abspath tools/sim.mk) \
 	  SIM_BUILD=$(abspath $(BUILD)/eco1/tb) SIM_RUNS="$(ECO1_SIM_RUNS)" sim
+
+# LOAD DUTIES OF THE LOW-POWER REVISION
+# Verilator builds the bench on the revision's RTL with the duty counters
+# bound in, and the workload run gives the table tests/power/duties.txt.
+DUTY_BUILD ?= build/duty
+DUTY_FILES = $(SIM_FILES) tests/power/power_duty.sv tests/power/duty_bind.sv
+
+.PHONY: power-duties
+
+$(DUTY_BUILD)/obj/Vtfu_tb: $(DUTY_FILES)
+	@mkdir -p $(DUTY_BUILD)
+	verilator $(subst $(SIM_BUILD)/obj,$(DUTY_BUILD)/obj,$(VERILATOR_FLAGS)) -DTFU_LOW_POWER $(DUTY_FILES) \
+	  > $(DUTY_BUILD)/verilate.log 2>&1 || { tail -40 $(DUTY_BUILD)/verilate.log; exit 1; }
+
+power-duties: $(DUTY_BUILD)/obj/Vtfu_tb
+	$(DUTY_BUILD)/obj/Vtfu_tb $(sim_args_workload) $(SIM_PERIOD) > $(DUTY_BUILD)/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(DUTY_BUILD)/workload.log
+	python3 tests/power/duties.py $(DUTY_BUILD)/workload.log -o $(DUTY_BUILD)/duties.txt
+	@cat $(DUTY_BUILD)/duties.txt
