@@ -9,7 +9,7 @@ bind tfu_registers power_duty #(.GROUP("configuration+read_data"), .BITS(251)) u
   .clk(clk), .load(!rst_n || perform));
 bind tfu_registers power_duty #(.GROUP("result_count"), .BITS(32)) u_duty_result_count (
   .clk(clk), .load(!rst_n || result_sent));
-bind tfu_registers power_duty #(.GROUP("outstanding"), .BITS(8)) u_duty_outstanding (
+bind tfu_registers power_duty #(.GROUP("result_count+outstanding"), .BITS(40)) u_duty_status (
   .clk(clk), .load(!rst_n || request_accepted || result_sent));
 
 // REGISTER PORT, cfg_clk
@@ -17,6 +17,8 @@ bind tfu_config power_duty #(.GROUP("holding"), .BITS(47)) u_duty_holding (
   .clk(cfg_clk), .load(start));
 bind tfu_config power_duty #(.GROUP("cfg_rdata"), .BITS(32)) u_duty_rdata (
   .clk(cfg_clk), .load(request_level && acknowledge_sync && !access_write));
+bind tfu_config power_duty #(.GROUP("holding+cfg_rdata"), .BITS(79)) u_duty_holding_rdata (
+  .clk(cfg_clk), .load(start || (request_level && acknowledge_sync)));
 bind tfu_config power_duty #(.GROUP("port_registers"), .BITS(48)) u_duty_port (
   .clk(cfg_clk), .load(1'b1));
 
