@@ -38,7 +38,7 @@ lane-equivalence: $(LANE)/$(LANE_EQUIVALENCE_SOURCE).odb
 	libs=$$(tclsh flow/common/libraries.tcl slow); \
 	cp -r $(LANE)/synth/stages $$work/rtl/in/stages; cp $(LANE)/synth/synth.v $$work/rtl/in/synth.v; \
 	$(PIN) $(SYNTH_TOOL) ref --top tfu_lane $$(for lib in $$libs; do echo --lib $$lib; done) \
-	  -o $$work/rtl/in/reference.v $(LANE_RTL) > $(LANE)/logs/equivalence_reference.log 2>&1; \
+	  $(addprefix -D,$(RTL_DEFINES)) -o $$work/rtl/in/reference.v $(LANE_RTL) > $(LANE)/logs/equivalence_reference.log 2>&1; \
 	$(call equivalence_job,$$work/rtl,reference.v,synth.v,mode:#replace reset:#{rst_n:#0} reset_cycles:#4 golden_x:#dont_care unset_registers:#chosen_after_reset hints:#[%in/stages%]); \
 	$(LANE_ENV) SOURCE=$(LANE_EQUIVALENCE_SOURCE) DROP_PORTS="scan_out*" NETLIST=$$work/layout/in/layout.v \
 	  $(call layout,flow/common/netlist.tcl,$(LANE)/logs/equivalence_netlist.log); \
