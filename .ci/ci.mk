@@ -5,7 +5,8 @@
 CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
   ci-eco1-function ci-eco2-function \
-  ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early
+  ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early \
+  ci-lp-function ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early ci-lp-lane-floorplan ci-lp-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -87,3 +88,29 @@ ci-grade-top-early:
 	test -f $(GRADE_LANE)/4_place.odb
 	$(MAKE) --no-print-directory grade-lane-abstract grade-top-synth
 	signoff run signoff/ordesa_tfu_1200.toml --early $(GRADE_TOP)/synth/synth.v --out $(CI)/early_top_1200
+
+# LOW-POWER REVISION
+# The same steps on the revision's configurations, with its lane's pins and
+# outline compared with the released lane's placement.
+ci-lp-function:
+	signoff run signoff/ordesa_tfu_lp.toml --only lock,design,bench,mutants,coverage --out $(CI)/lp_function
+
+ci-lp-lane-place: lp-lane-place
+
+ci-lp-lane-equivalence:
+	test -f $(LP_LANE)/4_place.odb
+	$(MAKE) --no-print-directory lp-lane-equivalence
+
+ci-lp-lane-early:
+	test -f $(LP_LANE)/4_place.odb
+	signoff run signoff/tfu_lane_lp.toml --early $(LP_LANE)/4_place.def --out $(CI)/early_lane_lp
+
+ci-lp-lane-floorplan:
+	test -f $(LP_LANE)/4_place.odb
+	test -f $(LANE)/4_place.odb
+	LEVEL=tfu_lane DEF=$(LP_LANE)/4_place.def REFERENCE_DEF=$(LANE)/4_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-lp-top-early:
+	test -f $(LP_LANE)/4_place.odb
+	$(MAKE) --no-print-directory lp-lane-abstract lp-top-synth
+	signoff run signoff/ordesa_tfu_lp.toml --early $(LP_TOP)/synth/synth.v --out $(CI)/early_top_lp
