@@ -33,5 +33,6 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include flow/power.mk
+include flow/repair.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk
