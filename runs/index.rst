@@ -281,6 +281,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - as release-1.0, grade-g2 and grade-g3 (every stage DEF equal)
      - as release-1.0.1, grade-g2 and grade-g3, from the release build itself
+   * - lp-b1
+     - top
+     - release 1.1 (top-r4), 158c4da
+     - global route without noise cures (trial)
+     - +44.7 (flow)
+     - 0
+     - +5.0 (flow)
+     - 6 (release: 13)
+     - n/a
+     - 5,479.6 um2 cells (release: 6,100.1)
+     - groute +44.7/+5.0 against +20.9/+5.0
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
