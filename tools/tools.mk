@@ -29,3 +29,7 @@ tool-versions:
 # LOW-POWER REVISION
 # Sourced before global routing of the revision's levels.
 LOW_POWER_ROUTE_HOOK := tools/hooks/quiet_repair.tcl
+
+# Hold repair pads only the ends that miss its margin; by default it also
+# pads ends that meet it narrowly.
+LOW_POWER_HOLD_ARGS := -hold_missed_only
