@@ -4,9 +4,11 @@ CPUS ?= 0-5
 PIN := taskset -c $(CPUS)
 
 # LAYOUT SETTINGS
-# Hold repair at the clock tree stage, and a script sourced before global
-# routing. The low-power revision changes both.
+# Hold repair at the clock tree stage, further arguments of the hold repairs
+# on the routed stages, and a script sourced before global routing. The
+# low-power revision changes all three.
 CTS_HOLD_REPAIR ?= 1
+HOLD_ARGS ?=
 PRE_GLOBAL_ROUTE_TCL ?=
 
 .DELETE_ON_ERROR:

@@ -5,7 +5,8 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 
 LANE_PIN_PLAN ?=
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}" \
-  $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)")
+  $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
+  HOLD_ARGS="$(HOLD_ARGS)"
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 
@@ -75,7 +76,7 @@ $(LANE)/5_cts.odb: $(LANE)/stamps/cts
 	$(LANE_ENV) CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR) $(call layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log)
 
 $(LANE)/stamps/route: FORCE | $(LANE)/5_cts.odb
-	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC) $(PRE_GLOBAL_ROUTE_TCL))
+	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC) $(PRE_GLOBAL_ROUTE_TCL),$(HOLD_ARGS))
 
 $(LANE)/6_route.odb: $(LANE)/stamps/route
 	$(LANE_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)
@@ -83,7 +84,7 @@ $(LANE)/6_route.odb: $(LANE)/stamps/route
 # The ECO stage always runs on the routed lane and changes it only where
 # timing or an electrical limit fails after extraction.
 $(LANE)/stamps/eco: FORCE | $(LANE)/6_route.odb
-	$(call checksum,flow/lane/eco.tcl $(LANE_LATE_TCL) $(LANE)/6_route.odb $(LANE_SDC))
+	$(call checksum,flow/lane/eco.tcl $(LANE_LATE_TCL) $(LANE)/6_route.odb $(LANE_SDC),$(HOLD_ARGS))
 
 $(LANE)/6_final.odb: $(LANE)/stamps/eco
 	$(LANE_ENV) $(call layout,flow/lane/eco.tcl,$(LANE)/logs/6_eco.log)

@@ -46,7 +46,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   $(if $(TOP_PIN_PLAN),PIN_PLAN=$(TOP_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
   BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
-  LANE_POWER_MW=$(LANE_POWER_MW)
+  LANE_POWER_MW=$(LANE_POWER_MW) HOLD_ARGS="$(HOLD_ARGS)"
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco top-gds top-views top-abstract
 
@@ -120,7 +120,7 @@ $(TOP)/5_cts.odb: $(TOP)/stamps/cts
 
 # ROUTING
 $(TOP)/stamps/route: FORCE | $(TOP)/5_cts.odb
-	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb $(PRE_GLOBAL_ROUTE_TCL))
+	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb $(PRE_GLOBAL_ROUTE_TCL),$(HOLD_ARGS))
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
@@ -129,7 +129,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 # Always run on the routed database, so that the final database has one
 # origin whether or not it changes anything.
 $(TOP)/stamps/eco: FORCE | $(TOP)/5_2_route.odb
-	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb)
+	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb,$(HOLD_ARGS))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/eco
 	$(TOP_ENV) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)

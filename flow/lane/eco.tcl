@@ -34,7 +34,7 @@ if {![extracted_violations]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin 4 {*}$::env(HOLD_ARGS)
   detailed_placement
   global_route -end_incremental
   filler_placement $fill_cells

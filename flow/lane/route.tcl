@@ -19,7 +19,7 @@ report_stage_summary $build/reports/6_groute_summary.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$::env(HOLD_ARGS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -131,7 +131,7 @@ if {$setup + $hold + $electrical + $ports == 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_ARGS)
   }
   detailed_placement
 
