@@ -6,6 +6,17 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set_dont_use $dont_use_cells
 
 # VIOLATIONS AFTER EXTRACTION
+# Sign-off judges slew and load on every net in each mode, the scan enable's
+# too, which the function mode holds at 0 by case analysis, so that no slew
+# reaches its tree here. The electrical count and repair therefore run with
+# that case analysis lifted (run lp-l2 read 0.343 ns against 0.320 on the
+# scan enable's inverters at the slow corner).
+proc scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc extracted_violations {} {
   extract_parasitics -for_timing -ext_model_file $::rcx_rules
   with_output_to_variable text {
@@ -14,7 +25,9 @@ proc extracted_violations {} {
   }
   regexp {worst slack max (-?[0-9.]+)} $text -> setup
   regexp {worst slack min (-?[0-9.]+)} $text -> hold
-  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  scan_enable_free {
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
   puts "extracted: setup $setup ps, hold $hold ps, $count slew and capacitance violations"
   return [expr {$setup < 0 || $hold < 0 || $count > 0}]
 }
@@ -32,7 +45,9 @@ if {![extracted_violations]} {
   # go back in before the detailed route.
   remove_fillers
   global_route -start_incremental
-  repair_design
+  scan_enable_free {
+    repair_design
+  }
   repair_timing -setup -setup_margin 2
   repair_timing -hold -hold_margin 4 {*}$::env(HOLD_ARGS)
   detailed_placement
