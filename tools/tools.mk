@@ -30,6 +30,7 @@ tool-versions:
 # Sourced before global routing of the revision's levels.
 LOW_POWER_ROUTE_HOOK := tools/hooks/quiet_repair.tcl
 
-# Hold repair pads only the ends that miss its margin; by default it also
-# pads ends that meet it narrowly.
-LOW_POWER_HOLD_ARGS := -hold_missed_only
+# Hold repair pads only the ends that miss its margin, by default it also
+# pads ends that meet it narrowly, and aims 3 ps past the margin, which the
+# routes and extraction after it can take away.
+LOW_POWER_HOLD_ARGS := -hold_missed_only -hold_beyond 3
