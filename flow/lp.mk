@@ -19,7 +19,7 @@ LP_VARS = LANE=$(LP_LANE) TOP=$(LP_TOP) GRADE_SUFFIX=_lp \
   LANE_PIN_PLAN=flow/lane/pin_plan.tcl TOP_PIN_PLAN=flow/top/pin_plan.tcl \
   LANE_RUN=$(LP_LANE_RUN) TOP_RUN=$(LP_TOP_RUN) \
   CHECKS=$(BUILD)/checks_lp SCAN_BUILD=$(BUILD)/scan_lp SIM_BUILD=$(BUILD)/tb_lp \
-  CTS_HOLD_REPAIR=0 HOLD_ARGS=$(LOW_POWER_HOLD_ARGS) PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
+  CTS_HOLD_REPAIR=0 HOLD_ARGS="$(LOW_POWER_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
   REFERENCE_LANE_DEF=$(BUILD)/tfu_lane/6_final.def REFERENCE_TOP_DEF=$(BUILD)/ordesa_tfu/6_final.def
 
 .PHONY: lp lp-signoff-build signoff-lane-lp signoff-top-lp
