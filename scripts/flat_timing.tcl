@@ -121,10 +121,12 @@ foreach {check min_max} {setup max hold min} {
     stop "no $check path was timed"
   }
   set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+  puts [format "%-5s %-5s %-5s WNS %9.1f ps  TNS %11.1f ps  %s" $mode $corner $check $worst $total $verdict]
   if {$worst < 0} {
     incr failed
+    report_checks -path_delay $min_max -group_path_count 10 -slack_max 0 -format end
+    report_checks -path_delay $min_max -format full_clock_expanded -digits 1
   }
-  puts [format "%-5s %-5s %-5s WNS %9.1f ps  TNS %11.1f ps  %s" $mode $corner $check $worst $total $verdict]
 }
 
 # PATHS ACROSS THE LANE BOUNDARY
