@@ -5,10 +5,12 @@ PIN := taskset -c $(CPUS)
 
 # LAYOUT SETTINGS
 # Hold repair at the clock tree stage, further arguments of the hold repairs
-# on the routed stages, and a script sourced before global routing. The
-# low-power revision changes all three.
+# on the routed stages, the hold slack that the lane's ECO stage keeps in
+# hand, and a script sourced before global routing. The low-power revision
+# changes all four.
 CTS_HOLD_REPAIR ?= 1
 HOLD_ARGS ?=
+LANE_ECO_HOLD_MARGIN ?= 0
 PRE_GLOBAL_ROUTE_TCL ?=
 
 .DELETE_ON_ERROR:

@@ -6,7 +6,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 LANE_PIN_PLAN ?=
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}" \
   $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
-  HOLD_ARGS="$(HOLD_ARGS)"
+  HOLD_ARGS="$(HOLD_ARGS)" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 
@@ -84,7 +84,7 @@ $(LANE)/6_route.odb: $(LANE)/stamps/route
 # The ECO stage always runs on the routed lane and changes it only where
 # timing or an electrical limit fails after extraction.
 $(LANE)/stamps/eco: FORCE | $(LANE)/6_route.odb
-	$(call checksum,flow/lane/eco.tcl $(LANE_LATE_TCL) $(LANE)/6_route.odb $(LANE_SDC),$(HOLD_ARGS))
+	$(call checksum,flow/lane/eco.tcl $(LANE_LATE_TCL) $(LANE)/6_route.odb $(LANE_SDC),$(HOLD_ARGS) $(LANE_ECO_HOLD_MARGIN))
 
 $(LANE)/6_final.odb: $(LANE)/stamps/eco
 	$(LANE_ENV) $(call layout,flow/lane/eco.tcl,$(LANE)/logs/6_eco.log)

@@ -13,13 +13,15 @@ LP_TOP_RUN ?= lp-t1
 
 # SETTINGS
 # Hold is repaired on the routed stages' wires only and at ends that miss
-# the margin, and repair at global route buffers no net for crosstalk alone.
+# the margin, the lane keeping 8 ps in hand after extraction for the flat
+# timing of the top, and repair at global route buffers no net for
+# crosstalk alone.
 LP_VARS = LANE=$(LP_LANE) TOP=$(LP_TOP) GRADE_SUFFIX=_lp \
   RTL_DEFINES=TFU_LOW_POWER SIM_DEFINES=TFU_LOW_POWER \
   LANE_PIN_PLAN=flow/lane/pin_plan.tcl TOP_PIN_PLAN=flow/top/pin_plan.tcl \
   LANE_RUN=$(LP_LANE_RUN) TOP_RUN=$(LP_TOP_RUN) \
   CHECKS=$(BUILD)/checks_lp SCAN_BUILD=$(BUILD)/scan_lp SIM_BUILD=$(BUILD)/tb_lp \
-  CTS_HOLD_REPAIR=0 HOLD_ARGS="$(LOW_POWER_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
+  CTS_HOLD_REPAIR=0 LANE_ECO_HOLD_MARGIN=8 HOLD_ARGS="$(LOW_POWER_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
   REFERENCE_LANE_DEF=$(BUILD)/tfu_lane/6_final.def REFERENCE_TOP_DEF=$(BUILD)/ordesa_tfu/6_final.def
 
 .PHONY: lp lp-signoff-build signoff-lane-lp signoff-top-lp

@@ -17,6 +17,11 @@ proc scan_enable_free {script} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# A level may keep hold slack in hand after extraction (ECO_HOLD_MARGIN),
+# because hold inside a lane reads 4 to 6 ps worse in flat timing of the top
+# than in the lane alone.
+set hold_target $::env(ECO_HOLD_MARGIN)
+
 proc extracted_violations {} {
   extract_parasitics -for_timing -ext_model_file $::rcx_rules
   with_output_to_variable text {
@@ -29,7 +34,7 @@ proc extracted_violations {} {
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   }
   puts "extracted: setup $setup ps, hold $hold ps, $count slew and capacitance violations"
-  return [expr {$setup < 0 || $hold < 0 || $count > 0}]
+  return [expr {$setup < 0 || $hold < $::hold_target || $count > 0}]
 }
 
 if {![extracted_violations]} {
@@ -49,7 +54,7 @@ if {![extracted_violations]} {
     repair_design
   }
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 4 {*}$::env(HOLD_ARGS)
+  repair_timing -hold -hold_margin [expr {max(4, $hold_target)}] {*}$::env(HOLD_ARGS)
   detailed_placement
   global_route -end_incremental
   filler_placement $fill_cells
