@@ -5,6 +5,21 @@
 SIM_BUILD ?= build/tb
 SIM_THREADS ?= 4
 
+# Verilog defines of the build, TFU_LOW_POWER for the low-power revision.
+# A folder built with defines keeps them in a stamp, so that a change of
+# defines rebuilds its testbench. Without defines a folder has no stamp and
+# the release's commands are unchanged.
+SIM_DEFINES ?=
+SIM_DEFINE_ARGS = $(addprefix +define+,$(SIM_DEFINES))
+SIM_DEFINE_STAMP = $(if $(SIM_DEFINES)$(wildcard $(SIM_BUILD)/defines),$(SIM_BUILD)/defines)
+
+.PHONY: FORCE
+
+$(SIM_BUILD)/defines: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SIM_DEFINES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 SIM_RTL = rtl/tfu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard macros/*.sv)) \
   $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/ordesa_tfu.sv
 SIM_BENCH = model/tfu_model_pkg.sv tb/tfu_stimulus.sv tb/tfu_cache.sv tb/tfu_host.sv tb/tfu_stream_check.sv tb/tfu_tb.sv
@@ -34,13 +49,13 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 POPPY_FLAGS = --top tfu_tb --timescale 1ns/1ps --threads 1
 POPPY_RANDOM_START = --two-state=random:7 --two-state-module ordesa_tfu
 
-$(SIM_BUILD)/obj/Vtfu_tb: $(SIM_FILES)
+$(SIM_BUILD)/obj/Vtfu_tb: $(SIM_FILES) $(SIM_DEFINE_STAMP)
 	@mkdir -p $(SIM_BUILD)
-	verilator $(VERILATOR_FLAGS) $(SIM_FILES) > $(SIM_BUILD)/verilate.log 2>&1 || { tail -40 $(SIM_BUILD)/verilate.log; exit 1; }
+	verilator $(VERILATOR_FLAGS) $(SIM_DEFINE_ARGS) $(SIM_FILES) > $(SIM_BUILD)/verilate.log 2>&1 || { tail -40 $(SIM_BUILD)/verilate.log; exit 1; }
 
-$(SIM_BUILD)/files.f: $(SIM_FILES)
+$(SIM_BUILD)/files.f: $(SIM_FILES) $(SIM_DEFINE_STAMP)
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' $(SIM_FILES) > $@
+	@printf '%s\n' $(SIM_DEFINE_ARGS) $(SIM_FILES) > $@
 
 .PHONY: sim-build sim sim-poppy $(addprefix sim-,$(SIM_RUNS)) $(addprefix poppy-,$(SIM_RUNS))
 
@@ -72,7 +87,7 @@ XSTATE_RTL ?= $(SIM_RTL)
 
 reset-xstate:
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' $(XSTATE_RTL) $(SIM_CELLS) scripts/reset_xstate_tb.sv > $(SIM_BUILD)/xstate.f
+	@printf '%s\n' $(SIM_DEFINE_ARGS) $(XSTATE_RTL) $(SIM_CELLS) scripts/reset_xstate_tb.sv > $(SIM_BUILD)/xstate.f
 	@poppy sim -f $(SIM_BUILD)/xstate.f --top reset_xstate_tb --timescale 1ns/1ps --threads 1 --seed 1 \
 	  > $(SIM_BUILD)/xstate.log 2>&1; status=$$?; \
 	  grep -E '^(xstate|XSTATE)' $(SIM_BUILD)/xstate.log | tail -6; \
