@@ -151,6 +151,116 @@ scan-shift-lane: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE)
 scan-shift-top: $(SCAN_BUILD)/cells.v $(SCAN_LANE_WRITE) $(SCAN_TOP_WRITE)
 	$(call scan_shift,top,ordesa_tfu,0-21,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
 
+# CORE RESET CASE
+# A reset of rst_n alone while a later result waits in the reorder buffer and
+# the registers hold written values (tests/cases/core_reset_case.sv). It runs
+# on the RTL with the build's defines in both simulators, and on the final
+# netlists of a lane and a top in Verilator. CORE_RESET_RTL can name a changed
+# copy of the RTL.
+CORE_RESET_BUILD ?= $(SIM_BUILD)/core_reset
+CORE_RESET_RTL ?= $(SIM_RTL)
+CORE_RESET_BENCH = model/tfu_model_pkg.sv tb/tfu_stimulus.sv tb/tfu_cache.sv tb/tfu_host.sv tb/tfu_stream_check.sv \
+  tests/cases/core_reset_case.sv
+CORE_RESET_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module core_reset_case -j $(SIM_THREADS)
+
+# A failure in a bench module must not stop the run before its summary line.
+CORE_RESET_ARGS = +verilator+error+limit+1000
+
+# $(call core_reset_run,log,command)
+define core_reset_run
+	@$(2) > $(1) 2>&1; status=$$?; \
+	  grep -E '^(core_reset|CORE RESET|BENCH FAIL)' $(1) | tail -12; \
+	  [ $$status -eq 0 ] && grep -q '^CORE RESET PASS' $(1)
+endef
+
+.PHONY: core-reset-case core-reset-case-poppy core-reset-case-gates core-reset-case-broken
+
+$(CORE_RESET_BUILD)/rtl/obj/Vcore_reset_case: $(CORE_RESET_RTL) $(SIM_CELLS) $(CORE_RESET_BENCH) $(SIM_DEFINE_STAMP)
+	@mkdir -p $(CORE_RESET_BUILD)/rtl
+	$(CORE_RESET_VERILATOR) --Mdir $(@D) $(SIM_DEFINE_ARGS) $(CORE_RESET_RTL) $(SIM_CELLS) $(CORE_RESET_BENCH) \
+	  > $(CORE_RESET_BUILD)/rtl/verilate.log 2>&1 || { tail -40 $(CORE_RESET_BUILD)/rtl/verilate.log; exit 1; }
+
+core-reset-case: $(CORE_RESET_BUILD)/rtl/obj/Vcore_reset_case
+	$(call core_reset_run,$(CORE_RESET_BUILD)/rtl/case.log,$< $(CORE_RESET_ARGS) $(SIM_PERIOD))
+
+core-reset-case-poppy:
+	@mkdir -p $(CORE_RESET_BUILD)
+	@printf '%s\n' $(SIM_DEFINE_ARGS) $(CORE_RESET_RTL) $(SIM_CELLS) $(CORE_RESET_BENCH) > $(CORE_RESET_BUILD)/poppy.f
+	$(call core_reset_run,$(CORE_RESET_BUILD)/poppy.log,poppy sim -f $(CORE_RESET_BUILD)/poppy.f --top core_reset_case \
+	  --timescale 1ns/1ps --threads 1 --seed 1 $(SIM_PERIOD))
+
+# BROKEN COPIES
+# Each patch takes a reset away from a register that the case must see. The
+# case runs on each patched copy of the RTL and must report a failure there.
+CORE_RESET_PATCHES ?= $(sort $(wildcard tests/cases/broken_*.patch))
+
+core-reset-case-broken:
+	@missed=0; \
+	for patch in $(CORE_RESET_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(CORE_RESET_BUILD)/$$name; \
+	  rm -rf $$copy/src && mkdir -p $$copy/src && cp -r rtl macros $$copy/src/ || exit 1; \
+	  patch -s -p1 -d $$copy/src < $$patch || exit 1; \
+	  echo "$$name:"; \
+	  if $(MAKE) --no-print-directory core-reset-case CORE_RESET_BUILD=$$copy \
+	    CORE_RESET_RTL="$(addprefix $$copy/src/,$(SIM_RTL))" > $$copy/make.log 2>&1; then \
+	    echo "$$name: MISSED, the case passed on the broken copy"; missed=$$((missed + 1)); \
+	  elif grep -q '^CORE RESET FAIL' $$copy/rtl/case.log; then \
+	    grep -m 3 -E '^(CORE RESET FAIL|BENCH FAIL)' $$copy/rtl/case.log; \
+	    echo "$$name: failed as expected"; \
+	  else \
+	    tail -5 $$copy/make.log; echo "$$name: MISSED, the case did not run"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test $$missed -eq 0
+
+# NETLISTS
+# The lane's and the top's netlists are written from the databases of one
+# stage, the top's linked with the lane's as for the scan shift. The stamps
+# follow the databases by checksum, so CORE_RESET_LANE_DIR and
+# CORE_RESET_TOP_DIR can point at another revision's layouts.
+CORE_RESET_GATES ?= build/core_reset_gates
+CORE_RESET_LANE_DIR ?= $(LANE)
+CORE_RESET_TOP_DIR ?= $(TOP)
+CORE_RESET_STAGE ?= 6_final
+CORE_RESET_LANE_LEF ?= $(CORE_RESET_TOP_DIR)/lane/tfu_lane.lef
+CORE_RESET_LANE_LIB ?= $(CORE_RESET_LANE_DIR)/views/tfu_lane_slow.lib
+CORE_RESET_NETLISTS = $(CORE_RESET_GATES)/ordesa_tfu.v $(CORE_RESET_GATES)/tfu_lane.v
+
+$(CORE_RESET_GATES)/stamps/lane: FORCE
+	$(call checksum,$(CORE_RESET_LANE_DIR)/$(CORE_RESET_STAGE).odb,$(CORE_RESET_LANE_DIR) $(CORE_RESET_STAGE))
+
+CORE_RESET_TOP_INPUTS = $(CORE_RESET_TOP_DIR)/$(CORE_RESET_STAGE).odb $(CORE_RESET_LANE_LEF) $(CORE_RESET_LANE_LIB)
+
+$(CORE_RESET_GATES)/stamps/top: FORCE
+	$(call checksum,$(CORE_RESET_TOP_INPUTS),$(CORE_RESET_TOP_DIR) $(CORE_RESET_STAGE))
+
+$(CORE_RESET_GATES)/tfu_lane.v: $(CORE_RESET_GATES)/stamps/lane flow/common/netlist.tcl
+	DESIGN=tfu_lane BUILD_DIR=$(CORE_RESET_LANE_DIR) SOURCE=$(CORE_RESET_STAGE) DROP_PORTS= NETLIST=$@ \
+	  $(call layout,flow/common/netlist.tcl,$(CORE_RESET_GATES)/tfu_lane_netlist.log)
+
+$(CORE_RESET_GATES)/ordesa_tfu.v: $(CORE_RESET_GATES)/stamps/top flow/common/netlist.tcl
+	DESIGN=ordesa_tfu BUILD_DIR=$(CORE_RESET_TOP_DIR) SOURCE=$(CORE_RESET_STAGE) DROP_PORTS= NETLIST=$@ \
+	  BLOCK_LEFS=$(CORE_RESET_LANE_LEF) BLOCK_LIBS_SLOW=$(CORE_RESET_LANE_LIB) \
+	  $(call layout,flow/common/netlist.tcl,$(CORE_RESET_GATES)/ordesa_tfu_netlist.log)
+
+# Fill, decap and tap cells have no pins and no model
+$(CORE_RESET_GATES)/pinless_cells.sv: $(CORE_RESET_NETLISTS)
+	awk '$$3 == "();" { print $$1 }' $^ | sort -u | awk '{ printf "module %s;\nendmodule\n\n", $$1 }' > $@
+
+# The bench takes its widths from the package
+CORE_RESET_GATE_FILES = $(SCAN_BUILD)/cells.v $(CORE_RESET_GATES)/pinless_cells.sv $(SIM_CELLS) $(SCAN_MACROS) \
+  $(CORE_RESET_NETLISTS) rtl/tfu_pkg.sv $(CORE_RESET_BENCH)
+
+$(CORE_RESET_GATES)/obj/Vcore_reset_case: $(CORE_RESET_GATE_FILES)
+	$(PIN) $(CORE_RESET_VERILATOR) --Mdir $(@D) $(CORE_RESET_GATE_FILES) \
+	  > $(CORE_RESET_GATES)/verilate.log 2>&1 || { tail -40 $(CORE_RESET_GATES)/verilate.log; exit 1; }
+
+# From a random start, as the sign-off runs netlists
+core-reset-case-gates: $(CORE_RESET_GATES)/obj/Vcore_reset_case
+	$(call core_reset_run,$(CORE_RESET_GATES)/case.log,$< +verilator+rand+reset+2 +verilator+seed+1 \
+	  $(CORE_RESET_ARGS) $(SIM_PERIOD))
+
 # ECO 1 REVISION
 # The patched copy's bench follows the corner run with the rounding classes
 # in one run, which only it has.
