@@ -193,7 +193,10 @@ core-reset-case-poppy:
 # BROKEN COPIES
 # Each patch takes a reset away from a register that the case must see. The
 # case runs on each patched copy of the RTL and must report a failure there.
-CORE_RESET_PATCHES ?= $(sort $(wildcard tests/cases/broken_*.patch))
+# The revision's patches drop the reset term from a clock gate's enable, so
+# they are run with its define and the release's without.
+CORE_RESET_PATCH_SET = $(if $(filter TFU_LOW_POWER,$(SIM_DEFINES)),lp,release)
+CORE_RESET_PATCHES ?= $(sort $(wildcard tests/cases/broken_$(CORE_RESET_PATCH_SET)_*.patch))
 
 core-reset-case-broken:
 	@missed=0; \
@@ -219,7 +222,7 @@ core-reset-case-broken:
 # stage, the top's linked with the lane's as for the scan shift. The stamps
 # follow the databases by checksum, so CORE_RESET_LANE_DIR and
 # CORE_RESET_TOP_DIR can point at another revision's layouts.
-CORE_RESET_GATES ?= build/core_reset_gates
+CORE_RESET_GATES ?= $(CORE_RESET_BUILD)/gates
 CORE_RESET_LANE_DIR ?= $(LANE)
 CORE_RESET_TOP_DIR ?= $(TOP)
 CORE_RESET_STAGE ?= 6_final
@@ -252,8 +255,12 @@ $(CORE_RESET_GATES)/pinless_cells.sv: $(CORE_RESET_NETLISTS)
 CORE_RESET_GATE_FILES = $(SCAN_BUILD)/cells.v $(CORE_RESET_GATES)/pinless_cells.sv $(SIM_CELLS) $(SCAN_MACROS) \
   $(CORE_RESET_NETLISTS) rtl/tfu_pkg.sv $(CORE_RESET_BENCH)
 
+# The netlists' C++ is compiled without optimization, which takes a fraction
+# of the time for a run of a few microseconds.
+CORE_RESET_GATE_OPT = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
 $(CORE_RESET_GATES)/obj/Vcore_reset_case: $(CORE_RESET_GATE_FILES)
-	$(PIN) $(CORE_RESET_VERILATOR) --Mdir $(@D) $(CORE_RESET_GATE_FILES) \
+	$(PIN) $(CORE_RESET_VERILATOR) $(CORE_RESET_GATE_OPT) --Mdir $(@D) $(CORE_RESET_GATE_FILES) \
 	  > $(CORE_RESET_GATES)/verilate.log 2>&1 || { tail -40 $(CORE_RESET_GATES)/verilate.log; exit 1; }
 
 # From a random start, as the sign-off runs netlists
