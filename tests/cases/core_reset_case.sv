@@ -165,7 +165,9 @@ module core_reset_case;
     if (rst_n !== 1'b1) begin
       reset_edges++;
       sreq_valid <= 1'b0;
-      if (sres_valid === 1'b1 && sres_ready) begin
+      // No result is ready when the case resets the core, so none may leave even
+      // at the two edges at which a transfer could still complete.
+      if (check_enable && sres_valid === 1'b1 && sres_ready) begin
         fail($sformatf("result with tag %h at edge %0d of the reset", sres_tag, reset_edges));
       end
       if (reset_edges >= 3 && check_enable
