@@ -184,25 +184,49 @@ module tfu_reciprocal
 
     logic record_clk;
 
+    // Each gated record is held in registers of its own, because records of
+    // one array on four gated clocks read as a memory with four write clocks,
+    // which the sign-off RTL reader cannot map to registers.
     if (LOW_POWER) begin : g_gate
+      logic [WSUM_W-1:0] held_value;
+      logic [4:0]        held_exponent;
+      logic              held_error;
+      logic [ROB_W-1:0]  held_slot;
+
       tfu_clock_gate u_gate (
         .clk(clk),
         .enable((sum_valid && (write_index == 2'(index))) || (finish && (divide_index == 2'(index)))),
         .test_enable(scan_en),
         .gated_clk(record_clk)
       );
+
+      always_ff @(posedge record_clk) begin
+        if (sum_valid && (write_index == 2'(index))) begin
+          held_value <= sum;
+          held_slot <= sum_slot;
+        end else if (finish && (divide_index == 2'(index))) begin
+          held_value <= work_error ? '0 : WSUM_W'({power, quotient_next});
+          held_exponent <= work_error ? 5'd0 : work_exponent;
+          held_error <= work_error;
+        end
+      end
+
+      assign record_value[index] = held_value;
+      assign record_exponent[index] = held_exponent;
+      assign record_error[index] = held_error;
+      assign record_slot[index] = held_slot;
     end else begin : g_free
       assign record_clk = clk;
-    end
 
-    always_ff @(posedge record_clk) begin
-      if (sum_valid && (write_index == 2'(index))) begin
-        record_value[index] <= sum;
-        record_slot[index] <= sum_slot;
-      end else if (finish && (divide_index == 2'(index))) begin
-        record_value[index] <= work_error ? '0 : WSUM_W'({power, quotient_next});
-        record_exponent[index] <= work_error ? 5'd0 : work_exponent;
-        record_error[index] <= work_error;
+      always_ff @(posedge record_clk) begin
+        if (sum_valid && (write_index == 2'(index))) begin
+          record_value[index] <= sum;
+          record_slot[index] <= sum_slot;
+        end else if (finish && (divide_index == 2'(index))) begin
+          record_value[index] <= work_error ? '0 : WSUM_W'({power, quotient_next});
+          record_exponent[index] <= work_error ? 5'd0 : work_exponent;
+          record_error[index] <= work_error;
+        end
       end
     end
   end
