@@ -8,8 +8,8 @@ LP_LANE := $(BUILD)/tfu_lane_lp
 LP_TOP := $(BUILD)/ordesa_tfu_lp
 
 # Layout runs of the revision's databases, named in the hand-off manifests.
-LP_LANE_RUN ?= lp-l1
-LP_TOP_RUN ?= lp-t1
+LP_LANE_RUN ?= lp-r5
+LP_TOP_RUN ?= lp-r5
 
 # SETTINGS
 # Hold is repaired on the routed stages' wires only and at ends that miss
@@ -41,8 +41,11 @@ lp-signoff-build:
 	$(MAKE) --no-print-directory lp-stage-table-base
 
 # SIGN-OFF OF THE REVISION
+# The release's checks, the directed core reset case on the revision's RTL
+# and final netlists, and the power tables by class of both levels.
 SIGNOFF_LP_STEPS := lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
-  lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate
+  lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate \
+  lp-core-reset-case lp-core-reset-case-gates lp-power-lane lp-power-top
 
 signoff-lane-lp:
 	$(call signoff_run,tfu_lane_lp)

@@ -1,21 +1,23 @@
 # SIGN-OFF
 # Every level is built to its GDS and views, the lane first, since the top
 # reads the lane's, and then both ECO revisions on the frozen databases; the
-# speed grade's two levels are built beside them. The sign-off command and
-# the project's own checks then run on the base, on the ECO revisions and on
-# the speed grade side by side, each on cores of its own. Every check runs
-# even after an earlier one failed, and the last line counts them.
+# speed grade's and the low-power revision's two levels are built beside
+# them. The sign-off command and the project's own checks then run on the
+# base, on the ECO revisions, on the speed grade and on the low-power
+# revision side by side, each on cores of its own. Every check runs even
+# after an earlier one failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
 CHECK_LANE ?= $(LANE)
 CHECK_TOP ?= $(TOP)
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BASE_STEPS := release-defs signoff-lane signoff-top flat-timing vt-share channels floorplan-final \
-  scan-shift-lane scan-shift-top reset-xstate
+  scan-shift-lane scan-shift-top reset-xstate power-lane power-top
 SIGNOFF_ECO_STEPS := signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels \
   eco-floorplan-final eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
-SIGNOFF_BASE_CPUS ?= 0-4
-SIGNOFF_ECO_CPUS ?= 5-9
-SIGNOFF_GRADE_CPUS ?= 10-14
+SIGNOFF_BASE_CPUS ?= 0-3
+SIGNOFF_ECO_CPUS ?= 4-7
+SIGNOFF_GRADE_CPUS ?= 8-11
+SIGNOFF_LP_CPUS ?= 12-14
 
 .PHONY: signoff signoff-steps signoff-build release-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
 
@@ -25,13 +27,15 @@ signoff: signoff-build
 	  CPUS=$(SIGNOFF_BASE_CPUS) TOP_CPUS=$(SIGNOFF_BASE_CPUS) > $(CHECKS)/steps_base.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_GRADE_STEPS)" \
 	  CPUS=$(SIGNOFF_GRADE_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_CPUS) > $(CHECKS)/steps_grade.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LP_STEPS)" \
+	  CPUS=$(SIGNOFF_LP_CPUS) TOP_CPUS=$(SIGNOFF_LP_CPUS) > $(CHECKS)/steps_lp.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" \
 	  CPUS=$(SIGNOFF_ECO_CPUS) TOP_CPUS=$(SIGNOFF_ECO_CPUS) > $(CHECKS)/steps_eco.log 2>&1; \
 	  wait; \
-	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log; \
-	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log | \
+	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log; \
+	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log | \
 	  awk '/passed,.*failed$$/ { passed += $$1; failed += $$3; lines++ } \
-	    END { if (lines != 3) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+	    END { if (lines != 4) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
 
 signoff-steps:
 	@passed=0; failed=0; \
@@ -47,18 +51,23 @@ signoff-steps:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The release's levels and the speed grade's are built side by side, each
-# on cores of its own at the thread counts of their runs.
-SIGNOFF_BUILD_CPUS ?= 0-5
-SIGNOFF_GRADE_BUILD_CPUS ?= 8-13
+# The release's levels, the speed grade's and the low-power revision's are
+# built side by side, each on cores of its own at the thread counts of
+# their runs.
+SIGNOFF_BUILD_CPUS ?= 0-4
+SIGNOFF_GRADE_BUILD_CPUS ?= 5-9
+SIGNOFF_LP_BUILD_CPUS ?= 10-14
 
 signoff-build:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory grade-signoff-build CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) \
 	  > $(BUILD)/grade_build.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory lp-signoff-build CPUS=$(SIGNOFF_LP_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_LP_BUILD_CPUS) \
+	  > $(BUILD)/lp_build.log 2>&1 & lp=$$!; \
 	  $(MAKE) --no-print-directory release-build CPUS=$(SIGNOFF_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_BUILD_CPUS); release=$$?; \
-	  wait $$grade; status=$$?; tail -40 $(BUILD)/grade_build.log; \
-	  [ $$release -eq 0 ] && [ $$status -eq 0 ]
+	  wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
+	  tail -40 $(BUILD)/grade_build.log; tail -40 $(BUILD)/lp_build.log; \
+	  [ $$release -eq 0 ] && [ $$grade_status -eq 0 ] && [ $$lp_status -eq 0 ]
 
 release-build:
 	$(MAKE) --no-print-directory lane-gds lane-views
