@@ -6,7 +6,8 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
   ci-eco1-function ci-eco2-function \
   ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early \
-  ci-lp-function ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early ci-lp-lane-floorplan ci-lp-top-early
+  ci-lp-function ci-lp-core-reset ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early ci-lp-lane-floorplan \
+  ci-lp-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -94,6 +95,12 @@ ci-grade-top-early:
 # outline compared with the released lane's placement.
 ci-lp-function:
 	signoff run signoff/ordesa_tfu_lp.toml --only lock,design,bench,mutants,coverage --out $(CI)/lp_function
+
+# The directed core reset case on the revision's RTL, and on copies whose
+# gate enables lack the reset, where it must fail.
+ci-lp-core-reset:
+	$(MAKE) --no-print-directory lp-core-reset-case
+	$(MAKE) --no-print-directory lp-core-reset-case-broken
 
 ci-lp-lane-place: lp-lane-place
 
