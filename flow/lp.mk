@@ -41,9 +41,10 @@ lp-signoff-build:
 	$(MAKE) --no-print-directory lp-stage-table-base
 
 # SIGN-OFF OF THE REVISION
-# The release's checks, the directed core reset case on the revision's RTL
-# and final netlists, and the power tables by class of both levels.
-SIGNOFF_LP_STEPS := lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
+# The revision's stage DEFs against those of its layout run lp-r5, the
+# release's checks, the directed core reset case on the revision's RTL and
+# final netlists, and the power tables by class of both levels.
+SIGNOFF_LP_STEPS := lp-defs lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
   lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate \
   lp-core-reset-case lp-core-reset-case-gates lp-power-lane lp-power-top
 
@@ -52,3 +53,10 @@ signoff-lane-lp:
 
 signoff-top-lp:
 	$(call signoff_run,ordesa_tfu_lp)
+
+# STAGE DEFS
+.PHONY: lp-defs
+LP_DEF_SUMS ?= runs/lp-defs.sha256
+
+lp-defs:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(LP_DEF_SUMS))
