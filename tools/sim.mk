@@ -268,6 +268,72 @@ core-reset-case-gates: $(CORE_RESET_GATES)/obj/Vcore_reset_case
 	$(call core_reset_run,$(CORE_RESET_GATES)/case.log,$< +verilator+rand+reset+2 +verilator+seed+1 \
 	  $(CORE_RESET_ARGS) $(SIM_PERIOD))
 
+# ERROR RECORDS CASE
+# One error result from each reciprocal record of each lane, each alone
+# against a cleared STATUS.ERROR (tests/cases/error_records_case.sv). It runs
+# on the RTL with the build's defines in both simulators. ERROR_RECORDS_RTL
+# can name a changed copy of the RTL.
+ERROR_RECORDS_BUILD ?= $(SIM_BUILD)/error_records
+ERROR_RECORDS_RTL ?= $(SIM_RTL)
+ERROR_RECORDS_BENCH = model/tfu_model_pkg.sv tb/tfu_stimulus.sv tb/tfu_cache.sv tb/tfu_host.sv tb/tfu_stream_check.sv \
+  tests/cases/error_records_case.sv
+ERROR_RECORDS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module error_records_case -j $(SIM_THREADS)
+
+# $(call error_records_run,log,command)
+define error_records_run
+	@$(2) > $(1) 2>&1; status=$$?; \
+	  grep -E '^(error_records|ERROR RECORDS|BENCH FAIL)' $(1) | tail -12; \
+	  [ $$status -eq 0 ] && grep -q '^ERROR RECORDS PASS' $(1)
+endef
+
+.PHONY: error-records-case error-records-case-poppy error-records-case-mutants
+
+$(ERROR_RECORDS_BUILD)/rtl/obj/Verror_records_case: $(ERROR_RECORDS_RTL) $(SIM_CELLS) $(ERROR_RECORDS_BENCH) \
+  $(SIM_DEFINE_STAMP)
+	@mkdir -p $(ERROR_RECORDS_BUILD)/rtl
+	$(ERROR_RECORDS_VERILATOR) --Mdir $(@D) $(SIM_DEFINE_ARGS) $(ERROR_RECORDS_RTL) $(SIM_CELLS) \
+	  $(ERROR_RECORDS_BENCH) > $(ERROR_RECORDS_BUILD)/rtl/verilate.log 2>&1 \
+	  || { tail -40 $(ERROR_RECORDS_BUILD)/rtl/verilate.log; exit 1; }
+
+error-records-case: $(ERROR_RECORDS_BUILD)/rtl/obj/Verror_records_case
+	$(call error_records_run,$(ERROR_RECORDS_BUILD)/rtl/case.log,$< $(CORE_RESET_ARGS) $(SIM_PERIOD))
+
+error-records-case-poppy:
+	@mkdir -p $(ERROR_RECORDS_BUILD)
+	@printf '%s\n' $(SIM_DEFINE_ARGS) $(ERROR_RECORDS_RTL) $(SIM_CELLS) $(ERROR_RECORDS_BENCH) \
+	  > $(ERROR_RECORDS_BUILD)/poppy.f
+	$(call error_records_run,$(ERROR_RECORDS_BUILD)/poppy.log,poppy sim -f $(ERROR_RECORDS_BUILD)/poppy.f \
+	  --top error_records_case --timescale 1ns/1ps --threads 1 --seed 1 $(SIM_PERIOD))
+
+# MUTANTS OF THE RECIPROCAL RECORDS
+# Each patch holds one record's error flag of the low-power revision at 0,
+# record 2 being the sign-off's survivor. The case must fail on every
+# patched copy, so the target needs the revision's define.
+ERROR_RECORDS_PATCHES ?= $(sort $(wildcard tests/cases/mutant_lp_record*_error.patch))
+
+error-records-case-mutants:
+	@case " $(SIM_DEFINES) " in *" TFU_LOW_POWER "*) ;; \
+	  *) echo "the record mutants patch the low-power revision: run with SIM_DEFINES=TFU_LOW_POWER"; exit 1;; esac
+	@test -n "$(ERROR_RECORDS_PATCHES)" || { echo "no record mutant patches"; exit 1; }
+	@missed=0; \
+	for patch in $(ERROR_RECORDS_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(ERROR_RECORDS_BUILD)/$$name; \
+	  rm -rf $$copy/src && mkdir -p $$copy/src && cp -r rtl macros $$copy/src/ || exit 1; \
+	  patch -s -p1 -d $$copy/src < $$patch || exit 1; \
+	  echo "$$name:"; \
+	  if $(MAKE) --no-print-directory error-records-case ERROR_RECORDS_BUILD=$$copy \
+	    ERROR_RECORDS_RTL="$(addprefix $$copy/src/,$(SIM_RTL))" > $$copy/make.log 2>&1; then \
+	    echo "$$name: MISSED, the case passed on the mutant"; missed=$$((missed + 1)); \
+	  elif grep -q '^ERROR RECORDS FAIL' $$copy/rtl/case.log; then \
+	    grep -m 2 '^ERROR RECORDS FAIL' $$copy/rtl/case.log; \
+	    echo "$$name: failed as expected"; \
+	  else \
+	    tail -5 $$copy/make.log; echo "$$name: MISSED, the case did not run"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test $$missed -eq 0
+
 # ECO 1 REVISION
 # The patched copy's bench follows the corner run with the rounding classes
 # in one run, which only it has.
