@@ -6,8 +6,8 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
   ci-eco1-function ci-eco2-function \
   ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early \
-  ci-lp-function ci-lp-core-reset ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early ci-lp-lane-floorplan \
-  ci-lp-top-early
+  ci-lp-function ci-lp-core-reset ci-lp-error-records ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early \
+  ci-lp-lane-floorplan ci-lp-top-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -101,6 +101,12 @@ ci-lp-function:
 ci-lp-core-reset:
 	$(MAKE) --no-print-directory lp-core-reset-case
 	$(MAKE) --no-print-directory lp-core-reset-case-broken
+
+# The error records case on the revision's RTL, and on the copies whose
+# record error flags are held at 0, where it must fail.
+ci-lp-error-records:
+	$(MAKE) --no-print-directory lp-error-records-case
+	$(MAKE) --no-print-directory lp-error-records-case-mutants
 
 ci-lp-lane-place: lp-lane-place
 
