@@ -43,10 +43,11 @@ lp-signoff-build:
 # SIGN-OFF OF THE REVISION
 # The revision's stage DEFs against those of its layout run lp-r5, the
 # release's checks, the directed core reset case on the revision's RTL and
-# final netlists, and the power tables by class of both levels.
+# final netlists, the error records case on its RTL, and the power tables
+# by class of both levels.
 SIGNOFF_LP_STEPS := lp-defs lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
   lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate \
-  lp-core-reset-case lp-core-reset-case-gates lp-power-lane lp-power-top
+  lp-core-reset-case lp-core-reset-case-gates lp-error-records-case lp-power-lane lp-power-top
 
 signoff-lane-lp:
 	$(call signoff_run,tfu_lane_lp)
