@@ -430,6 +430,72 @@ run. Its four findings and their fixes:
        explained.
      - the synthesis tables of runs grade-g1 and grade-g2
 
+Low-power revision review
+=========================
+
+The plan of the low-power revision was reviewed before its first run. Its
+three findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A register gated by its load enable loses its synchronous reset.
+       The reorder buffer's ``slot_valid[5]`` is set by lane 1 while slot 4
+       is still in lane 0, and ``rst_n`` alone is held 16 cycles with the
+       gate closed, so bit 5 stays set while head, tail and count clear.
+       The sixth new request takes slot 5 and retires the macro's stale word
+       under its tag. The lane FIFO's slot flags and ``TEX_BASEn`` fail the
+       same way, and a check that the register is never loaded while its
+       gate is closed passes this by construction.
+     - serious
+     - Every gated register with a reset takes its domain's registered reset
+       into its gate's enable (``core_rst_n`` in the top, the lane's
+       ``reset_n``). The revision's RTL is compared with the release's from
+       reset with the reset free in every cycle.
+     - the formal proofs of the gates (``make formal-lp``), each seen to
+       fail on a gate enable without its reset term
+       (``make formal-lp-faults``); the directed case
+       tests/cases/core_reset_case.sv, which resets the core alone while
+       reorder slots 5 and 6 hold results finished behind slot 4 and every
+       register holds a written value, on the revision's RTL and final
+       netlists, and fails on each of four copies whose gate enables lack
+       the reset (``make lp-core-reset-case-broken``)
+   * - L2
+     - ``sres_data`` and ``creqN_addr`` hold under back-pressure, so a
+       load-enable rule gates them. Their enables depend on ``sres_ready``
+       and the walker's grant, with +52 and +37 ps in the release. A clock
+       gate's enable is checked about 100 ps earlier and its clock leads its
+       flops, so both would end near -60 to -75 ps, and a port's ready would
+       reach a clock gate, which the port rule forbids.
+     - serious
+     - The cache request output and skid registers are not gated. The
+       result output register is gated by its sources (skid, pending read,
+       ready head, a valid lane head), a registered superset of its load,
+       with ``sres_ready`` kept on the data select. The weight context is
+       gated by its start and active flag, not by the walker's grant.
+     - the revision's sign-off timing at the port budgets; the path classes
+       of the cache request and result outputs and the walker step in the
+       revision's run records
+   * - L3
+     - The first targets were met by the macro gates alone, so register
+       gating and the buffer clean-up were needed by no limit, and a gate
+       that costs more than it saves would have passed.
+     - serious
+     - The goals are a lane at most 23.0 mW, a top at most 113.0 mW and the
+       top's own cells (clock, sequential and combinational power) at most
+       12.0 mW against 13.5. A register group is gated only where the gate
+       saves power at the workload's duty after its own cost.
+     - the revision's sign-off power figures and goals; the power table by
+       class of the release and of each layout run of the revision; the
+       duty table of the register gating (``make power-duties``)
+
 Status of the runs
 ==================
 

@@ -137,8 +137,9 @@ Hand-off views
 ==============
 
 ``make handoff`` (and ``make signoff``, which runs it) copies the views of the
-four databases into folders of their own under ``build/handoff``, and
-``make grade-handoff-base`` those of the 1.2 GHz speed grade's two levels.
+four databases into folders of their own under ``build/handoff``,
+``make grade-handoff-base`` those of the 1.2 GHz speed grade's two levels,
+and ``make lp-handoff-base`` those of the low-power revision's two levels.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,12 @@ four databases into folders of their own under ``build/handoff``, and
    * - ``ordesa_tfu_1200``
      - the top of the 1.2 GHz speed grade, which holds four lanes of the
        grade (``tfu_lane_1200``), never the 1.06 GHz lanes
+   * - ``tfu_lane_lp``
+     - the lane of the low-power revision at 1.06 GHz: the frozen lane's
+       function with clock gates on its macros and held registers
+   * - ``ordesa_tfu_lp``
+     - the top of the low-power revision, which holds four lanes of the
+       revision (``tfu_lane_lp``), never the released lanes
 
 Each folder holds these views.
 
@@ -183,7 +190,8 @@ Each folder holds these views.
        routed database
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the sign-off constraints of the function and scan shift modes; a
-       grade's function mode is ``NAME_1200_func.sdc``
+       grade's function mode is ``NAME_1200_func.sdc``, and the low-power
+       revision takes the release's constraints
    * - ``NAME.lef``
      - the block's abstract: the lanes' is the one that the top was placed
        and routed with, and the top's is written from the routed top by
@@ -218,7 +226,8 @@ with the size 332.64 x 205.0 um and on one with ``cfg_ack`` as an input.
 
 The manifest is checked with ``sha256sum -c MANIFEST.sha256`` in the folder.
 Its header names the layout run (lane-r5, top-r4, eco1-r1 and eco2-r1 for
-release 1.0, grade-g2 and grade-g3 for the speed grade), the commit that
+release 1.0, grade-g2 and grade-g3 for the speed grade, lp-r5 for the
+low-power revision), the commit that
 wrote the folder, whether that work tree was clean, and the SHA-256
 checksum of the routed database.
 
@@ -234,6 +243,12 @@ A grade's cells keep the release's names (``tfu_lane`` and ``ordesa_tfu``),
 its outlines and its pins, so the two grades are placed alike, and a chip
 uses one grade's folders throughout. The grade's lane abstract and views
 differ from the release's inside the outline and in their timing arcs.
+
+The low-power revision keeps the release's cell names, outlines, pins and
+ports too, and its top holds the revision's lanes. A chip takes either the
+release's folders or the revision's throughout, never a revision's top with
+the release's lanes or the other way round, since each top's clock tree is
+balanced against its own lanes' timing views.
 
 Both ECOs are scripts on the frozen routed databases. Each finds the gates
 of the old decision by function in the database's netlist, adds new gates in

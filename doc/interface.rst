@@ -14,6 +14,11 @@ behaviour at them and the same latencies in cycles. Only the period of
 ``clk`` changes, to 0.833 ns, and with it the time inside the block at each
 port (the timing budgets of the specification).
 
+The low-power revision (``ordesa_tfu_lp``) changes no port. Its ports, their
+behaviour, the reset lengths, the register map and the latencies in cycles
+are the release's, so nothing in this document changes for it. Its clock
+gates are inside the block and are transparent while ``scan_en`` is 1.
+
 
 Ports
 =====

@@ -1226,3 +1226,191 @@ SRAM power for IR
 The SRAM power used for IR analysis scales with the clock: 4.0 mW per
 256x64 macro and 2.9 mW per one-read one-write macro (3.5 and 2.5 mW at
 1.06 GHz, times 1.2 / 1.06, rounded up).
+
+
+Low-power revision at 1.06 GHz
+==============================
+
+The block has a low-power revision for its next tapeout. It is the base
+design of the release (ties away from zero, one free credit) with the same
+function, ports, pin places, macros, outlines, clocks and cycle counts, and
+with clock gates on the macros and on registers that hold a value over many
+cycles. Its sign-off configurations are ``tfu_lane_lp`` and
+``ordesa_tfu_lp``, and the revision's top holds the revision's lanes. The
+constraints, port budgets, uncertainty, derates, corners, layers, IR shares,
+SRAM power for IR and scan chains are those of the release.
+
+The revision is selected by the parameter ``LOW_POWER`` of ``tfu_lane`` and
+``ordesa_tfu``. Its default is the release's (0) unless the build defines
+``TFU_LOW_POWER``, which sets both levels at once, since the top's lanes are
+hardened blocks and take no parameter from the top's netlist. With
+``LOW_POWER`` at 0 the release's netlists are unchanged bit for bit.
+
+Macro clocks
+------------
+
+Every macro's clock, and each port's clock of a one-read one-write macro,
+passes through ``tfu_clock_gate`` inside the macro's wrapper. The gate's
+enable is the signal that drives the macro's own enable pin, so the macro
+sees an edge only in a cycle in which it reads or writes, and no cycle is
+added. The test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - macro
+     - gated clocks
+     - enable
+   * - lane FIFO, ``u_fifo.u_fifo_west`` and ``u_fifo_east``
+     - ``wclk``, ``rclk``
+     - ``write``, the read of a valid slot
+   * - lane weight banks, ``u_weight_bank.u_bank_horizontal`` and
+       ``u_bank_vertical``
+     - ``clk``
+     - ``write || read``
+   * - descriptor FIFO, ``u_request.u_dfifo_low`` and ``u_dfifo_high``
+     - ``wclk``, ``rclk``
+     - ``accepted``, ``fetch``
+   * - reorder buffer, ``u_reorder.u_rob``
+     - ``wclk``, ``rclk``
+     - ``write``, ``read_issue``
+
+A macro keeps its read data while its read clock is stopped, as it does
+while its read enable is low. Two readers rely on that:
+
+* At four columns the FIFO's east macro skips the cycle after a selection,
+  so it still holds texel 1 when the read register takes it.
+* The reorder buffer's read data stays at the macro's output while the
+  output stage cannot take the result (``read_pending`` held by ``accept``).
+
+Every other reader takes the read data only in the cycle after the read.
+The descriptor read stage samples the FIFO's read data in every cycle, but
+its value is used only in the cycle after ``fetch``.
+
+Register clocks
+---------------
+
+Registers that hold a value over many cycles have a clock gate of their own
+where the gate saves power at the workload's load duty after its own cost.
+Each gate's enable covers every cycle in which the release's register loads
+or is reset, and the register keeps its own load condition on its data
+select. A gated register therefore holds the release's value in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - registers
+     - flops
+     - gate enable
+   * - configuration registers and read data (``u_registers``)
+     - 251
+     - reset, or an access performed
+   * - result count and outstanding counter
+     - 40
+     - reset, a request accepted or a result sent
+   * - register port holding registers (``cfg_clk``)
+     - 79
+     - the start of an access or its acknowledge
+   * - reorder buffer slot valid bits, four quarters
+     - 64
+     - reset, or a set or clear of a slot in the quarter
+   * - reorder buffer slot tags and zero flags, four quarters
+     - 576
+     - an allocation at a tail in the quarter
+   * - reorder buffer pending tag
+     - 8
+     - ``read_issue``
+   * - result output register (``sres_data``, ``sres_tag``)
+     - 72
+     - a result source: skid, pending read, ready head or a valid lane head
+   * - lane descriptor registers, one gate a lane
+     - 244
+     - the lane's context load
+   * - descriptor queue head and second entry
+     - 228
+     - empty queue or pop, and one entry left
+   * - walker weight context
+     - 68
+     - ``weight_start || weight_active``
+   * - lane reciprocal records, one gate a record
+     - 152 a lane
+     - the record's sum or reciprocal written
+   * - lane running weight sum
+     - 26 a lane
+     - ``weight_valid``
+   * - lane FIFO slot valid bits, four quarters
+     - 64 a lane
+     - reset, or a read or write of a slot in the quarter
+
+Reset of a gated register
+-------------------------
+
+A gated register with a reset takes its domain's registered reset into the
+gate's enable (``core_rst_n`` in the top, the lane's registered ``reset_n``
+in a lane), so the gate is open through every reset cycle. A reset of the
+core alone therefore clears the reorder buffer's slot valid bits, the lane
+FIFO's slot valid bits, the configuration registers, ``STATUS.ERROR``,
+``RESULT_COUNT`` and the outstanding counter exactly as in the release, with
+the same minimum reset lengths. Registers without a reset keep their value
+through a reset in both versions.
+
+Registers that load on a port's ready or on the walker's step are not gated
+by that load, because a clock gate checks its enable about 100 ps earlier
+than a flip-flop checks its data, and a port's ready must not reach a clock
+gate. The result output register is gated by its sources, a superset of its
+load, with ``sres_ready`` kept on its data select. The cache request output
+and skid registers are not gated.
+
+Flip-flops
+----------
+
+No flip-flop is added. The top keeps 7,954 flip-flops and each lane 3,802,
+so the scan chains and the top's room of 184 flops are those of the release.
+The revision adds 6 macro gates and 9 register gates to each lane (43 in
+all) and 6 macro gates and 20 register gates to the top (66 in all).
+
+Power and area
+--------------
+
+The goals hold on the workload run at the typical corner, with the SRAM
+power of the specification added to Liberty's. The revision's figures are
+those of run lp-r5, the release's those of run release-1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release
+     - revision
+     - goal
+   * - lane power
+     - 34.3 mW
+     - 21.8 mW
+     - at most 23.0 mW
+   * - lane cell area
+     - 4,541 um2
+     - 4,520 um2
+     - at most 4,600 um2
+   * - top power with four lanes
+     - 175.7 mW
+     - 105.5 mW
+     - at most 113.0 mW
+   * - top's own cells (clock, sequential and combinational)
+     - 13.5 mW
+     - 10.1 mW
+     - at most 12.0 mW
+   * - top cell area
+     - 6,178 um2
+     - 5,373 um2
+     - at most 5,800 um2
+
+Most of the saving is in the macros' clock pins, whose Liberty power fell
+from 17.2 to 5.0 mW in a lane and from 17.1 to 0.3 mW at the top. The
+register gates took the top's flip-flops from 6.5 to 4.7 mW and its clock
+tree from 3.9 to 3.3 mW. The repair at global route no longer buffers nets
+for crosstalk alone, which took 1.2 mW and about 620 um2 of buffers out of
+the top, and hold is repaired only where the routed wires need it, so the
+top holds 1,844 hold buffers against 3,350.

@@ -292,6 +292,61 @@ sign-off's figures stay in the WNS and hold columns.
      - n/a
      - 5,479.6 um2 cells (release: 6,100.1)
      - groute +44.7/+5.0 against +20.9/+5.0
+   * - lp-r1
+     - lane and top
+     - 99631a1, fad0a7a
+     - routed, ECO stage
+     - +34.9 lane, +21.6 top (flow)
+     - 0
+     - +9.4 lane, +6.5 top (flow)
+     - not read
+     - 0
+     - 4,564.6 lane, 5,410.7 top um2 cells
+     - 22.10 mW lane, 12.27 mW top's own cells (power only)
+   * - lp-r2
+     - lane and top
+     - 82d9c99
+     - routed, ECO stage
+     - +27.3 lane, +34.4 top (flow)
+     - 0
+     - +7.9 lane, +11.8 top (flow)
+     - not read
+     - 0
+     - 4,546.0 lane, 5,709.9 top um2 cells
+     - 21.71 mW lane, 10.05 mW top's own cells (power only)
+   * - lp-r3
+     - lane and top
+     - 82d9c99, e9a7b9b
+     - routed, ECO stage
+     - +27.2 lane, +15.7 top (flow)
+     - 0
+     - +6.1 lane, +4.7 top (flow); flat -0.4
+     - not read
+     - 0
+     - 4,506.6 lane, 5,429.4 top um2 cells
+     - 21.68 mW lane, 9.90 mW top's own cells; lane slew failed
+   * - lp-r4
+     - lane and top
+     - 82d9c99, 7042cef
+     - routed, ECO stage
+     - +39 lane (sign-off), +19.6 top (flow)
+     - 0
+     - +5 lane (sign-off), +5.2 top (flow)
+     - not read
+     - 0
+     - 4,509.7 lane, 5,371.3 top um2 cells
+     - lane sign-off 27 of 28, RTL check failed
+   * - lp-r5
+     - lane and top
+     - be78ff3, 0db4c2f
+     - routed, ECO stage
+     - +35.2 lane, +51.7 top
+     - 0
+     - +5.7 lane, +4.3 top
+     - 0 lane, 10 top at global route
+     - 0
+     - 4,520.0 lane, 5,373.3 top um2 cells
+     - lane place -4.2/-4.2, groute +17.6/+7.9, ECO +29.5/+8.1; top place +44.0/-8.5, groute +34.3/+4.7, ECO +42.8/+5.1
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the

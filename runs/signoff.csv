@@ -54,6 +54,25 @@ ordesa_tfu_eco2,setup_slack_ns,0.015659
 ordesa_tfu_eco2,synth_cells,24018
 ordesa_tfu_eco2,timed_endpoints,34582
 ordesa_tfu_eco2,wire_length_um,455754
+ordesa_tfu_lp,bench_cycles_per_sample,15.74
+ordesa_tfu_lp,bench_latency_cycles,22
+ordesa_tfu_lp,bench_mult_columns,4
+ordesa_tfu_lp,bench_unaligned_cycles_per_sample,30.86
+ordesa_tfu_lp,cell_area_um2,5373.28
+ordesa_tfu_lp,core_area_um2,12933
+ordesa_tfu_lp,die_area_um2,68257.7
+ordesa_tfu_lp,excepted_endpoints,1156
+ordesa_tfu_lp,exceptions,18
+ordesa_tfu_lp,hold_slack_ns,0.004273
+ordesa_tfu_lp,max_delays_ns,10.943
+ordesa_tfu_lp,own_logic_power_mw,10.1205
+ordesa_tfu_lp,period_ns,0.943
+ordesa_tfu_lp,power_mw,105.506
+ordesa_tfu_lp,sample_interval_at_8_columns,7.87
+ordesa_tfu_lp,setup_slack_ns,0.051743
+ordesa_tfu_lp,synth_cells,24575
+ordesa_tfu_lp,timed_endpoints,34634
+ordesa_tfu_lp,wire_length_um,426749
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
@@ -103,3 +122,19 @@ tfu_lane_eco1,setup_slack_ns,0.030749
 tfu_lane_eco1,synth_cells,29092
 tfu_lane_eco1,timed_endpoints,16028
 tfu_lane_eco1,wire_length_um,198907
+tfu_lane_lp,bench_cycles_per_sample,15.74
+tfu_lane_lp,bench_latency_cycles,22
+tfu_lane_lp,bench_mult_columns,4
+tfu_lane_lp,bench_unaligned_cycles_per_sample,30.86
+tfu_lane_lp,cell_area_um2,4520
+tfu_lane_lp,core_area_um2,13474.3
+tfu_lane_lp,die_area_um2,13474.3
+tfu_lane_lp,excepted_endpoints,0
+tfu_lane_lp,exceptions,2
+tfu_lane_lp,hold_slack_ns,0.005696
+tfu_lane_lp,period_ns,0.943
+tfu_lane_lp,power_mw,21.7875
+tfu_lane_lp,setup_slack_ns,0.035247
+tfu_lane_lp,synth_cells,29199
+tfu_lane_lp,timed_endpoints,16058
+tfu_lane_lp,wire_length_um,210020
