@@ -3,6 +3,14 @@ THREADS ?= 6
 CPUS ?= 0-5
 PIN := taskset -c $(CPUS)
 
+# LAYOUT SETTINGS
+# Hold repair at the clock tree stage, further arguments of the hold repairs
+# on the routed stages, and a script sourced before global routing. The
+# low-power revision changes all three.
+CTS_HOLD_REPAIR ?= 1
+HOLD_ARGS ?=
+PRE_GLOBAL_ROUTE_TCL ?=
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE help
 
@@ -25,5 +33,8 @@ include flow/lane.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/lp.mk
+include flow/power.mk
+include flow/repair.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk

@@ -8,6 +8,9 @@ set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # An overflow stops the run here, before detailed routing.
+if {$::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -congestion_report_file $build/reports/6_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_summary $build/reports/6_groute_summary.rpt
@@ -16,7 +19,7 @@ report_stage_summary $build/reports/6_groute_summary.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$::env(HOLD_ARGS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
