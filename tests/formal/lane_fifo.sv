@@ -1,4 +1,4 @@
-// Lane FIFO with its macro clock gates against the release's.
+// Lane FIFO with its clock gates against the release's.
 module tfu_lane_fifo_miter
   import tfu_pkg::*;
 (
@@ -14,33 +14,17 @@ module tfu_lane_fifo_miter
   input  logic [TEXEL_W-1:0] east_rdata
 );
 
-  localparam int READ_W = TEXEL_W * LANE_COLUMNS / 4;
-
-  logic [1:0]             read_ready;
-  logic [1:0][READ_W-1:0] read_data;
-
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic                                  read_ready;
+    logic [TEXEL_W*LANE_COLUMNS/4-1:0]     read_data;
+
     tfu_lane_fifo #(
       .LOW_POWER(copy == 1)
-    ) u_fifo (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .write(write),
-      .write_slot(write_slot),
-      .write_data(write_data),
-      .read_slot(read_slot),
-      .read_ready(read_ready[copy]),
-      .read(read),
-      .read_data(read_data[copy])
-    );
-  end
+    ) u_fifo (.*);
 
-  // MACRO READ DATA
-  assign g_copy[0].u_fifo.u_fifo_west.u_macro.rdata_out = west_rdata;
-  assign g_copy[1].u_fifo.u_fifo_west.u_macro.rdata_out = west_rdata;
-  assign g_copy[0].u_fifo.u_fifo_east.u_macro.rdata_out = east_rdata;
-  assign g_copy[1].u_fifo.u_fifo_east.u_macro.rdata_out = east_rdata;
+    assign u_fifo.u_fifo_west.u_macro.rdata_out = west_rdata;
+    assign u_fifo.u_fifo_east.u_macro.rdata_out = east_rdata;
+  end
 
   // OUTPUTS AND MACRO PINS
   `define REGFILE_PINS(copy, macro) {g_copy[copy].u_fifo.macro.u_macro.wen_in, \
@@ -49,14 +33,14 @@ module tfu_lane_fifo_miter
     g_copy[copy].u_fifo.macro.u_macro.wmask_in}
 
   always_comb begin
-    outputs_equal: assert ({read_ready[0], read_data[0]} == {read_ready[1], read_data[1]});
+    outputs_equal: assert ({g_copy[0].read_ready, g_copy[0].read_data} == {g_copy[1].read_ready, g_copy[1].read_data});
     west_pins_equal: assert (`REGFILE_PINS(0, u_fifo_west) == `REGFILE_PINS(1, u_fifo_west));
     east_pins_equal: assert (`REGFILE_PINS(0, u_fifo_east) == `REGFILE_PINS(1, u_fifo_east));
   end
 
   `undef REGFILE_PINS
 
-  // CLOCK GATES
+  // MACRO CLOCK GATES
   tfu_gate_check u_check_west_write (
     .clk(clk),
     .enable(g_copy[1].u_fifo.u_fifo_west.u_macro.wen_in),
@@ -80,5 +64,17 @@ module tfu_lane_fifo_miter
     .enable(g_copy[1].u_fifo.u_fifo_east.u_macro.ren_in),
     .gated_clk(g_copy[1].u_fifo.u_fifo_east.u_macro.rclk)
   );
+
+  // REGISTER CLOCK GATES
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    tfu_register_check #(
+      .WIDTH(FIFO_SLOTS / 4)
+    ) u_check_valid (
+      .clk(clk),
+      .release_value(g_copy[0].u_fifo.slot_valid[quarter * FIFO_SLOTS / 4 +: FIFO_SLOTS / 4]),
+      .revision_value(g_copy[1].u_fifo.slot_valid[quarter * FIFO_SLOTS / 4 +: FIFO_SLOTS / 4]),
+      .gated_clk(g_copy[1].u_fifo.g_valid_gate.valid_clk[quarter])
+    );
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Reorder buffer with its macro clock gates against the release's.
+// Reorder buffer with its clock gates against the release's.
 module tfu_reorder_miter
   import tfu_pkg::*;
 (
@@ -20,65 +20,43 @@ module tfu_reorder_miter
   input  logic [RES_W-1:0]            rob_rdata       // both copies' macro
 );
 
-  logic [1:0][LANES-1:0]  res_credit;
-  logic [1:0]             rob_full;
-  logic [1:0][ROB_W-1:0]  rob_slot;
-  logic [1:0]             valid;
-  logic [1:0][RES_W-1:0]  sres_data;
-  logic [1:0][RTAG_W-1:0] sres_tag;
-  logic [1:0]             error_event;
-  logic [1:0]             result_sent;
+  localparam int QUARTER = ROB_SLOTS / 4;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic [LANES-1:0]  res_credit;
+    logic              rob_full;
+    logic [ROB_W-1:0]  rob_slot;
+    logic              valid;
+    logic [RES_W-1:0]  sres_data;
+    logic [RTAG_W-1:0] sres_tag;
+    logic              error_event;
+    logic              result_sent;
+
     tfu_reorder #(
       .LOW_POWER(copy == 1)
-    ) u_reorder (
-      .clk(clk),
-      .rst_n(rst_n),
-      .port_enable(port_enable),
-      .scan_en(scan_en),
-      .res_valid(res_valid),
-      .res_slot(res_slot),
-      .res_data(res_data),
-      .res_error(res_error),
-      .res_credit(res_credit[copy]),
-      .rob_full(rob_full[copy]),
-      .rob_slot(rob_slot[copy]),
-      .alloc(alloc),
-      .alloc_tag(alloc_tag),
-      .alloc_zero(alloc_zero),
-      .alloc_done(alloc_done),
-      .complete(complete),
-      .complete_slot(complete_slot),
-      .valid(valid[copy]),
-      .sres_ready(sres_ready),
-      .sres_data(sres_data[copy]),
-      .sres_tag(sres_tag[copy]),
-      .error_event(error_event[copy]),
-      .result_sent(result_sent[copy])
-    );
+    ) u_reorder (.*);
+
+    assign u_reorder.u_rob.u_macro.rdata_out = rob_rdata;
   end
 
-  // MACRO READ DATA
-  assign g_copy[0].u_reorder.u_rob.u_macro.rdata_out = rob_rdata;
-  assign g_copy[1].u_reorder.u_rob.u_macro.rdata_out = rob_rdata;
-
   // OUTPUTS AND MACRO PINS
+  `define OUTPUTS(copy) {g_copy[copy].res_credit, g_copy[copy].rob_full, g_copy[copy].rob_slot, \
+    g_copy[copy].valid, g_copy[copy].sres_data, g_copy[copy].sres_tag, g_copy[copy].error_event, \
+    g_copy[copy].result_sent}
   `define REGFILE_PINS(copy) {g_copy[copy].u_reorder.u_rob.u_macro.wen_in, \
     g_copy[copy].u_reorder.u_rob.u_macro.ren_in, g_copy[copy].u_reorder.u_rob.u_macro.waddr_in, \
     g_copy[copy].u_reorder.u_rob.u_macro.raddr_in, g_copy[copy].u_reorder.u_rob.u_macro.wdata_in, \
     g_copy[copy].u_reorder.u_rob.u_macro.wmask_in}
 
   always_comb begin
-    outputs_equal: assert ({res_credit[0], rob_full[0], rob_slot[0], valid[0], sres_data[0], sres_tag[0],
-      error_event[0], result_sent[0]} == {res_credit[1], rob_full[1], rob_slot[1], valid[1], sres_data[1],
-      sres_tag[1], error_event[1], result_sent[1]});
+    outputs_equal: assert (`OUTPUTS(0) == `OUTPUTS(1));
     pins_equal: assert (`REGFILE_PINS(0) == `REGFILE_PINS(1));
   end
 
+  `undef OUTPUTS
   `undef REGFILE_PINS
 
-  // CLOCK GATES
+  // MACRO CLOCK GATES
   tfu_gate_check u_check_write (
     .clk(clk),
     .enable(g_copy[1].u_reorder.u_rob.u_macro.wen_in),
@@ -89,6 +67,47 @@ module tfu_reorder_miter
     .clk(clk),
     .enable(g_copy[1].u_reorder.u_rob.u_macro.ren_in),
     .gated_clk(g_copy[1].u_reorder.u_rob.u_macro.rclk)
+  );
+
+  // REGISTER CLOCK GATES
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    tfu_register_check #(
+      .WIDTH(QUARTER)
+    ) u_check_valid (
+      .clk(clk),
+      .release_value(g_copy[0].u_reorder.slot_valid[quarter * QUARTER +: QUARTER]),
+      .revision_value(g_copy[1].u_reorder.slot_valid[quarter * QUARTER +: QUARTER]),
+      .gated_clk(g_copy[1].u_reorder.g_slot_gate.valid_clk[quarter])
+    );
+
+    tfu_register_check #(
+      .WIDTH(QUARTER * (RTAG_W + 1))
+    ) u_check_tag (
+      .clk(clk),
+      .release_value({g_copy[0].u_reorder.slot_zero[quarter * QUARTER +: QUARTER],
+                      g_copy[0].u_reorder.slot_tag[quarter * QUARTER +: QUARTER]}),
+      .revision_value({g_copy[1].u_reorder.slot_zero[quarter * QUARTER +: QUARTER],
+                       g_copy[1].u_reorder.slot_tag[quarter * QUARTER +: QUARTER]}),
+      .gated_clk(g_copy[1].u_reorder.g_slot_gate.tag_clk[quarter])
+    );
+  end
+
+  tfu_register_check #(
+    .WIDTH(RTAG_W)
+  ) u_check_pending (
+    .clk(clk),
+    .release_value(g_copy[0].u_reorder.pending_tag),
+    .revision_value(g_copy[1].u_reorder.pending_tag),
+    .gated_clk(g_copy[1].u_reorder.g_slot_gate.pending_clk)
+  );
+
+  tfu_register_check #(
+    .WIDTH(RES_W + RTAG_W)
+  ) u_check_output (
+    .clk(clk),
+    .release_value({g_copy[0].sres_data, g_copy[0].sres_tag}),
+    .revision_value({g_copy[1].sres_data, g_copy[1].sres_tag}),
+    .gated_clk(g_copy[1].u_reorder.output_clk)
   );
 
 endmodule

@@ -14,52 +14,38 @@ module tfu_request_miter
   input  logic [63:0]      high_rdata
 );
 
-  logic [1:0]            ready;
-  logic [1:0]            fifo_filled;
-  logic [1:0][REQ_W-1:0] fifo_data;
-  logic [1:0]            accepted;
-
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic             ready;
+    logic             fifo_filled;
+    logic [REQ_W-1:0] fifo_data;
+    logic             accepted;
+
     tfu_request #(
       .LOW_POWER(copy == 1)
-    ) u_request (
-      .clk(clk),
-      .scan_en(scan_en),
-      .rst_n(rst_n),
-      .port_enable(port_enable),
-      .sreq_valid(sreq_valid),
-      .ready(ready[copy]),
-      .sreq_data(sreq_data),
-      .tex_pitch(tex_pitch),
-      .fetch(fetch),
-      .fifo_filled(fifo_filled[copy]),
-      .fifo_data(fifo_data[copy]),
-      .accepted(accepted[copy])
-    );
+    ) u_request (.*);
+
+    assign u_request.u_dfifo_low.u_macro.rdata_out = low_rdata;
+    assign u_request.u_dfifo_high.u_macro.rdata_out = high_rdata;
   end
 
-  // MACRO READ DATA
-  assign g_copy[0].u_request.u_dfifo_low.u_macro.rdata_out = low_rdata;
-  assign g_copy[1].u_request.u_dfifo_low.u_macro.rdata_out = low_rdata;
-  assign g_copy[0].u_request.u_dfifo_high.u_macro.rdata_out = high_rdata;
-  assign g_copy[1].u_request.u_dfifo_high.u_macro.rdata_out = high_rdata;
-
   // OUTPUTS AND MACRO PINS
+  `define OUTPUTS(copy) {g_copy[copy].ready, g_copy[copy].fifo_filled, g_copy[copy].fifo_data, \
+    g_copy[copy].accepted}
   `define REGFILE_PINS(copy, macro) {g_copy[copy].u_request.macro.u_macro.wen_in, \
     g_copy[copy].u_request.macro.u_macro.ren_in, g_copy[copy].u_request.macro.u_macro.waddr_in, \
     g_copy[copy].u_request.macro.u_macro.raddr_in, g_copy[copy].u_request.macro.u_macro.wdata_in, \
     g_copy[copy].u_request.macro.u_macro.wmask_in}
 
   always_comb begin
-    outputs_equal: assert ({ready[0], fifo_filled[0], fifo_data[0], accepted[0]}
-      == {ready[1], fifo_filled[1], fifo_data[1], accepted[1]});
+    outputs_equal: assert (`OUTPUTS(0) == `OUTPUTS(1));
     low_pins_equal: assert (`REGFILE_PINS(0, u_dfifo_low) == `REGFILE_PINS(1, u_dfifo_low));
     high_pins_equal: assert (`REGFILE_PINS(0, u_dfifo_high) == `REGFILE_PINS(1, u_dfifo_high));
   end
 
+  `undef OUTPUTS
   `undef REGFILE_PINS
 
-  // CLOCK GATES
+  // MACRO CLOCK GATES
   tfu_gate_check u_check_low_write (
     .clk(clk),
     .enable(g_copy[1].u_request.u_dfifo_low.u_macro.wen_in),

@@ -15,46 +15,32 @@ module tfu_weight_bank_miter
   input  logic [TEXEL_W-1:0] vertical_rdata
 );
 
-  logic [1:0][TEXEL_W-1:0] horizontal_word;
-  logic [1:0][TEXEL_W-1:0] vertical_word;
-
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic [TEXEL_W-1:0] horizontal_word;
+    logic [TEXEL_W-1:0] vertical_word;
+
     tfu_weight_bank #(
       .LOW_POWER(copy == 1)
-    ) u_bank (
-      .clk(clk),
-      .scan_en(scan_en),
-      .write(write),
-      .write_address(write_address),
-      .write_data(write_data),
-      .read(read),
-      .horizontal_address(horizontal_address),
-      .vertical_address(vertical_address),
-      .capture(capture),
-      .horizontal_word(horizontal_word[copy]),
-      .vertical_word(vertical_word[copy])
-    );
-  end
+    ) u_bank (.*);
 
-  // MACRO READ DATA
-  assign g_copy[0].u_bank.u_bank_horizontal.u_macro.rd_out = horizontal_rdata;
-  assign g_copy[1].u_bank.u_bank_horizontal.u_macro.rd_out = horizontal_rdata;
-  assign g_copy[0].u_bank.u_bank_vertical.u_macro.rd_out = vertical_rdata;
-  assign g_copy[1].u_bank.u_bank_vertical.u_macro.rd_out = vertical_rdata;
+    assign u_bank.u_bank_horizontal.u_macro.rd_out = horizontal_rdata;
+    assign u_bank.u_bank_vertical.u_macro.rd_out = vertical_rdata;
+  end
 
   // OUTPUTS AND MACRO PINS
   `define RAM_PINS(copy, bank) {g_copy[copy].u_bank.bank.u_macro.ce_in, g_copy[copy].u_bank.bank.u_macro.we_in, \
     g_copy[copy].u_bank.bank.u_macro.addr_in, g_copy[copy].u_bank.bank.u_macro.wd_in}
 
   always_comb begin
-    outputs_equal: assert ({horizontal_word[0], vertical_word[0]} == {horizontal_word[1], vertical_word[1]});
+    outputs_equal: assert ({g_copy[0].horizontal_word, g_copy[0].vertical_word}
+      == {g_copy[1].horizontal_word, g_copy[1].vertical_word});
     horizontal_pins_equal: assert (`RAM_PINS(0, u_bank_horizontal) == `RAM_PINS(1, u_bank_horizontal));
     vertical_pins_equal: assert (`RAM_PINS(0, u_bank_vertical) == `RAM_PINS(1, u_bank_vertical));
   end
 
   `undef RAM_PINS
 
-  // CLOCK GATES
+  // MACRO CLOCK GATES
   tfu_gate_check u_check_horizontal (
     .clk(clk),
     .enable(g_copy[1].u_bank.u_bank_horizontal.u_macro.ce_in),
