@@ -8,18 +8,20 @@ LP_LANE := $(BUILD)/tfu_lane_lp
 LP_TOP := $(BUILD)/ordesa_tfu_lp
 
 # Layout runs of the revision's databases, named in the hand-off manifests.
-LP_LANE_RUN ?= lp-l1
-LP_TOP_RUN ?= lp-t1
+LP_LANE_RUN ?= lp-r5
+LP_TOP_RUN ?= lp-r5
 
 # SETTINGS
 # Hold is repaired on the routed stages' wires only and at ends that miss
-# the margin, and repair at global route buffers no net for crosstalk alone.
+# the margin, the lane keeping 8 ps in hand after extraction for the flat
+# timing of the top, and repair at global route buffers no net for
+# crosstalk alone.
 LP_VARS = LANE=$(LP_LANE) TOP=$(LP_TOP) GRADE_SUFFIX=_lp \
   RTL_DEFINES=TFU_LOW_POWER SIM_DEFINES=TFU_LOW_POWER \
   LANE_PIN_PLAN=flow/lane/pin_plan.tcl TOP_PIN_PLAN=flow/top/pin_plan.tcl \
   LANE_RUN=$(LP_LANE_RUN) TOP_RUN=$(LP_TOP_RUN) \
   CHECKS=$(BUILD)/checks_lp SCAN_BUILD=$(BUILD)/scan_lp SIM_BUILD=$(BUILD)/tb_lp \
-  CTS_HOLD_REPAIR=0 HOLD_ARGS=$(LOW_POWER_HOLD_ARGS) PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
+  CTS_HOLD_REPAIR=0 LANE_ECO_HOLD_MARGIN=8 HOLD_ARGS="$(LOW_POWER_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(LOW_POWER_ROUTE_HOOK) \
   REFERENCE_LANE_DEF=$(BUILD)/tfu_lane/6_final.def REFERENCE_TOP_DEF=$(BUILD)/ordesa_tfu/6_final.def
 
 .PHONY: lp lp-signoff-build signoff-lane-lp signoff-top-lp
@@ -39,11 +41,22 @@ lp-signoff-build:
 	$(MAKE) --no-print-directory lp-stage-table-base
 
 # SIGN-OFF OF THE REVISION
-SIGNOFF_LP_STEPS := lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
-  lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate
+# The revision's stage DEFs against those of its layout run lp-r5, the
+# release's checks, the directed core reset case on the revision's RTL and
+# final netlists, and the power tables by class of both levels.
+SIGNOFF_LP_STEPS := lp-defs lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
+  lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate \
+  lp-core-reset-case lp-core-reset-case-gates lp-power-lane lp-power-top
 
 signoff-lane-lp:
 	$(call signoff_run,tfu_lane_lp)
 
 signoff-top-lp:
 	$(call signoff_run,ordesa_tfu_lp)
+
+# STAGE DEFS
+.PHONY: lp-defs
+LP_DEF_SUMS ?= runs/lp-defs.sha256
+
+lp-defs:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(LP_DEF_SUMS))
