@@ -2,7 +2,7 @@
 # Each proof is a miter of one module with LOW_POWER at 0 and at 1. A proof
 # passes only when the solver reports PASS; a failure, a time-out or an error
 # stops the target. The whole lane is proved the same way by make
-# formal-lp-lane, which takes about 14 minutes and is left out of formal-lp.
+# formal-lp-lane, which takes about 15 minutes and is left out of formal-lp.
 FORMAL := $(BUILD)/formal
 FORMAL_PROOFS := lane_fifo weight_bank sequencer reciprocal request reorder dispatch registers config walker
 
@@ -52,7 +52,11 @@ FORMAL_FAULTS := \
   walker_weight_gate_active.walker.register_equal \
   walker_weight_gate_active.walker.load_gate_open
 
-.PHONY: formal-lp formal-lp-faults
+# The whole lane's outputs_equal has no case here: with fifo_second_texel
+# its proof reached the time-out undecided.
+FORMAL_LANE_FAULTS := ram_gate_late.lane.gate_open fifo_east_read.lane.east_pins_equal
+
+.PHONY: formal-lp formal-lp-faults formal-lp-lane-faults
 
 formal-lp: $(addprefix formal-lp-,$(FORMAL_PROOFS))
 
@@ -63,6 +67,8 @@ formal-lp-%: tests/formal/%.sby
 	@echo "$* passed in $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' $(FORMAL)/$*.log) s"
 
 formal-lp-faults: $(addprefix formal-fault-,$(FORMAL_FAULTS))
+
+formal-lp-lane-faults: $(addprefix formal-fault-,$(FORMAL_LANE_FAULTS))
 
 formal-fault-%:
 	@set -- $(subst ., ,$*); \
