@@ -38,5 +38,6 @@ include flow/grade.mk
 include flow/lp.mk
 include flow/power.mk
 include flow/repair.mk
+include tests/formal.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk

@@ -6,7 +6,7 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-lane-early ci-lane-floorplan ci-top-early \
   ci-eco1-function ci-eco2-function \
   ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early \
-  ci-lp-function ci-lp-core-reset ci-lp-error-records ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early \
+  ci-lp-function ci-lp-formal ci-lp-gate-equivalence ci-lp-core-reset ci-lp-error-records ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early \
   ci-lp-lane-floorplan ci-lp-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -95,6 +95,18 @@ ci-grade-top-early:
 # outline compared with the released lane's placement.
 ci-lp-function:
 	signoff run signoff/ordesa_tfu_lp.toml --only lock,design,bench,mutants,coverage --out $(CI)/lp_function
+
+# Formal proofs of every clock gate of the revision against the release,
+# and the bad inputs on which each property must fail.
+ci-lp-formal:
+	$(MAKE) --no-print-directory formal-lp
+	$(MAKE) --no-print-directory -j 2 formal-lp-faults
+
+# The register-gated modules against the release's RTL by equivalence, and
+# patched copies on which it must fail.
+ci-lp-gate-equivalence:
+	$(MAKE) --no-print-directory lp-gate-equivalence
+	$(MAKE) --no-print-directory lp-gate-equivalence-faults
 
 # The directed core reset case on the revision's RTL, and on copies whose
 # gate enables lack the reset, where it must fail.
