@@ -72,7 +72,7 @@ formal-lp-lane-faults: $(addprefix formal-fault-,$(FORMAL_LANE_FAULTS))
 
 formal-fault-%:
 	@set -- $(subst ., ,$*); \
-	work=$(FORMAL)/faults/$$1-$$2; \
+	work=$(FORMAL)/faults/$$1-$$2-$$3; \
 	rm -rf $$work; mkdir -p $$work/tb; \
 	cp -r rtl tests $$work/; cp -r tb/cells $$work/tb/; \
 	patch -s -p1 -d $$work < tests/formal/faults/$$1.patch; \
