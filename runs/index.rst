@@ -281,6 +281,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - as release-1.0, grade-g2 and grade-g3 (every stage DEF equal)
      - as release-1.0.1, grade-g2 and grade-g3, from the release build itself
+   * - release-1.2
+     - all eight
+     - 72fd2b4
+     - make signoff at the release bars, PASS
+     - +30.7 lane, +15.7 top, +24.9 grade lane, +43.0 grade top, +35.2 revision lane, +51.7 revision top
+     - 0
+     - +10.0 lane, +6.4 top, +10.9 grade lane, +6.3 grade top, +5.7 revision lane, +4.3 revision top
+     - as release-1.0, grade-g2, grade-g3 and lp-r5
+     - 0
+     - as release-1.1 and lp-r5 (every stage DEF equal)
+     - as release-1.1 and lp-r5, from the release build itself
    * - lp-b1
      - top
      - release 1.1 (top-r4), 158c4da
