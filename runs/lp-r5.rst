@@ -94,6 +94,13 @@ Checks
   lp-top-path-classes``): cache request outputs +159.5 ps, result outputs
   +111.9 ps, walker step +50.3 ps, with +140.0, +48.8 and +36.8 ps at
   global route.
+* Each macro clock gate drives its macro's clock pin through one buffer
+  of the tree, at 3.5 to 5.8 um from the pin in the lane and 4.2 to 8.6 um
+  at the top, but for the two gates of the descriptor FIFO's high macro,
+  which placement left 21 um away (distance from the gate to the pin, along
+  x and y, read from the final DEFs). The gated macro clocks arrive within
+  the registers' spread at the top: 379.0 to 396.2 ps against 383.7 to
+  399.0 ps at the slow corner (reports/6_final_clock.rpt).
 * The directed core reset case passed on the netlists of run lp-r2's
   layouts, before the reciprocal change; the release 1.2 run repeats it on
   these.
