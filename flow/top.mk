@@ -46,7 +46,7 @@ TOP_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_
   $(if $(TOP_PIN_PLAN),PIN_PLAN=$(TOP_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
   BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS_SLOW=$(LANE_VIEWS)/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LANE_VIEWS)/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LANE_VIEWS)/tfu_lane_fast.lib \
-  LANE_POWER_MW=$(LANE_POWER_MW) HOLD_ARGS="$(HOLD_ARGS)"
+  LANE_POWER_MW=$(LANE_POWER_MW) HOLD_ARGS="$(HOLD_ARGS)" $(if $(TOP_SPARE_GRID),SPARE_GRID="$(TOP_SPARE_GRID)")
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-ir top-cts top-route top-eco top-gds top-views top-abstract
 
@@ -100,7 +100,7 @@ $(TOP)/3_2_pdn.odb: $(TOP)/stamps/pdn
 	$(TOP_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/3_2_pdn.log)
 
 $(TOP)/stamps/place: FORCE | $(TOP)/3_2_pdn.odb
-	$(call checksum,flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC))
+	$(call checksum,flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_TCL) $(TOP)/3_2_pdn.odb $(TOP_SDC) $(if $(TOP_SPARE_GRID),flow/common/spares.tcl),$(TOP_SPARE_GRID))
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log)

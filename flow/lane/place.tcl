@@ -23,9 +23,33 @@ foreach row [$block getRows] {
 set density [expr {min(0.75, $cell_area / $row_area + 0.10)}]
 puts [format "placement density %.3f (cells %.0f um2 over rows %.0f um2)" $density $cell_area $row_area]
 
+# MACRO CLOCK GATES
+# The revision's layouts fix each macro clock gate beside its macro's clock
+# pin and carry spare cells (SPARE_GRID, columns and rows of the grid).
+set spares [info exists ::env(SPARE_GRID)]
+if {$spares} {
+  source flow/common/spares.tcl
+  fix_macro_clock_gates
+}
+
 # FIRST PLACEMENT AND SCAN
 global_placement -density $density -skip_io
 source flow/common/scan_stitch.tcl
+
+# SPARE CELLS
+# A grid over the rows, and one cluster beside each channel's rounding
+# logic, where the channel's result register bits find their cone.
+if {$spares} {
+  set anchors {}
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set registers {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+      lappend registers "res_data\[[expr {16 * $channel + $bit}]\]"
+    }
+    lappend anchors [lrange [cone_centre $registers u_round/*] 0 1]
+  }
+  place_spares {*}$::env(SPARE_GRID) $anchors $build/spares.csv
+}
 
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches.

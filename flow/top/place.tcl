@@ -23,6 +23,15 @@ foreach row [$block getRows] {
 set density [expr {min(0.75, $cell_area / $row_area + 0.10)}]
 puts [format "placement density %.3f (cells %.0f um2 over rows %.0f um2)" $density $cell_area $row_area]
 
+# MACRO CLOCK GATES
+# The revision's layouts fix each macro clock gate beside its macro's clock
+# pin and carry spare cells (SPARE_GRID, columns and rows of the grid).
+set spares [info exists ::env(SPARE_GRID)]
+if {$spares} {
+  source flow/common/spares.tcl
+  fix_macro_clock_gates
+}
+
 # FIRST PLACEMENT AND SCAN
 # Five chains for the core clock and one for the register port clock. The
 # lanes' chains pass straight from scan_in[4k+3:4k] to scan_out[4k+3:4k].
@@ -43,6 +52,14 @@ foreach inst [$block getInsts] {
     }
     connect_port "scan_out\[[expr {4 * $lane_index + $chain}]\]" $net
   }
+}
+
+# SPARE CELLS
+# A grid along the spine, and three clusters beside the walker's credit
+# check, where the walker step may need a spare inverter pair.
+if {$spares} {
+  set credit [lrange [cells_centre u_walker.g_lane*u_credit_check/*] 0 1]
+  place_spares {*}$::env(SPARE_GRID) [list $credit $credit $credit] $build/spares.csv
 }
 
 # PORT BUFFERS
