@@ -1,0 +1,42 @@
+# SPARE CELLS
+# The revision's stages are each checked against the places file written at
+# placement: every spare keeps its master, place and tied pins. Run through
+# lp-, for example make lp-lane-spares.
+SPARE_CHECK := scripts/check_spares.tcl flow/common/platform.tcl
+SPARE_STAGES := 4_place 5_cts 6_route 6_final
+TOP_SPARE_STAGES := 4_place 5_cts 5_2_route 6_final
+
+.PHONY: lane-spares top-spares spare-check-fails
+
+lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt)
+top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt)
+
+# $(call spare_check,def,places,report,extra environment)
+define spare_check
+	$(4) SPARES=$(2) DB=$(1) $(PIN) openroad -no_init -exit $(firstword $(SPARE_CHECK)) > $(3).log 2>&1; \
+	  status=$$?; grep -E '^(spare|FAIL)' $(3).log > $(3); cat $(3); exit $$status
+endef
+
+$(LANE)/reports/%_spares.rpt: $(LANE)/%.def $(LANE)/spares.csv $(SPARE_CHECK)
+	$(call spare_check,$<,$(LANE)/spares.csv,$@)
+
+$(TOP)/reports/%_spares.rpt: $(TOP)/%.def $(TOP)/spares.csv $(SPARE_CHECK)
+	$(call spare_check,$<,$(TOP)/spares.csv,$@,BLOCK_LEFS=$(LANE_LEF))
+
+$(LANE)/spares.csv: $(LANE)/4_place.odb
+$(TOP)/spares.csv: $(TOP)/4_place.odb
+
+# The check must fail on a copy of the placed lane with one spare resized
+# and another moved by a site.
+SPARE_FAULT := $(BUILD)/spare_fault
+
+spare-check-fails: $(LANE)/4_place.def $(LANE)/spares.csv
+	@mkdir -p $(SPARE_FAULT)
+	sed -e '/^ *- spare_c03_nand2_0 /s/NAND2xp5_ASAP7_75t_R/NAND2x1_ASAP7_75t_R/' $< > $(SPARE_FAULT)/resized.def
+	awk '/^ *- spare_c05_inv_0 / { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 54 " ") } { print }' \
+	  $(SPARE_FAULT)/resized.def > $(SPARE_FAULT)/faulty.def
+	@if grep -q 'spare_c03_nand2_0 NAND2x1' $(SPARE_FAULT)/faulty.def && ! cmp -s $(SPARE_FAULT)/resized.def $(SPARE_FAULT)/faulty.def; then :; \
+	  else echo "the faulty copy was not made"; exit 1; fi
+	@if SPARES=$(LANE)/spares.csv DB=$(SPARE_FAULT)/faulty.def $(PIN) openroad -no_init -exit $(firstword $(SPARE_CHECK)) > $(SPARE_FAULT)/check.log 2>&1; then \
+	  echo "the spare check passed a resized and a moved spare"; exit 1; \
+	else grep -E '^FAIL' $(SPARE_FAULT)/check.log; echo "the spare check fails on a resized and a moved spare, as it must"; fi
