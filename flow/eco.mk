@@ -126,8 +126,8 @@ $(ECO2)/views/ordesa_tfu.lef: $(ECO2)/6_final.odb flow/top/views.tcl $(TOP_CORNE
 	@mkdir -p $(@D)
 	$(foreach corner,$(TOP_CORNERS),$(ECO2_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(ECO2)/logs/views_$(corner).log) &&) true
 
-$(ECO2)/abstract/ordesa_tfu.lef: $(ECO2)/6_final.odb $(ABSTRACT_SCRIPTS)
-	$(call edge_abstract,$<,$(ECO2)/logs/top_abstract.log)
+$(ECO2)/abstract/ordesa_tfu.lef: $(ECO2)/6_final.odb $(TOP_ABSTRACT_SCRIPTS)
+	$(call top_abstract,$<,$(ECO2)/logs/top_abstract.log)
 
 # ABSTRACT OF THE ECO 1 LANE
 # The top of ECO 2 keeps the frozen lane abstract, so the abstract written

@@ -187,11 +187,26 @@ $(TOP)/views/ordesa_tfu.lef: $(TOP)/6_final.odb flow/top/views.tcl $(TOP_CORNER_
 # The chip places the top as a block, so its abstract for hand-off is
 # written from the routed top by the same steps as the lanes'. The views'
 # abstract above closes every layer over the whole block and is not handed
-# off.
+# off. The chip's bumps land on the M9 straps, so each strap then becomes a
+# shape of its net's pin and the M9 obstruction is cut back from it. The
+# lanes' abstract never takes this step, because the top was routed with it.
+SUPPLY_PIN_LAYER := M9
+TOP_ABSTRACT_SCRIPTS := $(ABSTRACT_SCRIPTS) flow/top/supply_pins.tcl flow/top/supply_pins.py
+
+# $(call top_abstract,database,log)
+define top_abstract
+	$(call edge_abstract,$(1),$(2))
+	mv $@ $(@:.lef=_signals.lef)
+	ABSTRACT_DB=$(1) STRAPS=$(@:.lef=_straps.txt) SUPPLY_PIN_LAYER=$(SUPPLY_PIN_LAYER) \
+	  $(call layout,flow/top/supply_pins.tcl,$(2:.log=_straps.log))
+	python3 flow/top/supply_pins.py $(@:.lef=_signals.lef) $(@:.lef=_straps.txt) $@ > $(2:.log=_supplies.log) 2>&1 || { cat $(2:.log=_supplies.log); exit 1; }
+	@cat $(2:.log=_supplies.log)
+endef
+
 top-abstract: $(TOP)/abstract/ordesa_tfu.lef
 
-$(TOP)/abstract/ordesa_tfu.lef: $(TOP)/6_final.odb $(ABSTRACT_SCRIPTS)
-	$(call edge_abstract,$<,$(TOP)/logs/top_abstract.log)
+$(TOP)/abstract/ordesa_tfu.lef: $(TOP)/6_final.odb $(TOP_ABSTRACT_SCRIPTS)
+	$(call top_abstract,$<,$(TOP)/logs/top_abstract.log)
 
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/image.tcl
