@@ -200,9 +200,11 @@ define handoff_copy
 	cp $(3) $(@D)/$(2).lef
 endef
 
-# $(call handoff_finish,source folder,design,run)
+# The top's abstract must also carry every supply strap of the routed DEF
+# on the layer given as a pin shape of its net.
+# $(call handoff_finish,source folder,design,run[,supply strap layer])
 define handoff_finish
-	CELL=$(2) ABSTRACT=$(@D)/$(2).lef LIBERTY=$(@D)/$(2)_slow.lib DEF=$(1)/6_final.def \
+	CELL=$(2) ABSTRACT=$(@D)/$(2).lef LIBERTY=$(@D)/$(2)_slow.lib DEF=$(1)/6_final.def STRAP_LAYER=$(4) \
 	  $(PIN) openroad -no_init -exit scripts/check_abstract.tcl > $(1)/logs/handoff_abstract.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^abstract check' $(1)/logs/handoff_abstract.log; exit $$status
 	python3 scripts/handoff_manifest.py $(@D) --run $(3) --database $(1)/6_final.odb
@@ -218,8 +220,44 @@ $(HANDOFF)/tfu_lane_eco1/MANIFEST.sha256: $(ECO1)/6_final.gds $(ECO1)/views/tfu_
 
 $(HANDOFF)/ordesa_tfu$(GRADE_SUFFIX)/MANIFEST.sha256: $(TOP)/6_final.gds $(TOP)/views/ordesa_tfu.lef $(TOP)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
 	$(call handoff_copy,$(TOP),ordesa_tfu,$(TOP)/abstract/ordesa_tfu.lef,$(TOP_SDC))
-	$(call handoff_finish,$(TOP),ordesa_tfu,$(TOP_RUN))
+	$(call handoff_finish,$(TOP),ordesa_tfu,$(TOP_RUN),$(SUPPLY_PIN_LAYER))
 
 $(HANDOFF)/ordesa_tfu_eco2/MANIFEST.sha256: $(ECO2)/6_final.gds $(ECO2)/views/ordesa_tfu.lef $(ECO2)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
 	$(call handoff_copy,$(ECO2),ordesa_tfu,$(ECO2)/abstract/ordesa_tfu.lef,constraints/ordesa_tfu_func.sdc)
-	$(call handoff_finish,$(ECO2),ordesa_tfu,$(ECO2_RUN))
+	$(call handoff_finish,$(ECO2),ordesa_tfu,$(ECO2_RUN),$(SUPPLY_PIN_LAYER))
+
+# SUPPLY PIN FAULTS
+# The hand-off check must fail on copies of the release top's abstract with
+# one strap pin removed, one moved to the other supply, one under the
+# obstruction, and on the abstract as it was before its supply pins. Each
+# case passes only when exactly its listed verdicts fail.
+ABSTRACT_FAULTS := $(BUILD)/checks/abstract_faults
+ABSTRACT_FAULT_CASES := strap_removed:supply_straps strap_on_other_net:supply_pin_shapes,supply_straps \
+  strap_covered:supply_pins_open signals_only:supply_pin_shapes,supply_straps
+
+.PHONY: handoff-abstract-faults
+
+$(ABSTRACT_FAULTS)/signals_only.lef: $(TOP)/abstract/ordesa_tfu.lef
+	@mkdir -p $(@D)
+	cp $(TOP)/abstract/ordesa_tfu_signals.lef $@
+
+$(ABSTRACT_FAULTS)/%.lef: $(TOP)/abstract/ordesa_tfu.lef scripts/supply_pin_faults.py
+	@mkdir -p $(@D)
+	python3 scripts/supply_pin_faults.py $* $(SUPPLY_PIN_LAYER) $< $@
+
+handoff-abstract-faults: $(foreach case,$(ABSTRACT_FAULT_CASES),$(ABSTRACT_FAULTS)/$(firstword $(subst :, ,$(case))).lef) \
+  $(TOP)/6_final.def $(TOP)/views/ordesa_tfu.lef scripts/check_abstract.tcl
+	@failed=0; \
+	for entry in $(ABSTRACT_FAULT_CASES); do \
+	  set -- $$(echo $$entry | tr ':' ' '); \
+	  log=$(ABSTRACT_FAULTS)/$$1.log; \
+	  CELL=ordesa_tfu ABSTRACT=$(ABSTRACT_FAULTS)/$$1.lef LIBERTY=$(TOP)/views/ordesa_tfu_slow.lib DEF=$(TOP)/6_final.def \
+	    STRAP_LAYER=$(SUPPLY_PIN_LAYER) $(PIN) openroad -no_init -exit scripts/check_abstract.tcl > $$log 2>&1; status=$$?; \
+	  failures=$$(sed -n 's/^FAIL  \([^:]*\):.*/\1/p' $$log | tr ' ' '_' | sort | paste -sd, -); \
+	  if [ $$status -eq 1 ] && [ "$$failures" = "$$2" ]; then \
+	    echo "$$1: failed as expected"; grep '^FAIL' $$log; \
+	  else \
+	    echo "$$1: exit $$status and failures '$$failures', not 1 and '$$2' ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
