@@ -210,19 +210,33 @@ not visible. The top's pins are on M4 and M6 at the west edge and on M7 at
 the north and south edges, so the top's abstract closes M3, M5 and M7 beside
 the west pins and M6 and M8 beside the others.
 
-The top's abstract carries VDD and VSS only where its grid reaches an edge
-(M1, M2, M6 and M8). The M9 straps under the bumps lie in the closed area
-and are not pins, so they are found in the GDS only.
+The top's abstract carries VDD and VSS where its grid reaches an edge (M1,
+M2, M6 and M8) and on the M9 straps, where the bumps land. Every M9 strap
+of the routed top is a pin shape of its net: 66 straps a rail, 1.4 um wide,
+VSS and VDD alternating every 2.5 um from 2.57 um off the west edge. The M9
+obstruction is cut back 1.0 um from each strap, which is M9's spacing for
+wide metal on a long run, so a via dropped on a strap never stands nearer
+to the obstruction than the strap itself may. The 1.1 um gaps between the
+straps are therefore open, but no wire fits in them, and M9 stays closed
+only beyond the ends of the straps. The lanes' abstract does not take this
+step, because the top was routed with it.
 
 ``make handoff`` reads each abstract back in a new session with the
 technology LEF and the folder's slow Liberty. Every port of the Liberty cell
 must be a signal pin of the macro and every signal pin a port, with the
 same direction. Every signal pin must have a shape on the outline, VDD and
 VSS must be pins, and the macro's size must equal the die of the routed
-database's DEF. A difference stops the hand-off before the manifest is
-written, so a folder without a manifest is incomplete. The check was seen to
-fail on a copy of the top's abstract without the pin ``sreq_data[0]``, on one
-with the size 332.64 x 205.0 um and on one with ``cfg_ack`` as an input.
+database's DEF. In a top folder every M9 strap in the special wiring of that
+DEF must also be a pin shape of its net, every M9 supply pin shape must lie
+on a strap of its net, and no M9 obstruction may overlap one. A difference
+stops the hand-off before the manifest is written, so a folder without a
+manifest is incomplete. The check was seen to fail on a copy of the top's
+abstract without the pin ``sreq_data[0]``, on one with the size 332.64 x
+205.0 um and on one with ``cfg_ack`` as an input.
+``make handoff-abstract-faults`` runs it on copies of the release top's
+abstract with one strap pin removed, with one moved to the other rail and
+with one under the obstruction, and on the abstract without its M9 pins. It
+passes only when each copy fails on exactly the strap verdicts it should.
 
 The manifest is checked with ``sha256sum -c MANIFEST.sha256`` in the folder.
 Its header names the layout run (lane-r5, top-r4, eco1-r1 and eco2-r1 for
