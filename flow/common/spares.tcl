@@ -139,9 +139,10 @@ proc fix_macro_clock_gates {} {
 }
 
 # SPARE CLUSTERS
-# Targets are the nodes of a grid over the core (nodes inside a macro are
-# dropped) and the anchors given, each a list {x y} in microns. Each cluster
-# goes on one row, with a free site between its cells for pin access.
+# Targets are the nodes of a grid over the rows and the anchors given, each
+# a list {x y} in microns. A node over a macro takes the nearest free run,
+# which serves the cells along the macro's edge. Each cluster goes on one
+# row, with a free site between its cells for pin access.
 proc place_spares {columns rows anchors csv} {
   global spare_kinds spare_flop spare_ties
   set db [ord::get_db]
@@ -165,18 +166,7 @@ proc place_spares {columns rows anchors csv} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
       set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]
-      set inside 0
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-          set box [$inst getBBox]
-          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            set inside 1
-          }
-        }
-      }
-      if {!$inside} {
-        lappend targets [list [expr {int($x)}] [expr {int($y)}] grid]
-      }
+      lappend targets [list [expr {int($x)}] [expr {int($y)}] grid]
     }
   }
   foreach anchor $anchors {
