@@ -34,3 +34,10 @@ LOW_POWER_ROUTE_HOOK := tools/hooks/quiet_repair.tcl
 # pads ends that meet it narrowly, and aims 3 ps past the margin, which the
 # routes and extraction after it can take away.
 LOW_POWER_HOLD_ARGS := -hold_missed_only -hold_beyond 3
+
+# COUPLED EXTRACTION
+# The crosstalk screen reads couplings summed by pair of nets over every
+# layer. The default lists them by wire segment and keeps less of the
+# capacitance as coupling (35.9 against 46.8 pF of 84.6 pF at the
+# release's top).
+COUPLING_EXTRACT_ARGS := -pairs
