@@ -38,6 +38,7 @@ include flow/grade.mk
 include flow/lp.mk
 include flow/power.mk
 include flow/repair.mk
+include flow/crosstalk.mk
 include tests/formal.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk

@@ -1,0 +1,65 @@
+# CROSSTALK SCREEN
+# Coupled extraction of a routed top and a first-order peak noise estimate
+# of every net at the slow corner. XT_LAYOUT takes the DEF or database of
+# any level, for example a new layout of the revision:
+#   make lp-top-crosstalk XT_LAYOUT=build/ordesa_tfu_lp/6_final.def
+# The release's screen also writes the key file of the nets that its repair
+# at global route buffered into or over the lanes (after make
+# top-repair-buffers), and the screen of another level reports the same
+# nets by that file, so the release goes first.
+XT_LAYOUT ?= $(TOP)/6_final.odb
+XT_OUT ?= $(TOP)/crosstalk
+XT_AUDIT ?= $(if $(filter $(BUILD)/ordesa_tfu,$(TOP)),$(TOP)/repair/nets.tsv)
+XT_KEYS ?= $(BUILD)/ordesa_tfu/crosstalk/group.tsv
+
+# Share of the slow corner's supply that a bump may reach
+XT_THRESHOLD ?= 0.25
+
+# Ports and drivers without a load-dependent delay (tie cells, the register
+# files' fixed-delay views) hold their nets like the input ports' driving
+# cell of the constraints.
+XT_ASSUMED_CELL ?= BUFx4_ASAP7_75t_R
+
+# Couplings searched over ten tracks and kept down to 0.01 fF
+XT_EXTRACT_ENV = COUPLING_TRACKS=10 COUPLING_THRESHOLD=0.01 COUPLING_EXTRACT_ARGS="$(COUPLING_EXTRACT_ARGS)"
+
+.PHONY: top-crosstalk top-crosstalk-bad-inputs
+
+top-crosstalk:
+	@$(call need_files,$(XT_LAYOUT) $(LANE_LEF) $(LANE_VIEWS)/tfu_lane_slow.lib)
+	@mkdir -p $(XT_OUT)
+	$(TOP_ENV) BUILD_DIR=$(XT_OUT) CORNERS=slow LAYOUT=$(XT_LAYOUT) OUT_DIR=$(XT_OUT) $(XT_EXTRACT_ENV) \
+	  $(call layout,flow/common/coupling.tcl,$(XT_OUT)/coupling.log)
+	python3 scripts/crosstalk_screen.py --level $(notdir $(TOP)) --spef $(XT_OUT)/coupled.spef \
+	  --drivers $(XT_OUT)/drivers.tsv --liberty-list $(XT_OUT)/liberty.txt \
+	  --assumed-cell $(XT_ASSUMED_CELL) --threshold $(XT_THRESHOLD) \
+	  --def $(if $(filter %.def,$(XT_LAYOUT)),$(XT_LAYOUT),$(XT_OUT)/layout.def) \
+	  --block-lef $(LANE_LEF) --block-master tfu_lane \
+	  $(if $(wildcard $(XT_AUDIT)),--group-audit $(XT_AUDIT),$(if $(wildcard $(XT_KEYS)),--group-keys $(XT_KEYS))) \
+	  --out $(XT_OUT)/
+
+# BAD INPUTS
+# The screen must stop on each damaged copy of its inputs with the reason.
+XT_BAD := $(XT_OUT)/bad_inputs
+XT_SCREEN_ARGS = --liberty-list $(XT_OUT)/liberty.txt --assumed-cell $(XT_ASSUMED_CELL) --threshold $(XT_THRESHOLD)
+
+# $(call expect_failure,spef,drivers,message)
+define expect_failure
+	if python3 scripts/crosstalk_screen.py --spef $(1) --drivers $(2) $(XT_SCREEN_ARGS) --out $(XT_BAD)/ > $(XT_BAD)/last.log 2>&1; then \
+	  echo "bad inputs: the screen passed $(1) $(2)"; exit 1; fi
+	grep -q "$(3)" $(XT_BAD)/last.log || { cat $(XT_BAD)/last.log; echo "bad inputs: no '$(3)'"; exit 1; }
+	@sed 's/^/bad inputs: /' $(XT_BAD)/last.log
+endef
+
+top-crosstalk-bad-inputs:
+	@$(call need_files,$(XT_OUT)/coupled.spef $(XT_OUT)/drivers.tsv $(XT_OUT)/liberty.txt)
+	@mkdir -p $(XT_BAD)
+	awk '/^\*CAP/ { cap = 1 } /^\*RES|^\*END/ { cap = 0 } !(cap && NF == 4)' $(XT_OUT)/coupled.spef > $(XT_BAD)/no_couplings.spef
+	$(call expect_failure,$(XT_BAD)/no_couplings.spef,$(XT_OUT)/drivers.tsv,no coupling capacitance)
+	awk '/^\*RES/ && !done { print; getline; print "1 2"; done = 1; next } 1' $(XT_OUT)/coupled.spef > $(XT_BAD)/short_line.spef
+	$(call expect_failure,$(XT_BAD)/short_line.spef,$(XT_OUT)/drivers.tsv,cannot parse)
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$3 ~ /^INVx1_/ && !done { $$3 = "INVx1_UNKNOWN"; done = 1 } 1' $(XT_OUT)/drivers.tsv > $(XT_BAD)/unknown_driver.tsv
+	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_BAD)/unknown_driver.tsv,is in no Liberty file)
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$4 + 0 > 0 && !done { $$4 = "NA"; $$5 = "NA"; done = 1 } 1' $(XT_OUT)/drivers.tsv > $(XT_BAD)/no_slew.tsv
+	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_BAD)/no_slew.tsv,has no slew)
+	@echo "bad inputs: the screen stopped on all four"
