@@ -63,3 +63,13 @@ top-crosstalk-bad-inputs:
 	awk -F'\t' -v OFS='\t' 'NR > 1 && $$4 + 0 > 0 && !done { $$4 = "NA"; $$5 = "NA"; done = 1 } 1' $(XT_OUT)/drivers.tsv > $(XT_BAD)/no_slew.tsv
 	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_BAD)/no_slew.tsv,has no slew)
 	@echo "bad inputs: the screen stopped on all four"
+
+# RECEIVER MARGINS
+# Unity-gain points of the weakest receivers and the holding resistance of
+# INVx1 at the slow corner, behind the threshold of the screen.
+.PHONY: crosstalk-margin
+crosstalk-margin:
+	@mkdir -p $(BUILD)/crosstalk
+	ngspice -b scripts/crosstalk_margin.sp > $(BUILD)/crosstalk/margin.log 2>&1 || { tail -20 $(BUILD)/crosstalk/margin.log; exit 1; }
+	@grep -E '^(vil|vih|low|high)_' $(BUILD)/crosstalk/margin.log | tee $(BUILD)/crosstalk/margin.rpt
+	@test $$(wc -l < $(BUILD)/crosstalk/margin.rpt) -eq 12 || { echo "crosstalk margin: measurements missing"; exit 1; }

@@ -598,18 +598,24 @@ def propose_cure(row, library, threshold, supply, slews_rise, slews_fall):
 
 
 def write_cures(path, level, flagged, group, library, threshold, supply, slews_rise, slews_fall):
-    counts = {"resize": 0, "buffer": 0, "spacing": 0}
+    counts = {"resize": 0, "buffer": 0, "spacing": 0, "area": 0.0}
     with open(path, "w") as handle:
         handle.write(f"# Crosstalk cures of {level}, written by scripts/crosstalk_screen.py\n")
-        handle.write("# net, driver, action, cell, estimate now and after (mV), class of the release's repair\n")
+        handle.write("# net, driver, action, cell, estimate now and after (mV), lane pin or over a lane,\n")
+        handle.write("# class of the release's repair\n")
         handle.write("set crosstalk_cures {\n")
         for row in flagged:
             action, cell, after = propose_cure(row, library, threshold, supply, slews_rise, slews_fall)
             counts[action] += 1
+            if action == "resize":
+                counts["area"] += library.areas[cell] - library.areas[row["master"]]
+            elif action == "buffer":
+                counts["area"] += library.areas[cell]
             kind = group.get(row["net"], ("", "-"))[1] or "-"
             net, driver = database_names[row["net"]]
+            lane = "pin" if row["lane_pins"] else "over" if row["over_lane"] else "-"
             handle.write(f"  {{{{{net}}} {{{driver}}} {action} {{{cell}}} "
-                         f"{row['peak'] * supply * 1000:.1f} {after * supply * 1000:.1f} {kind}}}\n")
+                         f"{row['peak'] * supply * 1000:.1f} {after * supply * 1000:.1f} {lane} {kind}}}\n")
         handle.write("}\n")
     return counts
 
@@ -771,11 +777,14 @@ def main():
                          supply, slews_rise, slews_fall)
 
     lane_rows = [row for row in rows if row["lane_pins"] or row["over_lane"]]
+    pin_rows = [row for row in lane_rows if row["lane_pins"]]
     group_roots = {}
+    group_kinds = {}
     for row in rows:
         if row["net"] in group:
-            root = group[row["net"]][0]
+            root, kind = group[row["net"]]
             group_roots[root] = max(group_roots.get(root, 0.0), row["peak"])
+            group_kinds[root] = kind
     millivolts = supply * 1000
     summary = [
         f"level {args.level}",
@@ -790,16 +799,24 @@ def main():
         f"worst_net {rows[0]['net'] if rows else ''}",
         f"worst_mv {rows[0]['peak'] * millivolts if rows else 0:.1f}",
         f"lane_nets {len(lane_rows)}",
-        f"lane_nets_with_pin {sum(1 for row in lane_rows if row['lane_pins'])}",
+        f"lane_nets_with_pin {len(pin_rows)}",
+        f"lane_nets_with_pin_over_threshold {sum(1 for row in pin_rows if row['peak'] > args.threshold)}",
         f"lane_nets_over_threshold {sum(1 for row in lane_rows if row['peak'] > args.threshold)}",
         f"lane_worst_mv {max((row['peak'] for row in lane_rows), default=0) * millivolts:.1f}",
         f"release_nets_found {len(group_roots)}",
         f"release_nets_unmatched {len(unmatched)}",
         f"release_nets_over_threshold {sum(1 for value in group_roots.values() if value > args.threshold)}",
         f"release_nets_worst_mv {max(group_roots.values(), default=0) * millivolts:.1f}",
+        f"release_nets_lane_pin {sum(1 for root in group_roots if group_kinds[root] == 'lane_pin')}",
+        f"release_nets_lane_pin_over_threshold "
+        f"{sum(1 for root, value in group_roots.items() if group_kinds[root] == 'lane_pin' and value > args.threshold)}",
+        f"release_nets_over_lane {sum(1 for root in group_roots if group_kinds[root] == 'over_lane')}",
+        f"release_nets_over_lane_over_threshold "
+        f"{sum(1 for root, value in group_roots.items() if group_kinds[root] == 'over_lane' and value > args.threshold)}",
         f"cures_resize {counts['resize']}",
         f"cures_buffer {counts['buffer']}",
         f"cures_spacing {counts['spacing']}",
+        f"cures_area_um2 {counts['area']:.1f}",
     ]
     for limit in (0.05, 0.10, 0.15, 0.20, 0.25, 0.30):
         summary.append(f"nets_over_{round(limit * 100)}pct {sum(1 for row in rows if row['peak'] > limit)}")
