@@ -1414,3 +1414,39 @@ tree from 3.9 to 3.3 mW. The repair at global route no longer buffers nets
 for crosstalk alone, which took 1.2 mW and about 620 um2 of buffers out of
 the top, and hold is repaired only where the routed wires need it, so the
 top holds 1,844 hold buffers against 3,350.
+
+Crosstalk screen
+================
+
+Sign-off times the layouts with grounded capacitance only, and the
+revision's repair at global route no longer buffers nets against noise
+(see the low-power revision's power and area). A screen of coupling noise
+therefore stands beside sign-off for the top (``make top-crosstalk``, and
+``make lp-top-crosstalk`` for the revision, with ``XT_LAYOUT`` naming the
+DEF or database).
+
+The final top is extracted with coupling capacitance kept, by pair of nets,
+at the kit's single RC model and the slow corner (0.63 V, 100 C). Each net
+is a single-pole victim held by its driver's holding resistance, taken as
+the Liberty delay slope against load plus half its wire resistance to the
+farthest load. Every aggressor couples in as a ramp of its driver's slew
+from static timing on the same wires, and all of them switch the same way
+at once. Ports are held by the constraints' driving cell, and drivers
+whose Liberty delay does not depend on load (the register files, tie
+cells) by the same cell. The peak is:
+
+::
+
+    Vp = VDD * sum_i (Cc_i / Ctot) * (tau / t_i) * (1 - exp(-t_i / tau))
+
+with tau the holding resistance times Ctot and t_i the aggressor's full
+ramp. A net is flagged when Vp exceeds 25% of VDD (157.5 mV). The smallest
+unity-gain margin of the kit's receivers at that corner is 33% of VDD
+(a NOR2 of SLVT with one input moving), and a quarter of it is kept for
+supply drop and what the screen does not see.
+
+The figure is an estimate. It leaves out timing windows, propagation of a
+glitch through gates, delay change from coupling, and coupling to the
+lanes' own wires, which are abstracts at the top. A flagged net is sized
+up, buffered or spaced, and the layout is screened again. The figures of
+the release and the revision are those of run xt-s1.
