@@ -39,6 +39,7 @@ include flow/lp.mk
 include flow/power.mk
 include flow/repair.mk
 include flow/spares.mk
+include flow/crosstalk.mk
 include tests/formal.mk
 include $(sort $(wildcard tools/*.mk))
 -include .ci/ci.mk
