@@ -776,6 +776,9 @@ each. A lane at four columns holds 3,802 flip-flops (lane synthesis of the
 same commit), about 950 a chain. In the RTL ``scan_out`` is tied low. Clock,
 ``scan_en`` and scan ports are buffered, never registered.
 
+The low-power revision's spare flip-flops hold no state and are on no
+chain (see Spare cells).
+
 Clock gates use ``tfu_clock_gate`` with its test enable on ``scan_en``. They
 gate:
 
@@ -1414,6 +1417,100 @@ tree from 3.9 to 3.3 mW. The repair at global route no longer buffers nets
 for crosstalk alone, which took 1.2 mW and about 620 um2 of buffers out of
 the top, and hold is repaired only where the routed wires need it, so the
 top holds 1,844 hold buffers against 3,350.
+
+Spare cells
+-----------
+
+The revision's layouts carry spare cells, so that a change after the base
+layers are made can be done in the metal layers alone. A cluster holds the
+cells below, all of regular threshold voltage, about 1.04 um2. One cluster in
+four also holds an ``SDFHx1``, the scan flip-flop of the scan insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - instance names
+   * - ``INVx2``
+     - 2
+     - ``spare_cNN_inv_0``, ``spare_cNN_inv_1``
+   * - ``BUFx4``
+     - 2
+     - ``spare_cNN_buf_0``, ``spare_cNN_buf_1``
+   * - ``NAND2xp5``
+     - 2
+     - ``spare_cNN_nand2_0``, ``spare_cNN_nand2_1``
+   * - ``NOR2xp33``
+     - 2
+     - ``spare_cNN_nor2_0``, ``spare_cNN_nor2_1``
+   * - ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``, ``AO21x1``
+     - 1 each
+     - ``spare_cNN_aoi22``, ``spare_cNN_oai22``, ``spare_cNN_xor2``, ``spare_cNN_ao21``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ``spare_cNN_tielo`` on net ``spare_cNN_lo``, ``spare_cNN_tiehi`` on net ``spare_cNN_hi``
+   * - ``SDFHx1``
+     - 1 in clusters 0, 4, 8 and so on
+     - ``spare_cNN_flop``
+
+Every spare matches ``spare_*``. The inputs of the inverters, buffers,
+NOR2, XOR2 and AO21 cells and of the flip-flop sit on the tie-low net, and
+those of the NAND2, AOI22 and OAI22 cells on the tie-high net. No spare
+output is connected.
+
+The place stage creates the clusters after scan stitching, each on one row
+with a free site between its cells, and locks them. The lane holds a grid of
+7 by 4 nodes over its rows, about 21 um apart, and one cluster at the mean
+place of each channel's rounding cells, found from the cone of that
+channel's 16 result register bits. The top holds a grid of 21 by 2 nodes
+along the spine and three clusters at the walker's credit check, where
+ECO 2 lands. A node over a macro takes the nearest free run of sites at
+least 2 um from any macro or lane. The places are written to ``spares.csv``
+in the layout's build folder.
+
+Sizing, buffering and removal never touch a combinational spare or a tie
+cell. The spare flip-flops are only locked, because the clock tree builder
+stops at a held flip-flop. A spare flip-flop has its clock, data, scan input
+and scan enable tied low, so it is no sink of the clock tree and draws no
+clock power. It holds no state and belongs to no scan chain, and the scan
+checks leave out ``spare_*`` and print the spare count. A spare joins a
+chain only when a change uses it.
+
+A later change that needs a register joins a spare flip-flop to a leaf net
+of the same clock that carries no gate, or whose gate's enable covers every
+cycle in which the register must load, and to a scan chain of that clock.
+The nearest leaf is often gated by an unrelated enable (a lane has 43 clock
+gates, the top 66), so it is not taken by default. Both connections are
+made by rewiring and are listed as exceptions of the change's frozen check
+with their reason.
+
+Each clock gate of a macro is locked before placement at the nearest free
+site to its macro's clock pin. In a lane that is 2.7 to 2.9 um from the pin.
+At the top it is 5 to 6 um for the reorder buffer and the descriptor FIFO's
+low half, and 21 um for the FIFO's high half, whose clock pins face the
+5 um channel between the two FIFO macros, which has no rows.
+
+Metal-only ECOs
+---------------
+
+ECO 1 and ECO 2 are made again on the revision as changes in M1 to M4 and
+their vias. No cell is added, removed, moved or resized. The new logic of
+each changed cone is mapped onto the spare kinds alone, and each new gate
+takes a free spare of its kind chosen to keep the added wire short. Old
+gates left without loads stay in place with their outputs opened. A changed
+net keeps its wires and gains only the branch to a spare's pin, and loses
+only the stub to a pin that leaves it. Every other net's wiring is held
+while these are routed, so V4 and every layer above stay as they were and
+at most seven masks change (M1, V1, M2, V2, M3, V3 and M4).
+
+The two approvals are independent and the lane is a hard block, so each
+ECO's masks are listed per level. ECO 1's masks lie inside the lane, and
+ECO 2's in the top's own wiring. The signed-off revisions are
+``tfu_lane_lp_eco1`` (ECO 1 on the revision's lane) and
+``ordesa_tfu_lp_eco2`` (ECO 2 on the revision's top with ECO 1 lanes). The
+base top with ECO 1 lanes, and ECO 2 on base lanes, are not signed off.
 
 Crosstalk screen
 ================

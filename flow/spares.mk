@@ -6,7 +6,7 @@ SPARE_CHECK := scripts/check_spares.tcl flow/common/platform.tcl
 SPARE_STAGES := 4_place 5_cts 6_route 6_final
 TOP_SPARE_STAGES := 4_place 5_cts 5_2_route 6_final
 
-.PHONY: lane-spares top-spares spare-check-fails
+.PHONY: lane-spares top-spares spare-check-fails scan-check-fails
 
 lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt)
 top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt)
@@ -40,3 +40,15 @@ spare-check-fails: $(LANE)/4_place.def $(LANE)/spares.csv
 	@if SPARES=$(LANE)/spares.csv DB=$(SPARE_FAULT)/faulty.def $(PIN) openroad -no_init -exit $(firstword $(SPARE_CHECK)) > $(SPARE_FAULT)/check.log 2>&1; then \
 	  echo "the spare check passed a resized and a moved spare"; exit 1; \
 	else grep -E '^FAIL' $(SPARE_FAULT)/check.log; echo "the spare check fails on a resized and a moved spare, as it must"; fi
+
+# The floorplan and scan check must still fail on a flip-flop left off its
+# chain: the same spare flip-flop under a name outside the spare pattern.
+scan-check-fails: $(LANE)/6_final.def
+	@mkdir -p $(SPARE_FAULT)
+	sed 's/spare_c00_flop/extra_c00_flop/g' $< > $(SPARE_FAULT)/loose_flop.def
+	@grep -q 'extra_c00_flop SDFH' $(SPARE_FAULT)/loose_flop.def || { echo "the faulty copy was not made"; exit 1; }
+	@if LEVEL=tfu_lane DEF=$(SPARE_FAULT)/loose_flop.def $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl > $(SPARE_FAULT)/loose_flop.log 2>&1; then \
+	  echo "the scan check passed a flip-flop off every chain"; exit 1; \
+	elif grep -q '^FAIL  full_scan: .*first extra_c00_flop' $(SPARE_FAULT)/loose_flop.log; then \
+	  grep '^FAIL' $(SPARE_FAULT)/loose_flop.log; echo "the scan check fails on a flip-flop off its chain, as it must"; \
+	else echo "the scan check failed for another reason"; grep '^FAIL' $(SPARE_FAULT)/loose_flop.log; exit 1; fi

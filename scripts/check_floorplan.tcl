@@ -458,15 +458,24 @@ foreach bterm [$block getBTerms] {
 }
 verdict chain_count [expr {$chains == $chain_count}] "$chains scan_in ports (target $chain_count)"
 
+# Spare flip-flops hold no state and join a chain only when a change uses
+# them, so they are counted apart.
 set loose {}
+set spare_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF)} $master] && ![dict exists $on_chain [$inst getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    if {[regexp {^(DFF|SDF)} $master]} {
+      incr spare_flops
+    }
+  } elseif {[regexp {^(DFF|SDF)} $master] && ![dict exists $on_chain [$inst getName]]} {
     lappend loose [$inst getName]
   }
 }
 verdict full_scan [expr {![llength $loose]}] \
-  "[dict size $on_chain] flops on chains, [llength $loose] off them[expr {[llength $loose] ? " (first [lindex $loose 0])" : ""}]"
+  "[dict size $on_chain] flops on chains, [llength $loose] off them[expr {[llength $loose] ? " (first [lindex $loose 0])" : ""}], $spare_count spare cells left out ($spare_flops flip-flops)"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

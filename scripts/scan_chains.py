@@ -230,6 +230,13 @@ def main():
         chains.append((index, count, parity))
         print(f"chain {index:2d}  flops {count:5d}  inversion parity {parity}")
 
+    # Spare cells hold no state and join no chain until a change uses them
+    spares = 0
+    for path in arguments.netlists:
+        with open(path) as netlist:
+            spares += len(re.findall(r"^\s*\w+\s+\\?spare_\w+\s*\(", netlist.read(), re.M))
+    print(f"spare cells left out: {spares}")
+
     empty = set().union(*(module.empty for module in modules.values()))
     write_bench(arguments.bench, arguments.top, modules[arguments.top].ports, chains, empty)
     if failed:
