@@ -76,7 +76,7 @@ $(LANE)/5_cts.odb: $(LANE)/stamps/cts
 	$(LANE_ENV) CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR) $(call layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log)
 
 $(LANE)/stamps/route: FORCE | $(LANE)/5_cts.odb
-	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC) $(PRE_GLOBAL_ROUTE_TCL),$(HOLD_ARGS))
+	$(call checksum,flow/lane/route.tcl $(LANE_LATE_TCL) $(LANE)/5_cts.odb $(LANE_SDC) $(PRE_GLOBAL_ROUTE_TCL) $(if $(LANE_SPARE_GRID),flow/common/spare_access.tcl),$(HOLD_ARGS))
 
 $(LANE)/6_route.odb: $(LANE)/stamps/route
 	$(LANE_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log)

@@ -6,10 +6,22 @@ SPARE_CHECK := scripts/check_spares.tcl flow/common/platform.tcl
 SPARE_STAGES := 4_place 5_cts 6_route 6_final
 TOP_SPARE_STAGES := 4_place 5_cts 5_2_route 6_final
 
-.PHONY: lane-spares top-spares spare-check-fails scan-check-fails
+.PHONY: lane-spares top-spares spare-check-fails scan-check-fails spare-access-fails
 
-lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt)
-top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt)
+lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt) $(LANE)/reports/6_final_spare_access.rpt
+top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt) $(TOP)/reports/6_final_spare_access.rpt
+
+# PIN ACCESS
+# After the route every spare pin must keep a free M2 stub over it and a
+# free M3 stub above that, as the route stage reserved them.
+SPARE_ACCESS := scripts/spare_access.py
+SPARE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+$(LANE)/reports/6_final_spare_access.rpt: $(LANE)/6_final.def $(SPARE_ACCESS)
+	$(PIN) python3 $(SPARE_ACCESS) $< --lef $(SPARE_LEF) --report $@
+
+$(TOP)/reports/6_final_spare_access.rpt: $(TOP)/6_final.def $(SPARE_ACCESS)
+	$(PIN) python3 $(SPARE_ACCESS) $< --lef $(SPARE_LEF) --report $@
 
 # $(call spare_check,def,places,report,extra environment)
 define spare_check
@@ -52,3 +64,14 @@ scan-check-fails: $(LANE)/6_final.def
 	elif grep -q '^FAIL  full_scan: .*first extra_c00_flop' $(SPARE_FAULT)/loose_flop.log; then \
 	  grep '^FAIL' $(SPARE_FAULT)/loose_flop.log; echo "the scan check fails on a flip-flop off its chain, as it must"; \
 	else echo "the scan check failed for another reason"; grep '^FAIL' $(SPARE_FAULT)/loose_flop.log; exit 1; fi
+
+# The access screen must fail on a copy of the final lane with M2 wires over
+# one cluster.
+spare-access-fails: $(LANE)/6_final.def scripts/block_spares.py
+	@mkdir -p $(SPARE_FAULT)
+	python3 scripts/block_spares.py $< c05 $(SPARE_FAULT)/blocked.def
+	@if python3 $(SPARE_ACCESS) $(SPARE_FAULT)/blocked.def --lef $(SPARE_LEF) --report $(SPARE_FAULT)/blocked.rpt; then \
+	  echo "the access screen passed a cluster under M2 wires"; exit 1; \
+	elif grep -q '^blocked spare_c05_' $(SPARE_FAULT)/blocked.rpt; then \
+	  echo "the access screen fails on a cluster under M2 wires, as it must"; \
+	else echo "the access screen failed for another reason"; exit 1; fi

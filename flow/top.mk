@@ -120,7 +120,7 @@ $(TOP)/5_cts.odb: $(TOP)/stamps/cts
 
 # ROUTING
 $(TOP)/stamps/route: FORCE | $(TOP)/5_cts.odb
-	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb $(PRE_GLOBAL_ROUTE_TCL),$(HOLD_ARGS))
+	$(call checksum,flow/top/route.tcl $(TOP_CORNER_TCL) $(TOP)/5_cts.odb $(PRE_GLOBAL_ROUTE_TCL) $(if $(TOP_SPARE_GRID),flow/common/spare_access.tcl),$(HOLD_ARGS))
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(TOP_ENV) PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)

@@ -1,12 +1,13 @@
 """Pin access of the spare cells in a routed DEF.
 
-A spare pin counts as reachable when an M2 track crosses its M1 shape at a
-point where no other net's M2 lies within one pitch, and an M3 track within
+A spare pin counts as reachable when an M2 track of the DEF crosses its M1
+shape at a point where no other net's M2 lies within one pitch, and an M3 track within
 one pitch of that point is free of other nets' M3 for two pitches either
 way. The cluster's own tie nets do not block, since a change that uses a
 spare takes their stubs away.
 """
 import argparse
+import bisect
 import re
 import sys
 from collections import defaultdict
@@ -59,6 +60,7 @@ def read_def(path):
     """Spare placements, and the M2 and M3 shapes of every routed net."""
     spares = {}
     shapes = {"M2": defaultdict(list), "M3": defaultdict(list)}
+    tracks = {"M2": set(), "M3": set()}
     units = None
     section = None
     net = None
@@ -70,6 +72,9 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 units = int(words[3])
+            elif words[0] == "TRACKS" and (words[1], words[-2]) in (("Y", "M2"), ("X", "M3")):
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks[words[-2]].update(range(start, start + count * step, step))
             elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -110,7 +115,9 @@ def read_def(path):
                                                max(x, x2) + HALF_WIDTH, max(y, y2) + HALF_WIDTH))
     if units is None:
         fail("no UNITS line")
-    return units, spares, shapes
+    if not tracks["M2"] or not tracks["M3"]:
+        fail("no M2 rows of tracks or no M3 columns")
+    return units, spares, shapes, sorted(tracks["M2"]), sorted(tracks["M3"])
 
 
 def overlaps(box, others):
@@ -126,7 +133,7 @@ def main():
     parser.add_argument("--used", help="spares wired into the logic by a change, one a line")
     args = parser.parse_args()
 
-    units, spares, shapes = read_def(args.def_file)
+    units, spares, shapes, rows, columns = read_def(args.def_file)
     if not spares:
         fail("no spare cell in the DEF")
     used = set()
@@ -168,12 +175,12 @@ def main():
                     py0, py1 = y + height - round(ry1 * units), y + height - round(ry0 * units)
                 else:
                     py0, py1 = y + round(ry0 * units), y + round(ry1 * units)
-                for track in range(9 + ((py0 - 9) // PITCH + 1) * PITCH, py1, PITCH):
+                for track in rows[bisect.bisect_left(rows, py0):bisect.bisect_right(rows, py1)]:
                     m2 = (px0 - PITCH, track - HALF_WIDTH, px1 + PITCH, track + HALF_WIDTH)
                     if overlaps(m2, near("M2", m2, own)):
                         continue
                     centre = (px0 + px1) // 2
-                    for column in range(9 + ((centre - PITCH - 9) // PITCH + 1) * PITCH, centre + PITCH + 1, PITCH):
+                    for column in columns[bisect.bisect_left(columns, centre - PITCH):bisect.bisect_right(columns, centre + PITCH)]:
                         m3 = (column - HALF_WIDTH, track - 2 * PITCH, column + HALF_WIDTH, track + 2 * PITCH)
                         if not overlaps(m3, near("M3", m3, own)):
                             reachable = True

@@ -34,7 +34,16 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# The revision's spare pins keep an M2 and an M3 stub free (SPARE_GRID).
+set spares [info exists ::env(SPARE_GRID)]
+if {$spares} {
+  source flow/common/spare_access.tcl
+  reserve_spare_access
+}
 detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+if {$spares} {
+  release_spare_access
+}
 check_antennas -report_file $build/reports/6_antenna.rpt
 
 save_stage 6_route

@@ -63,7 +63,16 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# The revision's spare pins keep an M2 and an M3 stub free (SPARE_GRID).
+set spares [info exists ::env(SPARE_GRID)]
+if {$spares} {
+  source flow/common/spare_access.tcl
+  reserve_spare_access
+}
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {$spares} {
+  release_spare_access
+}
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this is expected to find nothing.
