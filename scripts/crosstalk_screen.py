@@ -727,11 +727,14 @@ def main():
         high, high_shares = peak(rise + wire / 2, total, couplings, slews_fall, library.slew_fraction)
         value, shares, state = (low, low_shares, "low") if low >= high else (high, high_shares, "high")
         worst = max(shares, default=(0.0, ""))
+        # No driver can take a net below the bump of its wire alone
+        floor = max(peak(wire / 2, total, couplings, slews_rise, library.slew_fraction)[0],
+                    peak(wire / 2, total, couplings, slews_fall, library.slew_fraction)[0])
         rows.append({
             "net": name, "driver": driver, "master": master, "source": source,
             "r_rise": rise, "r_fall": fall, "r_wire": wire, "c_total": total,
             "c_coupling": sum(net.couplings.values()), "aggressors": len(couplings),
-            "peak": value, "state": state, "worst": worst[1],
+            "peak": value, "floor": floor, "state": state, "worst": worst[1],
             "worst_coupling": net.couplings.get(worst[1], 0.0), "worst_share": worst[0],
             "lane_pins": sum(1 for _, _, _, load_master in net.pins if load_master == args.block_master),
             "over_lane": int(name in over),
@@ -754,7 +757,7 @@ def main():
     columns = ["net", "driver", "master", "holding", "r_rise_kohm", "r_fall_kohm", "r_wire_kohm",
                "c_total_ff", "c_coupling_ff", "aggressors", "peak_mv", "peak_share", "held",
                "worst_aggressor", "worst_coupling_ff", "worst_mv", "lane_pins", "over_lane",
-               "release_class", "release_root"]
+               "release_class", "release_root", "floor_mv"]
 
     def write_rows(path, selected):
         with open(path, "w") as handle:
@@ -768,7 +771,8 @@ def main():
                     f"{row['peak'] * supply * 1000:.1f}", f"{row['peak']:.4f}", row["state"],
                     row["worst"], f"{row['worst_coupling']:.3f}",
                     f"{row['worst_share'] * supply * 1000:.1f}",
-                    row["lane_pins"], row["over_lane"], kind, root]) + "\n")
+                    row["lane_pins"], row["over_lane"], kind, root,
+                    f"{row['floor'] * supply * 1000:.1f}"]) + "\n")
 
     flagged = [row for row in rows if row["peak"] > args.threshold]
     write_rows(args.out + "nets.tsv", rows)
@@ -817,6 +821,7 @@ def main():
         f"cures_buffer {counts['buffer']}",
         f"cures_spacing {counts['spacing']}",
         f"cures_area_um2 {counts['area']:.1f}",
+        f"nets_over_threshold_at_floor {sum(1 for row in flagged if row['floor'] > args.threshold)}",
     ]
     for limit in (0.05, 0.10, 0.15, 0.20, 0.25, 0.30):
         summary.append(f"nets_over_{round(limit * 100)}pct {sum(1 for row in rows if row['peak'] > limit)}")
