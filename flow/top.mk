@@ -127,12 +127,15 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 
 # ECO
 # Always run on the routed database, so that the final database has one
-# origin whether or not it changes anything.
+# origin whether or not it changes anything. CROSSTALK_CURES names a list of
+# crosstalk cures for this stage (see flow/crosstalk.mk).
+CROSSTALK_CURES ?=
+
 $(TOP)/stamps/eco: FORCE | $(TOP)/5_2_route.odb
-	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb,$(HOLD_ARGS))
+	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb $(CROSSTALK_CURES),$(HOLD_ARGS))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/eco
-	$(TOP_ENV) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
+	$(TOP_ENV) CROSSTALK_CURES=$(CROSSTALK_CURES) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
 
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 

@@ -86,7 +86,102 @@ proc violations {} {
 lassign [violations] setup hold electrical ports
 puts "eco: $setup setup and $hold hold paths under their margins, $electrical slew or load violations, $ports ports without a buffer on the routed database"
 
-if {$setup + $hold + $electrical + $ports == 0} {
+# CROSSTALK CURES
+# A cure list from the crosstalk screen of an earlier run of the same layout
+# names nets and drivers of this routed database, so it is only valid while
+# nothing upstream changes. An entry whose net or driver is not found here
+# stops the stage rather than leave a net uncured.
+set crosstalk_cures {}
+file delete -force $build/reports/6_eco_cures.tsv
+if {[info exists ::env(CROSSTALK_CURES)] && $::env(CROSSTALK_CURES) ne ""} {
+  source $::env(CROSSTALK_CURES)
+  puts "eco: [llength $crosstalk_cures] crosstalk cures in $::env(CROSSTALK_CURES)"
+}
+
+proc driver_term {net driver} {
+  if {[string first / $driver] < 0} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $driver} {
+        return $bterm
+      }
+    }
+    return ""
+  }
+  set split [string last / $driver]
+  set inst [$::block findInst [string range $driver 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $driver [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+    return ""
+  }
+  return $iterm
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [$::block getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc apply_crosstalk_cures {cures report_file} {
+  set report [open $report_file w]
+  puts $report "net\tdriver\taction\tcell\tbefore_mv\tafter_mv\tresult\tinstance"
+  set stale {}
+  set cured {}
+  set counts [dict create resize 0 buffer 0 spacing 0]
+  set area 0.0
+  foreach cure $cures {
+    lassign $cure net_name driver action cell before after
+    set net [$::block findNet $net_name]
+    set term [expr {$net eq "NULL" ? "" : [driver_term $net $driver]}]
+    if {$term eq ""} {
+      lappend stale "$net_name ($driver)"
+      puts $report [join [list $net_name $driver $action $cell $before $after stale -] \t]
+      continue
+    }
+    set instance -
+    switch $action {
+      resize {
+        set inst [$term getInst]
+        set instance [$inst getName]
+        set old [[$inst getMaster] getName]
+        if {$old ne $cell} {
+          replace_cell $instance $cell
+          set area [expr {$area + [master_area $cell] - [master_area $old]}]
+        }
+        lappend cured $instance
+      }
+      buffer {
+        set instance [get_full_name [insert_buffer -net [get_nets $net_name] -buffer_cell $cell \
+          -buffer_name crosstalk_buffer -net_name crosstalk_net]]
+        set area [expr {$area + [master_area $cell]}]
+        lappend cured $instance
+      }
+      spacing {
+        assign_ndr -ndr crosstalk_spacing -net $net_name
+        dict set ::crosstalk_spaced $net_name $net
+      }
+      default {
+        close $report
+        error "crosstalk cure of $net_name: unknown action $action"
+      }
+    }
+    dict incr counts $action
+    puts $report [join [list $net_name $driver $action $cell $before $after applied $instance] \t]
+  }
+  close $report
+  if {[llength $stale] > 0} {
+    error "[llength $stale] crosstalk cures name a net or driver that this database lacks (first [lindex $stale 0]);\
+      the list was made from another layout and must be made again from this run's final layout"
+  }
+  puts "eco: crosstalk cures: [dict get $counts resize] drivers resized, [dict get $counts buffer] buffers,\
+    [dict get $counts spacing] nets spaced, [format %.2f $area] um2 added"
+  return [lsort -unique $cured]
+}
+
+if {$setup + $hold + $electrical + $ports == 0 && [llength $crosstalk_cures] == 0} {
   file copy -force $build/5_2_route.odb $build/6_final.odb
   file copy -force $build/5_2_route.def $build/6_final.def
 } else {
@@ -121,6 +216,26 @@ if {$setup + $hold + $electrical + $ports == 0} {
     }
   }
 
+  # Cured drivers and buffers are held through the timing repairs below, which
+  # would otherwise size them back or take the buffers out of their paths.
+  set crosstalk_spaced [dict create]
+  set crosstalk_held {}
+  if {[llength $crosstalk_cures] > 0} {
+    # Double spacing on every routing layer, default width
+    create_ndr -name crosstalk_spacing -spacing *2
+    set crosstalk_held [apply_crosstalk_cures $crosstalk_cures $build/reports/6_eco_cures.tsv]
+    scan_enable_free {
+      set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    }
+    puts "eco: $electrical slew or load violations after the crosstalk cures"
+    if {$electrical > 0} {
+      scan_enable_free {
+        repair_design
+      }
+    }
+    set_dont_touch [get_cells $crosstalk_held]
+  }
+
   # The electrical repair adds and resizes buffers on timed paths (it took
   # 45 ps from cret0_data[119] in top-r2), so setup and hold are counted
   # again after it.
@@ -132,6 +247,9 @@ if {$setup + $hold + $electrical + $ports == 0} {
   }
   if {$hold > 0} {
     repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_ARGS)
+  }
+  if {[llength $crosstalk_held] > 0} {
+    unset_dont_touch [get_cells $crosstalk_held]
   }
   detailed_placement
 
@@ -147,6 +265,7 @@ if {$setup + $hold + $electrical + $ports == 0} {
       dict set touched $name $net
     }
   }
+  set touched [dict merge $touched $crosstalk_spaced]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
