@@ -38,6 +38,24 @@ top-crosstalk:
 	  $(if $(wildcard $(XT_AUDIT)),--group-audit $(XT_AUDIT),$(if $(wildcard $(XT_KEYS)),--group-keys $(XT_KEYS))) \
 	  --out $(XT_OUT)/
 
+# CURE LIST
+# The revision's ECO stage applies the list named by CROSSTALK_CURES. make
+# lp-top-crosstalk-cures screens a final layout of the revision and writes
+# the list from it. A layout that already carries the list (its ECO stage's
+# table of cures says so) adds the nets that it still has over the threshold
+# to it. Any other layout starts a new list.
+XT_CURES ?= flow/top/crosstalk_cures.tcl
+XT_APPLIED = $(dir $(XT_LAYOUT))reports/6_eco_cures.tsv
+XT_RUN ?= $(TOP_RUN)
+XT_CURES_TARGET ?= lp-top-crosstalk-cures
+
+.PHONY: top-crosstalk-cures
+
+top-crosstalk-cures: top-crosstalk
+	python3 scripts/crosstalk_cures.py --screen $(XT_OUT)/cures.tcl --layout $(XT_LAYOUT) --run $(XT_RUN) \
+	  --target "make $(XT_CURES_TARGET) XT_LAYOUT=$(XT_LAYOUT)" \
+	  $(if $(wildcard $(XT_APPLIED)),--applied $(XT_APPLIED) --previous $(XT_CURES)) --out $(XT_CURES)
+
 # BAD INPUTS
 # The screen must stop on each damaged copy of its inputs with the reason.
 XT_BAD := $(XT_OUT)/bad_inputs
