@@ -1448,5 +1448,14 @@ supply drop and what the screen does not see.
 The figure is an estimate. It leaves out timing windows, propagation of a
 glitch through gates, delay change from coupling, and coupling to the
 lanes' own wires, which are abstracts at the top. A flagged net is sized
-up, buffered or spaced, and the layout is screened again. The figures of
-the release and the revision are those of run xt-s1.
+up, buffered at its driver or given double spacing, and the layout is
+screened again. The revision's ECO stage applies such a list when
+``CROSSTALK_CURES`` names it, and ``make lp-top-crosstalk-cures`` writes the
+list from a screened final layout. The figures of the release and the
+revision are those of run xt-s1.
+
+Cures chosen net by net do not reduce the count, because the cured nets are
+each other's aggressors and a larger driver is a faster aggressor. On the
+revision's spare-cell layout (run xt-s2) two rounds left 2,284 nets over
+the threshold against 2,322, for 248 um2 of cells, so the list is not
+applied to the layout of record.
