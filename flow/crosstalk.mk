@@ -56,6 +56,33 @@ top-crosstalk-cures: top-crosstalk
 	  --target "make $(XT_CURES_TARGET) XT_LAYOUT=$(XT_LAYOUT)" \
 	  $(if $(wildcard $(XT_APPLIED)),--applied $(XT_APPLIED) --previous $(XT_CURES)) --out $(XT_CURES)
 
+# STALE CURES
+# The ECO stage must stop on a list with an entry whose net the routed top
+# lacks, and on one whose driver is not in it. Each case runs on
+# a copy of the routed database.
+XT_STALE := $(XT_OUT)/stale_cures
+XT_STALE_MESSAGE := name a net or driver that this database lacks
+
+# $(call expect_stale,case,sed expression)
+define expect_stale
+	@mkdir -p $(XT_STALE)/$(1)/logs $(XT_STALE)/$(1)/reports
+	cp $(TOP)/5_2_route.odb $(TOP)/5_2_route.def $(XT_STALE)/$(1)/
+	sed -e '$(2)' $(XT_CURES) > $(XT_STALE)/$(1)/cures.tcl
+	@if cmp -s $(XT_CURES) $(XT_STALE)/$(1)/cures.tcl; then echo "stale cures: the $(1) list was not made"; exit 1; fi
+	if $(TOP_ENV) BUILD_DIR=$(XT_STALE)/$(1) CROSSTALK_CURES=$(XT_STALE)/$(1)/cures.tcl $(PIN) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) \
+	  flow/top/eco.tcl > $(XT_STALE)/$(1)/eco.log 2>&1; then echo "stale cures: the ECO stage took the $(1) list"; exit 1; fi
+	grep -q "$(XT_STALE_MESSAGE)" $(XT_STALE)/$(1)/eco.log || { tail -20 $(XT_STALE)/$(1)/eco.log; echo "stale cures: no '$(XT_STALE_MESSAGE)'"; exit 1; }
+	@grep "$(XT_STALE_MESSAGE)" $(XT_STALE)/$(1)/eco.log | sed 's/^/stale cures: $(1): /'
+endef
+
+.PHONY: top-crosstalk-stale-cures
+
+top-crosstalk-stale-cures:
+	@$(call need_files,$(TOP)/5_2_route.odb $(TOP)/5_2_route.def $(XT_CURES))
+	$(call expect_stale,missing_net,0$(comma)/^  {{[^}]*}/s//  {{missing_net}/)
+	$(call expect_stale,missing_driver,0$(comma)/^  {{\([^}]*\)} {[^}]*}/s//  {{\1} {missing_cell\/Y}/)
+	@echo "stale cures: the ECO stage stopped on both"
+
 # BAD INPUTS
 # The screen must stop on each damaged copy of its inputs with the reason.
 XT_BAD := $(XT_OUT)/bad_inputs
