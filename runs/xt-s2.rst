@@ -259,14 +259,29 @@ was made from round 1's screen and the ECO table of round 1,
 and all 3,367 entries, including the cures of round 1's buffers by their
 made names, were found in a fresh copy of the routed database.
 
+``make lp-top-crosstalk-cures`` on round 1's layout wrote the same 3,367
+entries as round 2's list. It refuses a layout whose ECO table does not
+match the previous list. ``make lp-top-crosstalk-stale-cures`` runs the ECO
+stage on copies of the routed top with the list's first net, and then its
+driver, renamed to one that does not exist, and the stage stopped on both
+(54 s):
+
+::
+
+    stale cures: missing_net: ... 1 crosstalk cures name a net or driver that this database lacks (first missing_net (_25049_/Y)); ...
+    stale cures: missing_driver: ... 1 crosstalk cures name a net or driver that this database lacks (first net988 (missing_cell/Y)); ...
+
+The spare check passed on the final DEFs of both rounds (642 spares in the
+places file, none moved, resized or used).
+
 Not checked
 -----------
 
 - Sign-off of either cured layout. The slew violation of round 1 and the
   hold paths under the stage's margin were seen only in the layout tool.
-- The spare check and the frozen checks of the metal-only ECO levels on a
-  cured layout. A cured layout moves cells beside the spares and reroutes
-  thousands of nets, so ECO 1 and ECO 2 would have to be redone on it.
+- The metal-only ECO levels on a cured layout. A cured layout moves cells
+  beside the spares and reroutes thousands of nets, so ECO 1 and ECO 2
+  would have to be redone on it.
 - The stage DEF checksums of runs/lp-defs.sha256, which a cured layout no
   longer meets.
 - Power from sign-off's activity. The power above is a vectorless estimate
