@@ -56,10 +56,10 @@ their routed databases:
 The cure list of record is ``flow/top/crosstalk_cures.tcl``, written by
 ``make lp-top-crosstalk-cures XT_LAYOUT=build/ordesa_tfu_lp/6_final.def
 XT_RUN=lp-s1``, and holds round 1 below. Its first lines name the target,
-the run and the checksum of the screened layout. When the screened layout's ECO stage applied the
-same list, the target adds the nets that are still flagged as a new round
-instead of starting over. A driver that is resized again keeps its first
-entry with the new cell.
+the run and the checksum of the screened layout. When the screened
+layout's ECO stage applied the same list, the target adds the nets that
+are still flagged as a new round instead of starting over. A driver that
+is resized again keeps its first entry with the new cell.
 
 Screen results
 --------------
