@@ -38,6 +38,51 @@ top-crosstalk:
 	  $(if $(wildcard $(XT_AUDIT)),--group-audit $(XT_AUDIT),$(if $(wildcard $(XT_KEYS)),--group-keys $(XT_KEYS))) \
 	  --out $(XT_OUT)/
 
+# CURE LIST
+# The revision's ECO stage applies the list named by CROSSTALK_CURES. make
+# lp-top-crosstalk-cures screens a final layout of the revision and writes
+# the list from it. A layout that already carries the list (its ECO stage's
+# table of cures says so) adds the nets that it still has over the threshold
+# to it. Any other layout starts a new list.
+XT_CURES ?= flow/top/crosstalk_cures.tcl
+XT_APPLIED = $(dir $(XT_LAYOUT))reports/6_eco_cures.tsv
+XT_RUN ?= $(TOP_RUN)
+XT_CURES_TARGET ?= lp-top-crosstalk-cures
+
+.PHONY: top-crosstalk-cures
+
+top-crosstalk-cures: top-crosstalk
+	python3 scripts/crosstalk_cures.py --screen $(XT_OUT)/cures.tcl --layout $(XT_LAYOUT) --run $(XT_RUN) \
+	  --target "make $(XT_CURES_TARGET) XT_LAYOUT=$(XT_LAYOUT)" \
+	  $(if $(wildcard $(XT_APPLIED)),--applied $(XT_APPLIED) --previous $(XT_CURES)) --out $(XT_CURES)
+
+# STALE CURES
+# The ECO stage must stop on a list with an entry whose net the routed top
+# lacks, and on one whose driver is not in it. Each case runs on
+# a copy of the routed database.
+XT_STALE := $(XT_OUT)/stale_cures
+XT_STALE_MESSAGE := name a net or driver that this database lacks
+
+# $(call expect_stale,case,sed expression)
+define expect_stale
+	@mkdir -p $(XT_STALE)/$(1)/logs $(XT_STALE)/$(1)/reports
+	cp $(TOP)/5_2_route.odb $(TOP)/5_2_route.def $(XT_STALE)/$(1)/
+	sed -e '$(2)' $(XT_CURES) > $(XT_STALE)/$(1)/cures.tcl
+	@if cmp -s $(XT_CURES) $(XT_STALE)/$(1)/cures.tcl; then echo "stale cures: the $(1) list was not made"; exit 1; fi
+	if $(TOP_ENV) BUILD_DIR=$(XT_STALE)/$(1) CROSSTALK_CURES=$(XT_STALE)/$(1)/cures.tcl $(PIN) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) \
+	  flow/top/eco.tcl > $(XT_STALE)/$(1)/eco.log 2>&1; then echo "stale cures: the ECO stage took the $(1) list"; exit 1; fi
+	grep -q "$(XT_STALE_MESSAGE)" $(XT_STALE)/$(1)/eco.log || { tail -20 $(XT_STALE)/$(1)/eco.log; echo "stale cures: no '$(XT_STALE_MESSAGE)'"; exit 1; }
+	@grep "$(XT_STALE_MESSAGE)" $(XT_STALE)/$(1)/eco.log | sed 's/^/stale cures: $(1): /'
+endef
+
+.PHONY: top-crosstalk-stale-cures
+
+top-crosstalk-stale-cures:
+	@$(call need_files,$(TOP)/5_2_route.odb $(TOP)/5_2_route.def $(XT_CURES))
+	$(call expect_stale,missing_net,0$(comma)/^  {{[^}]*}/s//  {{missing_net}/)
+	$(call expect_stale,missing_driver,0$(comma)/^  {{\([^}]*\)} {[^}]*}/s//  {{\1} {missing_cell\/Y}/)
+	@echo "stale cures: the ECO stage stopped on both"
+
 # BAD INPUTS
 # The screen must stop on each damaged copy of its inputs with the reason.
 XT_BAD := $(XT_OUT)/bad_inputs
