@@ -1,0 +1,45 @@
+# METAL-ONLY ECOS OF THE LOW-POWER REVISION
+# ECO 1 and ECO 2 again, on the revision's layouts with spare cells. The
+# patched copies of the release's ECOs serve the revision too, because the
+# revision is the same RTL built with TFU_LOW_POWER. A define is an argument
+# of each build and never part of the copy, so a copy of its own would be
+# the same files.
+LP_ECO1 := $(BUILD)/tfu_lane_lp_eco1
+LP_ECO2 := $(BUILD)/ordesa_tfu_lp_eco2
+LP_ECO_DEFINES := TFU_LOW_POWER
+
+.PHONY: lp-eco1-source lp-eco2-source lp-eco1-synth lp-eco2-synth
+
+lp-eco1-source: eco1-source
+lp-eco2-source: eco2-source
+
+# SYNTHESIS
+# The lane as ECO 1's synthesis with the revision's define. The top takes
+# the revision's ECO 1 lanes as black boxes timed by their slow view.
+LP_ECO1_SYNTH_ENV = $(LANE_SYNTH_ENV) SYNTH_DIR=$(LP_ECO1)/synth SYNTH_RTL="$(ECO1_RTL)" \
+  SYNTH_DEFINES="$(LP_ECO_DEFINES)"
+
+lp-eco1-synth: $(LP_ECO1)/synth/synth.v
+
+$(LP_ECO1)/stamps/synth: FORCE | $(BUILD)/eco1/src/.patched
+	$(call checksum,$(ECO1_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(COMMON_TCL),$(LP_ECO1_SYNTH_ENV))
+
+$(LP_ECO1)/synth/synth.v: $(LP_ECO1)/stamps/synth
+	@mkdir -p $(LP_ECO1)/logs $(@D)
+	$(LP_ECO1_SYNTH_ENV) $(call synthesize,$(LP_ECO1)/logs/1_synth.log)
+	@cat $(@D)/vt.rpt
+
+LP_ECO1_VIEWS ?= $(LP_ECO1)/views
+LP_ECO2_SYNTH_ENV = $(TOP_SYNTH_ENV) SYNTH_DIR=$(LP_ECO2)/synth SYNTH_RTL="$(ECO2_RTL)" \
+  SYNTH_BLOCK_LIBS=$(LP_ECO1_VIEWS)/tfu_lane_slow.lib SYNTH_DEFINES="$(LP_ECO_DEFINES)"
+$(LP_ECO2)/%: PIN := taskset -c $(TOP_CPUS)
+
+lp-eco2-synth: $(LP_ECO2)/synth/synth.v
+
+$(LP_ECO2)/stamps/synth: FORCE | $(BUILD)/eco2/src/.patched $(LP_ECO1_VIEWS)/tfu_lane_slow.lib
+	$(call checksum,$(ECO2_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TCL) $(LP_ECO1_VIEWS)/tfu_lane_slow.lib,$(LP_ECO2_SYNTH_ENV))
+
+$(LP_ECO2)/synth/synth.v: $(LP_ECO2)/stamps/synth
+	@mkdir -p $(LP_ECO2)/logs $(@D)
+	$(LP_ECO2_SYNTH_ENV) $(call synthesize,$(LP_ECO2)/logs/1_synth.log)
+	@cat $(@D)/vt.rpt
