@@ -364,3 +364,114 @@ power-duties: $(DUTY_BUILD)/obj/Vtfu_tb
 	@grep -q '^BENCH PASS' $(DUTY_BUILD)/workload.log
 	python3 tests/power/duties.py $(DUTY_BUILD)/workload.log -o $(DUTY_BUILD)/duties.txt
 	@cat $(DUTY_BUILD)/duties.txt
+
+# METAL-ONLY ECOS OF THE LOW-POWER REVISION
+# The release's ECO benches and the revision's directed cases run with the
+# revision's define on the patched copies, each copy with its own bench
+# files and the directed cases of tests/cases. ECO 2's copy runs the same
+# twelve runs as ECO 1's, with the credit monitor in every run.
+LP_ECO_SIM_BUILD ?= $(BUILD)/tb_lp_eco
+LP_ECO1_SOURCE ?= $(BUILD)/eco1/src
+LP_ECO2_SOURCE ?= $(BUILD)/eco2/src
+LP_ECO1_BENCH = $(SIM_BENCH)
+LP_ECO2_BENCH = $(filter-out tb/tfu_tb.sv,$(SIM_BENCH)) tb/tfu_credit_monitor.sv tb/tfu_tb.sv
+
+# $(call lp_eco_copy,source,files)
+lp_eco_copy = $(foreach file,$(2),$(if $(filter tests/%,$(file)),$(file),$(1)/$(file)))
+
+# $(call bench_verdict,folder,runs)
+define bench_verdict
+	@failed=0; for run in $(2); do \
+	  grep -q '^BENCH PASS' $(1)/$$run.log || { echo "$$run: no BENCH PASS in $(1)/$$run.log"; failed=$$((failed + 1)); }; \
+	done; test $$failed -eq 0
+endef
+
+# $(call lp_eco_sim,name,source)
+define lp_eco_sim
+	@$(MAKE) --no-print-directory -C $(2) -f tools/sim.mk SIM_BUILD=$(abspath $(LP_ECO_SIM_BUILD)/$(1)) \
+	  SIM_DEFINES="$(LP_ECO_DEFINES)" SIM_RUNS="$(ECO1_SIM_RUNS)" SIM_THREADS=$(SIM_THREADS) sim
+	$(call bench_verdict,$(LP_ECO_SIM_BUILD)/$(1),$(ECO1_SIM_RUNS))
+endef
+
+# $(call lp_eco_cases,name,source)
+define lp_eco_cases
+	@$(MAKE) --no-print-directory core-reset-case SIM_BUILD=$(LP_ECO_SIM_BUILD)/$(1) SIM_DEFINES="$(LP_ECO_DEFINES)" \
+	  CORE_RESET_RTL="$(addprefix $(2)/,$(SIM_RTL))" CORE_RESET_BENCH="$(call lp_eco_copy,$(2),$(CORE_RESET_BENCH))"
+	@$(MAKE) --no-print-directory error-records-case SIM_BUILD=$(LP_ECO_SIM_BUILD)/$(1) SIM_DEFINES="$(LP_ECO_DEFINES)" \
+	  ERROR_RECORDS_RTL="$(addprefix $(2)/,$(SIM_RTL))" ERROR_RECORDS_BENCH="$(call lp_eco_copy,$(2),$(ERROR_RECORDS_BENCH))"
+endef
+
+.PHONY: lp-eco1-sim lp-eco2-sim lp-eco1-cases lp-eco2-cases lp-eco1-gates lp-eco2-gates
+
+lp-eco1-sim: eco1-source
+	$(call lp_eco_sim,eco1,$(LP_ECO1_SOURCE))
+
+lp-eco2-sim: eco2-source
+	$(call lp_eco_sim,eco2,$(LP_ECO2_SOURCE))
+
+lp-eco1-cases: eco1-source
+	$(call lp_eco_cases,eco1,$(LP_ECO1_SOURCE))
+
+lp-eco2-cases: eco2-source
+	$(call lp_eco_cases,eco2,$(LP_ECO2_SOURCE))
+
+# NETLISTS OF THE ECO REVISIONS
+# ECO 1's lane netlist runs under the copy's top RTL, ECO 2's top netlist
+# with ECO 1's lane netlist, both from a random start as the sign-off runs
+# netlists. The rounding cases run on both levels, the credits case with
+# its monitor on the top, and the core reset case on both.
+LP_ECO_GATES ?= $(LP_ECO_SIM_BUILD)/gates
+LP_ECO1_GATE_RUNS ?= corner_rounding
+LP_ECO2_GATE_RUNS ?= throughput_10 throughput_40 corner_rounding
+LP_ECO_GATE_VERILATOR = $(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -j $(SIM_THREADS) $(CORE_RESET_GATE_OPT) $(addprefix +define+,$(LP_ECO_DEFINES))
+LP_ECO_GATE_ARGS = +verilator+rand+reset+2 +verilator+seed+1 $(CORE_RESET_ARGS) $(SIM_PERIOD)
+
+LP_ECO1_GATE_DESIGN = $(LP_ECO1_NETLIST) $(addprefix $(LP_ECO1_SOURCE)/,$(filter-out rtl/lane/%,$(SIM_RTL)))
+LP_ECO2_GATE_DESIGN = $(LP_ECO2_NETLIST) $(LP_ECO1_NETLIST) $(addprefix $(LP_ECO2_SOURCE)/,$(SCAN_MACROS) rtl/tfu_pkg.sv)
+
+# Fill, decap and tap cells have no pins and no model
+$(LP_ECO_GATES)/eco1/pinless_cells.sv: $(LP_ECO1_NETLIST)
+$(LP_ECO_GATES)/eco2/pinless_cells.sv: $(LP_ECO2_NETLIST) $(LP_ECO1_NETLIST)
+$(LP_ECO_GATES)/%/pinless_cells.sv:
+	@mkdir -p $(@D)
+	awk '$$3 == "();" { print $$1 }' $^ | sort -u | awk '{ printf "module %s;\nendmodule\n\n", $$1 }' > $@
+
+# $(call lp_eco_verilate,bench top,files)
+define lp_eco_verilate
+	@mkdir -p $(@D)
+	$(LP_ECO_GATE_VERILATOR) --top-module $(1) --Mdir $(@D) $(2) > $(@D)/../verilate_$(1).log 2>&1 \
+	  || { tail -40 $(@D)/../verilate_$(1).log; exit 1; }
+endef
+
+LP_ECO1_GATE_FILES = $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco1/pinless_cells.sv $(SIM_CELLS) $(LP_ECO1_GATE_DESIGN)
+LP_ECO2_GATE_FILES = $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco2/pinless_cells.sv $(SIM_CELLS) $(LP_ECO2_GATE_DESIGN)
+
+$(LP_ECO_GATES)/eco1/tb/Vtfu_tb: $(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(LP_ECO1_BENCH))
+	$(call lp_eco_verilate,tfu_tb,$^)
+
+$(LP_ECO_GATES)/eco1/core_reset/Vcore_reset_case: $(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(CORE_RESET_BENCH))
+	$(call lp_eco_verilate,core_reset_case,$^)
+
+$(LP_ECO_GATES)/eco2/tb/Vtfu_tb: $(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(LP_ECO2_BENCH))
+	$(call lp_eco_verilate,tfu_tb,$^)
+
+$(LP_ECO_GATES)/eco2/core_reset/Vcore_reset_case: $(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(CORE_RESET_BENCH))
+	$(call lp_eco_verilate,core_reset_case,$^)
+
+# $(call lp_eco_gate_runs,folder,runs)
+define lp_eco_gate_runs
+	@$(foreach run,$(2),$(1)/tb/Vtfu_tb $(sim_args_$(run)) $(LP_ECO_GATE_ARGS) > $(1)/$(run).log 2>&1; \
+	  grep -E '^BENCH' $(1)/$(run).log | tail -1 | sed 's/^/gates $(run): /';) true
+	$(call core_reset_run,$(1)/core_reset.log,$(1)/core_reset/Vcore_reset_case $(LP_ECO_GATE_ARGS))
+	$(call bench_verdict,$(1),$(2))
+endef
+
+# The copies are made first, since the benches' files are in them.
+lp-eco1-gates: eco1-source
+	@$(MAKE) --no-print-directory $(LP_ECO_GATES)/eco1/tb/Vtfu_tb $(LP_ECO_GATES)/eco1/core_reset/Vcore_reset_case
+	$(call lp_eco_gate_runs,$(LP_ECO_GATES)/eco1,$(LP_ECO1_GATE_RUNS))
+
+lp-eco2-gates: eco2-source
+	@$(MAKE) --no-print-directory $(LP_ECO_GATES)/eco2/tb/Vtfu_tb $(LP_ECO_GATES)/eco2/core_reset/Vcore_reset_case
+	$(call lp_eco_gate_runs,$(LP_ECO_GATES)/eco2,$(LP_ECO2_GATE_RUNS))
