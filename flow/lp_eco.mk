@@ -43,3 +43,19 @@ $(LP_ECO2)/synth/synth.v: $(LP_ECO2)/stamps/synth
 	@mkdir -p $(LP_ECO2)/logs $(@D)
 	$(LP_ECO2_SYNTH_ENV) $(call synthesize,$(LP_ECO2)/logs/1_synth.log)
 	@cat $(@D)/vt.rpt
+
+# BENCHES
+# ECO 1's rounding cases, ECO 2's credits case and monitor and the
+# revision's directed cases on the patched RTL, and on the final netlists
+# once the layouts have written them. LP_ECO1_NETLIST and LP_ECO2_NETLIST
+# can name other netlists.
+LP_ECO1_NETLIST ?= $(LP_ECO1)/views/tfu_lane.v
+LP_ECO2_NETLIST ?= $(LP_ECO2)/views/ordesa_tfu.v
+
+.PHONY: lp-eco1-bench lp-eco2-bench lp-eco1-bench-gates lp-eco2-bench-gates
+
+lp-eco1-bench: lp-eco1-sim lp-eco1-cases
+lp-eco2-bench: lp-eco2-sim lp-eco2-cases
+lp-eco1-bench-gates: lp-eco1-gates
+lp-eco2-bench-gates: lp-eco2-gates
+
