@@ -101,7 +101,11 @@ def changed_area(base, changed):
     def note(box):
         own.setdefault(current["name"], []).append(box)
 
-    diff.on_begin_cell = lambda cell_a, cell_b: current.update(name=(cell_a or cell_b).name)
+    # The tops are compared whatever their names
+    def begin_cell(cell_a, cell_b):
+        current["name"] = "" if cell_a.cell_index() == base_top.cell_index() else cell_a.name
+
+    diff.on_begin_cell = begin_cell
     for kind in ("box", "polygon", "path", "edge", "text"):
         setattr(diff, f"on_{kind}_in_a_only", lambda item, *rest: note(item.bbox()))
         setattr(diff, f"on_{kind}_in_b_only", lambda item, *rest: note(item.bbox()))
@@ -110,28 +114,30 @@ def changed_area(base, changed):
 
     # A layer found in one file only takes the whole die
     whole = base_top.bbox() + changed_top.bbox()
-    diff.on_layer_in_a_only = lambda *rest: own.setdefault(base_top.name, []).append(whole)
-    diff.on_layer_in_b_only = lambda *rest: own.setdefault(base_top.name, []).append(whole)
+    diff.on_layer_in_a_only = lambda *rest: own.setdefault("", []).append(whole)
+    diff.on_layer_in_b_only = lambda *rest: own.setdefault("", []).append(whole)
     diff.compare(base_top, changed_top, db.LayoutDiff.Verbose | db.LayoutDiff.NoLayerNames)
 
     # Each cell's differences go up to the top through every placement of
     # the cell, children first.
     area = db.Region()
     for layout, top in ((base_layout, base_top), (changed_layout, changed_top)):
-        regions = {name: db.Region([box.enlarged(1, 1) for box in boxes]) for name, boxes in own.items()}
+        def name(index):
+            return "" if index == top.cell_index() else layout.cell(index).name
+
+        regions = {cell: db.Region([box.enlarged(1, 1) for box in boxes]) for cell, boxes in own.items()}
         for index in layout.each_cell_bottom_up():
-            cell = layout.cell(index)
-            region = regions.get(cell.name)
+            region = regions.get(name(index))
             if region is None or region.is_empty() or index == top.cell_index():
                 continue
             region.merge()
-            for parent in cell.each_parent_inst():
-                target = regions.setdefault(layout.cell(parent.parent_cell_index()).name, db.Region())
+            for parent in layout.cell(index).each_parent_inst():
+                target = regions.setdefault(name(parent.parent_cell_index()), db.Region())
                 for trans in parent.child_inst().cell_inst.each_cplx_trans():
                     target.insert(region.transformed(trans))
-        area += regions.get(top.name, db.Region())
+        area += regions.get("", db.Region())
     area.merge()
-    return area, sorted(name for name in own if name not in (base_top.name, changed_top.name))
+    return area, sorted(cell for cell in own if cell)
 
 
 def xor_layer(base, changed, key, area):
