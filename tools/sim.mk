@@ -430,34 +430,44 @@ LP_ECO_GATE_ARGS = +verilator+rand+reset+2 +verilator+seed+1 $(CORE_RESET_ARGS) 
 LP_ECO1_GATE_DESIGN = $(LP_ECO1_NETLIST) $(addprefix $(LP_ECO1_SOURCE)/,$(filter-out rtl/lane/%,$(SIM_RTL)))
 LP_ECO2_GATE_DESIGN = $(LP_ECO2_NETLIST) $(LP_ECO1_NETLIST) $(addprefix $(LP_ECO2_SOURCE)/,$(SCAN_MACROS) rtl/tfu_pkg.sv)
 
+LP_ECO1_GATE_FILES = $(SIM_CELLS) $(LP_ECO1_GATE_DESIGN)
+LP_ECO2_GATE_FILES = $(SIM_CELLS) $(LP_ECO2_GATE_DESIGN)
+
+# The builds follow their files by checksum, since a netlist named by
+# another path can be older than the last build, and a new copy of the
+# sources is newer than the build with the same files.
+$(LP_ECO_GATES)/eco1/stamp: FORCE
+	$(call checksum,$(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(LP_ECO1_BENCH) $(CORE_RESET_BENCH)))
+
+$(LP_ECO_GATES)/eco2/stamp: FORCE
+	$(call checksum,$(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(LP_ECO2_BENCH) $(CORE_RESET_BENCH)))
+
 # Fill, decap and tap cells have no pins and no model
-$(LP_ECO_GATES)/eco1/pinless_cells.sv: $(LP_ECO1_NETLIST)
-$(LP_ECO_GATES)/eco2/pinless_cells.sv: $(LP_ECO2_NETLIST) $(LP_ECO1_NETLIST)
-$(LP_ECO_GATES)/%/pinless_cells.sv:
-	@mkdir -p $(@D)
-	awk '$$3 == "();" { print $$1 }' $^ | sort -u | awk '{ printf "module %s;\nendmodule\n\n", $$1 }' > $@
+$(LP_ECO_GATES)/eco1/pinless_cells.sv: $(LP_ECO_GATES)/eco1/stamp
+	awk '$$3 == "();" { print $$1 }' $(LP_ECO1_NETLIST) | sort -u | awk '{ printf "module %s;\nendmodule\n\n", $$1 }' > $@
+
+$(LP_ECO_GATES)/eco2/pinless_cells.sv: $(LP_ECO_GATES)/eco2/stamp
+	awk '$$3 == "();" { print $$1 }' $(LP_ECO2_NETLIST) $(LP_ECO1_NETLIST) | sort -u \
+	  | awk '{ printf "module %s;\nendmodule\n\n", $$1 }' > $@
 
 # $(call lp_eco_verilate,bench top,files)
 define lp_eco_verilate
 	@mkdir -p $(@D)
-	$(LP_ECO_GATE_VERILATOR) --top-module $(1) --Mdir $(@D) $(2) > $(@D)/../verilate_$(1).log 2>&1 \
-	  || { tail -40 $(@D)/../verilate_$(1).log; exit 1; }
+	$(LP_ECO_GATE_VERILATOR) --top-module $(1) --Mdir $(@D) $(SCAN_BUILD)/cells.v $(@D)/../pinless_cells.sv $(2) \
+	  > $(@D)/../verilate_$(1).log 2>&1 || { tail -40 $(@D)/../verilate_$(1).log; exit 1; }
 endef
 
-LP_ECO1_GATE_FILES = $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco1/pinless_cells.sv $(SIM_CELLS) $(LP_ECO1_GATE_DESIGN)
-LP_ECO2_GATE_FILES = $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco2/pinless_cells.sv $(SIM_CELLS) $(LP_ECO2_GATE_DESIGN)
+$(LP_ECO_GATES)/eco1/tb/Vtfu_tb: $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco1/pinless_cells.sv
+	$(call lp_eco_verilate,tfu_tb,$(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(LP_ECO1_BENCH)))
 
-$(LP_ECO_GATES)/eco1/tb/Vtfu_tb: $(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(LP_ECO1_BENCH))
-	$(call lp_eco_verilate,tfu_tb,$^)
+$(LP_ECO_GATES)/eco1/core_reset/Vcore_reset_case: $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco1/pinless_cells.sv
+	$(call lp_eco_verilate,core_reset_case,$(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(CORE_RESET_BENCH)))
 
-$(LP_ECO_GATES)/eco1/core_reset/Vcore_reset_case: $(LP_ECO1_GATE_FILES) $(call lp_eco_copy,$(LP_ECO1_SOURCE),$(CORE_RESET_BENCH))
-	$(call lp_eco_verilate,core_reset_case,$^)
+$(LP_ECO_GATES)/eco2/tb/Vtfu_tb: $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco2/pinless_cells.sv
+	$(call lp_eco_verilate,tfu_tb,$(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(LP_ECO2_BENCH)))
 
-$(LP_ECO_GATES)/eco2/tb/Vtfu_tb: $(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(LP_ECO2_BENCH))
-	$(call lp_eco_verilate,tfu_tb,$^)
-
-$(LP_ECO_GATES)/eco2/core_reset/Vcore_reset_case: $(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(CORE_RESET_BENCH))
-	$(call lp_eco_verilate,core_reset_case,$^)
+$(LP_ECO_GATES)/eco2/core_reset/Vcore_reset_case: $(SCAN_BUILD)/cells.v $(LP_ECO_GATES)/eco2/pinless_cells.sv
+	$(call lp_eco_verilate,core_reset_case,$(LP_ECO2_GATE_FILES) $(call lp_eco_copy,$(LP_ECO2_SOURCE),$(CORE_RESET_BENCH)))
 
 # $(call lp_eco_gate_runs,folder,runs)
 define lp_eco_gate_runs
