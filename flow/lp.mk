@@ -8,8 +8,8 @@ LP_LANE := $(BUILD)/tfu_lane_lp
 LP_TOP := $(BUILD)/ordesa_tfu_lp
 
 # Layout runs of the revision's databases, named in the hand-off manifests.
-LP_LANE_RUN ?= lp-r5
-LP_TOP_RUN ?= lp-r5
+LP_LANE_RUN ?= lp-s2
+LP_TOP_RUN ?= lp-s2
 
 # SETTINGS
 # Hold is repaired on the routed stages' wires only and at ends that miss
@@ -42,11 +42,13 @@ lp-signoff-build:
 	$(MAKE) --no-print-directory lp-stage-table-base
 
 # SIGN-OFF OF THE REVISION
-# The revision's stage DEFs against those of its layout run lp-r5, the
-# release's checks, the directed core reset case on the revision's RTL and
-# final netlists, the error records case on its RTL, and the power tables
-# by class of both levels.
-SIGNOFF_LP_STEPS := lp-defs lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
+# The revision's stage DEFs against those of its layout run lp-s2, the
+# spare cells after every stage with their pin access, the spare and scan
+# checks' own failing cases, the release's checks, the directed core reset
+# case on the revision's RTL and final netlists, the error records case on
+# its RTL, and the power tables by class of both levels.
+SIGNOFF_LP_STEPS := lp-defs lp-lane-spares lp-top-spares lp-spare-check-fails lp-scan-check-fails lp-spare-access-fails \
+  lp-signoff-lane-lp lp-signoff-top-lp lp-flat-timing lp-vt-share \
   lp-channels lp-floorplan-final lp-scan-shift-lane lp-scan-shift-top lp-reset-xstate \
   lp-core-reset-case lp-core-reset-case-gates lp-error-records-case lp-power-lane lp-power-top
 

@@ -8,8 +8,10 @@ TOP_SPARE_STAGES := 4_place 5_cts 5_2_route 6_final
 
 .PHONY: lane-spares top-spares spare-check-fails scan-check-fails spare-access-fails
 
-lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt) $(LANE)/reports/6_final_spare_access.rpt
-top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt) $(TOP)/reports/6_final_spare_access.rpt
+lane-spares: $(foreach stage,$(SPARE_STAGES),$(LANE)/reports/$(stage)_spares.rpt) $(LANE)/reports/6_final_spare_access.rpt \
+  $(LANE)/reports/spare_table.txt $(LANE)/reports/spares.png
+top-spares: $(foreach stage,$(TOP_SPARE_STAGES),$(TOP)/reports/$(stage)_spares.rpt) $(TOP)/reports/6_final_spare_access.rpt \
+  $(TOP)/reports/spare_table.txt $(TOP)/reports/spares.png
 
 # PIN ACCESS
 # After the route every spare pin must keep a free M2 stub over it and a
@@ -75,3 +77,23 @@ spare-access-fails: $(LANE)/6_final.def scripts/block_spares.py
 	elif grep -q '^blocked spare_c05_' $(SPARE_FAULT)/blocked.rpt; then \
 	  echo "the access screen fails on a cluster under M2 wires, as it must"; \
 	else echo "the access screen failed for another reason"; exit 1; fi
+
+# SPARE MAPS
+$(LANE)/reports/spares.png: $(LANE)/6_final.def $(LANE)/spares.csv scripts/spare_map.py
+	python3 scripts/spare_map.py $< $(LANE)/spares.csv $@ 5
+
+$(TOP)/reports/spares.png: $(TOP)/6_final.def $(TOP)/spares.csv scripts/spare_map.py
+	python3 scripts/spare_map.py $< $(TOP)/spares.csv $@ 2.5
+
+# SPARE TABLES
+# Count and area by kind, and the farthest standard cell from a spare of
+# each kind.
+SPARE_TABLE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(LANE)/reports/spare_table.txt: $(LANE)/6_final.def $(LANE)/spares.csv scripts/spare_table.py
+	python3 scripts/spare_table.py $(LANE)/spares.csv $< --lef $(SPARE_TABLE_LEFS) --level tfu_lane$(GRADE_SUFFIX) > $@ || { rm -f $@; exit 1; }
+	@cat $@
+
+$(TOP)/reports/spare_table.txt: $(TOP)/6_final.def $(TOP)/spares.csv scripts/spare_table.py
+	python3 scripts/spare_table.py $(TOP)/spares.csv $< --lef $(SPARE_TABLE_LEFS) --level ordesa_tfu$(GRADE_SUFFIX) > $@ || { rm -f $@; exit 1; }
+	@cat $@
