@@ -1,5 +1,6 @@
 import argparse
 import copy
+import json
 import random
 import sys
 
@@ -146,6 +147,17 @@ class Patch:
         lines.append(f"dict set eco_patches {self.name} replace {{{replaced}}}")
         lines.append(f"dict set eco_patches {self.name} output {source(self.output)}")
         return "\n".join(lines)
+
+    def record(self):
+        def source(term):
+            kind, value = term
+            return ["new", value] if kind == "new" else ["cell", value[0], value[1]]
+        return {
+            "gates": [[name, master, output_pin, {pin: source(term) for pin, term in pins.items()}]
+                      for name, master, pins, output_pin in self.gates],
+            "replace": [list(replaced) for replaced in self.replace],
+            "output": source(self.output),
+        }
 
 
 def trace(synth, drivers, cells, net):
@@ -322,6 +334,8 @@ def main():
     parser.add_argument("--eco", choices=["round", "credit"], required=True)
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--json", help="the patches as JSON, for the metal-only ECO")
+    parser.add_argument("--patched", help="a netlist with the patches in place, checked in place of the patches found here")
     arguments = parser.parse_args()
     cells, sequential = netlist.read_liberty_functions(netlist.platform_liberty("TT") + arguments.liberty)
     synth = netlist.flatten(arguments.synth, arguments.top)
@@ -352,9 +366,12 @@ def main():
     # CHECK
     # The patched database against the patched RTL's synthesis, on the same
     # register values.
-    patched = copy.deepcopy(flat)
-    for patch in patches:
-        patch.apply(patched, cells)
+    if arguments.patched:
+        patched = netlist.read_module(arguments.patched, arguments.top)
+    else:
+        patched = copy.deepcopy(flat)
+        for patch in patches:
+            patch.apply(patched, cells)
     reference = netlist.flatten(arguments.reference, arguments.top)
 
     def values_of(module):
@@ -375,6 +392,9 @@ def main():
         handle.write("set eco_patches [dict create]\n")
         for patch in patches:
             handle.write(patch.tcl() + "\n")
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump({patch.name: patch.record() for patch in patches}, handle, indent=1)
     for patch in patches:
         replaced = ", ".join(f"{instance}/{pin}{' (inverted)' if inverted else ''}" for instance, pin, inverted in patch.replace)
         print(f"{patch.name}: {len(patch.gates)} new gates replace {replaced}")
