@@ -36,6 +36,7 @@ include flow/signoff.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/metal_eco.mk
 include flow/power.mk
 include flow/repair.mk
 include tests/formal.mk

@@ -1,0 +1,213 @@
+import argparse
+import json
+import sys
+from collections import defaultdict
+
+ROUNDS = 8
+
+# New nets lie on the paths through the patch, whose inputs come from
+# registers, so their wire counts several times a branch to an input.
+NEW_NET_WEIGHT = 4
+
+
+def min_cost_matching(cost):
+    """Rows to distinct columns at least total cost (rows <= columns), by the
+    Hungarian method with potentials."""
+    rows = len(cost)
+    columns = len(cost[0])
+    infinity = float("inf")
+    row_potential = [0.0] * (rows + 1)
+    column_potential = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while owner[column]:
+            used[column] = True
+            current = owner[column]
+            delta = infinity
+            next_column = 0
+            for candidate in range(1, columns + 1):
+                if used[candidate]:
+                    continue
+                reduced = cost[current - 1][candidate - 1] - row_potential[current] - column_potential[candidate]
+                if reduced < least[candidate]:
+                    least[candidate] = reduced
+                    way[candidate] = column
+                if least[candidate] < delta:
+                    delta = least[candidate]
+                    next_column = candidate
+            for candidate in range(columns + 1):
+                if used[candidate]:
+                    row_potential[owner[candidate]] += delta
+                    column_potential[candidate] -= delta
+                else:
+                    least[candidate] -= delta
+            column = next_column
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    result = [0] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
+
+
+def distance(point, points):
+    return min(abs(point[0] - x) + abs(point[1] - y) for x, y in points)
+
+
+def centre(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gates", required=True, help="the gates of the spare synthesis")
+    parser.add_argument("--layout", required=True, help="free spares and the pins of the nets to join")
+    parser.add_argument("--out", required=True, help="the assignment, as JSON")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+    with open(arguments.gates) as handle:
+        gates = json.load(handle)
+    with open(arguments.layout) as handle:
+        layout = json.load(handle)
+
+    # Points of the existing nets and of the loads that move, by port.
+    fixed = {port: [tuple(point) for point in points] for port, points in layout["ports"].items()}
+    members = defaultdict(list)
+    for index, gate in enumerate(gates["gates"]):
+        for pin, net in gate["pins"].items():
+            members[net].append((index, pin))
+
+    # START
+    # Each gate starts at the middle of the existing pins it joins; gates
+    # that join none move to the middle of their neighbours.
+    position = {}
+    for index, gate in enumerate(gates["gates"]):
+        points = [point for net in gate["pins"].values() for point in fixed.get(net, [])]
+        if points:
+            position[index] = centre(points)
+    everything = [point for points in fixed.values() for point in points]
+    for _ in range(len(gates["gates"])):
+        for index, gate in enumerate(gates["gates"]):
+            if index in position:
+                continue
+            near = [position[other] for net in gate["pins"].values() for other, _ in members[net]
+                    if other != index and other in position]
+            if near:
+                position[index] = centre(near)
+    for index in range(len(gates["gates"])):
+        position.setdefault(index, centre(everything))
+
+    by_kind = defaultdict(list)
+    for spare in layout["spares"]:
+        by_kind[spare["master"]].append(spare)
+    wanted = defaultdict(list)
+    for index, gate in enumerate(gates["gates"]):
+        wanted[gate["master"]].append(index)
+    for master, indices in wanted.items():
+        if len(indices) > len(by_kind[master]):
+            raise SystemExit(f"{len(indices)} gates of {master}, only {len(by_kind[master])} free spares")
+
+    def pin_cost(index, spare, pin, placed):
+        net = gates["gates"][index]["pins"][pin]
+        point = spare["pins"][pin]
+        targets = list(fixed.get(net, []))
+        for other, other_pin in members[net]:
+            if other == index:
+                continue
+            if other in placed:
+                targets.append(tuple(placed[other]["pins"][other_pin]))
+            else:
+                targets.append(position[other])
+        return distance(point, targets) if targets else 0
+
+    # ASSIGNMENT
+    # Kind by kind a least-cost matching on Manhattan distance from each
+    # spare pin to the nearest pin of its net, repeated with the other gates
+    # at their spares until nothing moves.
+    placed = {}
+    for _ in range(ROUNDS):
+        previous = {index: spare["name"] for index, spare in placed.items()}
+        for master, indices in sorted(wanted.items()):
+            spares = by_kind[master]
+            cost = [[sum(pin_cost(index, spare, pin, placed) for pin in gates["gates"][index]["pins"])
+                     for spare in spares] for index in indices]
+            for index, column in zip(indices, min_cost_matching(cost)):
+                placed[index] = spares[column]
+                position[index] = tuple(spares[column]["pins"]["Y"])
+        if previous == {index: spare["name"] for index, spare in placed.items()}:
+            break
+
+    # REFINEMENT
+    # Moves of a gate to a free spare of its kind and swaps of two gates of
+    # one kind, kept while they shorten the wire of all nets together: a
+    # branch from each spare pin to an existing net, and the half perimeter
+    # of the spare pins and the nearest moved load on each new net.
+    def net_length(net, where):
+        points = [tuple(where[index]["pins"][pin]) for index, pin in members[net]]
+        if net in gates["inputs"]:
+            return sum(distance(point, fixed[net]) for point in points)
+        if net in fixed:
+            points.append(min(fixed[net], key=lambda load: distance(load, points)))
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def total(where):
+        return sum(net_length(net, where) * (1 if net in gates["inputs"] else NEW_NET_WEIGHT) for net in members)
+
+    best = total(placed)
+    improved = True
+    while improved:
+        improved = False
+        for index, gate in enumerate(gates["gates"]):
+            taken = {spare["name"] for spare in placed.values()}
+            options = [spare for spare in by_kind[gate["master"]] if spare["name"] not in taken]
+            options += [placed[other] for other in wanted[gate["master"]] if other != index]
+            for spare in options:
+                trial = dict(placed)
+                for other in wanted[gate["master"]]:
+                    if other != index and placed[other] is spare:
+                        trial[other] = placed[index]
+                trial[index] = spare
+                cost = total(trial)
+                if cost < best - 1:
+                    best = cost
+                    placed = trial
+                    improved = True
+
+    lines = ["gate          master                 spare                  x_um      y_um   pin distances (um)"]
+    total = 0
+    record = []
+    for index, gate in enumerate(gates["gates"]):
+        spare = placed[index]
+        distances = {pin: pin_cost(index, spare, pin, placed) / 1000 for pin in sorted(gate["pins"])}
+        total += sum(distances.values())
+        record.append({"gate": gate["name"], "master": gate["master"], "spare": spare["name"],
+                       "pins": gate["pins"], "distance_um": round(sum(distances.values()), 3)})
+        lines.append(f"{gate['name']:<13} {gate['master']:<22} {spare['name']:<20} {spare['x'] / 1000:8.3f}  {spare['y'] / 1000:8.3f}   "
+                     + " ".join(f"{pin}={value:.2f}" for pin, value in distances.items()))
+    lines.append(f"{len(record)} gates on spares, {total:.2f} um from spare pins to the nearest pin of each net in all")
+    with open(arguments.out, "w") as handle:
+        json.dump(record, handle, indent=1)
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(arguments.out.rsplit(".", 1)[0] + ".tcl", "w") as handle:
+        handle.write("# generated by flow/eco/spare_assign.py\n")
+        handle.write("set eco_assignment {\n")
+        for entry in record:
+            pins = " ".join(f"{pin} {net}" for pin, net in sorted(entry["pins"].items()))
+            handle.write(f"  {{{entry['spare']} {{{pins}}}}}\n")
+        handle.write("}\n")
+    print(lines[-1])
+
+
+if __name__ == "__main__":
+    sys.exit(main())
