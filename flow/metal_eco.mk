@@ -39,14 +39,19 @@ define metal_eco
 	    --liberty $(6) > $(1)/logs/6_eco_check.log || exit 1; \
 	  python3 flow/eco/spare_def.py prune --tech-lef $(TECH_LEF) --design $(1)/eco/edit.def --pins $(1)/eco/pins.json \
 	    --out $(1)/eco/pruned.def --report $(1)/reports/6_eco_stubs.rpt || exit 1; \
-	  python3 flow/eco/spare_def.py hold --tech-lef $(TECH_LEF) --design $(1)/eco/pruned.def \
-	    --changed $(1)/eco/changed.txt --out $(1)/eco/held.def || exit 1; \
-	  $(5) ECO_STEP=route $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_route.log); \
-	  python3 flow/eco/spare_def.py blocked --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --design $(1)/eco/held.def \
-	    --drc $(1)/reports/6_eco_route_drc.rpt --out $(1)/eco/blocked.txt && break; \
+	  python3 flow/eco/spare_def.py hold --tech-lef $(TECH_LEF) --design $(1)/eco/pruned.def --route-pass low \
+	    --changed $(1)/eco/changed.txt --out $(1)/eco/held_low.def || exit 1; \
+	  $(5) ECO_STEP=route ROUTE_PASS=low $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_route_low.log); \
+	  python3 flow/eco/spare_def.py splice --tech-lef $(TECH_LEF) --design $(1)/eco/pruned.def --held $(1)/eco/held_low.def \
+	    --routed $(1)/eco/routed_low.def --out $(1)/eco/spliced_low.def || exit 1; \
+	  python3 flow/eco/spare_def.py hold --tech-lef $(TECH_LEF) --design $(1)/eco/spliced_low.def --route-pass high \
+	    --changed $(1)/eco/changed.txt --out $(1)/eco/held_high.def || exit 1; \
+	  $(5) ECO_STEP=route ROUTE_PASS=high $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_route_high.log); \
+	  python3 flow/eco/spare_def.py blocked --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --design $(1)/eco/held_low.def \
+	    --drc $(1)/reports/6_eco_route_drc_low.rpt $(1)/reports/6_eco_route_drc_high.rpt --out $(1)/eco/blocked.txt && break; \
 	done
-	python3 flow/eco/spare_def.py splice --tech-lef $(TECH_LEF) --design $(1)/eco/pruned.def --held $(1)/eco/held.def \
-	  --routed $(1)/eco/routed.def --changed $(1)/eco/changed.txt --out $(1)/eco/spliced.def
+	python3 flow/eco/spare_def.py splice --tech-lef $(TECH_LEF) --design $(1)/eco/spliced_low.def --held $(1)/eco/held_high.def \
+	  --routed $(1)/eco/routed_high.def --out $(1)/eco/spliced.def
 	python3 flow/eco/spare_def.py wires --tech-lef $(TECH_LEF) --design $(1)/eco/spliced.def \
 	  --changed $(1)/eco/changed.txt --out $(1)/eco/wires.tcl
 	$(5) ECO_STEP=finish $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_finish.log)
@@ -60,14 +65,14 @@ DESIGN_OF_credit := ordesa_tfu
 .PHONY: lp-eco1 lp-eco1-views lp-eco2
 
 # ECO 1: THE LANE
-LP_ECO1_ENV := DESIGN=tfu_lane BUILD_DIR=$(LP_ECO1) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) ROUTING_LAYERS=M2-M6 \
+LP_ECO1_ENV = DESIGN=tfu_lane BUILD_DIR=$(LP_ECO1) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) ROUTING_LAYERS=M2-M6 \
   BASE_DB=$(LP_LANE)/6_final.odb
 
 lp-eco1: $(LP_ECO1)/6_final.odb
 lp-eco1-views: $(LP_ECO1)/views/tfu_lane.lef
 
 $(LP_ECO1)/stamps/metal_eco: FORCE | $(LP_LANE)/6_final.odb $(LP_ECO1_REFERENCE)
-	$(call checksum,$(LP_LANE)/6_final.odb $(LP_LANE)/synth/synth.v $(LP_ECO1_REFERENCE) $(METAL_ECO_SCRIPTS) $(LANE_LATE_TCL) $(LANE_SDC))
+	$(call checksum,$(LP_LANE)/6_final.odb $(LP_LANE)/synth/synth.v $(LP_ECO1_REFERENCE) $(METAL_ECO_SCRIPTS) $(LANE_LATE_TCL) $(LANE_SDC),$(LP_ECO1_ENV))
 
 $(LP_ECO1)/6_final.odb: $(LP_ECO1)/stamps/metal_eco
 	$(call metal_eco,$(LP_ECO1),$(LP_LANE),round,$(LP_ECO1_REFERENCE),$(LP_ECO1_ENV))
@@ -81,7 +86,7 @@ $(LP_ECO1)/views/tfu_lane.lef: $(LP_ECO1)/6_final.odb flow/lane/views.tcl $(LANE
 # ECO 2: THE TOP
 # The revision's top keeps its lane abstract and is timed with the views of
 # the metal-only ECO 1 lane.
-LP_ECO2_ENV := DESIGN=ordesa_tfu BUILD_DIR=$(LP_ECO2) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) ROUTING_LAYERS=M2-M7 \
+LP_ECO2_ENV = DESIGN=ordesa_tfu BUILD_DIR=$(LP_ECO2) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) ROUTING_LAYERS=M2-M7 \
   BASE_DB=$(LP_TOP)/6_final.odb BLOCK_LEFS=$(LP_TOP_LANE_LEF) BLOCK_LIBS_SLOW=$(LP_ECO1)/views/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LP_ECO1)/views/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LP_ECO1)/views/tfu_lane_fast.lib
 $(LP_ECO2)/%: PIN := taskset -c $(TOP_CPUS)
@@ -89,7 +94,7 @@ $(LP_ECO2)/%: PIN := taskset -c $(TOP_CPUS)
 lp-eco2: $(LP_ECO2)/6_final.odb
 
 $(LP_ECO2)/stamps/metal_eco: FORCE | $(LP_TOP)/6_final.odb $(LP_ECO2_REFERENCE) $(LP_ECO1)/views/tfu_lane.lef
-	$(call checksum,$(LP_TOP)/6_final.odb $(LP_TOP)/synth/synth.v $(LP_ECO2_REFERENCE) $(METAL_ECO_SCRIPTS) $(TOP_CORNER_TCL) $(TOP_SDC) $(LP_TOP_LANE_LEF) $(LP_ECO1_LIBS))
+	$(call checksum,$(LP_TOP)/6_final.odb $(LP_TOP)/synth/synth.v $(LP_ECO2_REFERENCE) $(METAL_ECO_SCRIPTS) $(TOP_CORNER_TCL) $(TOP_SDC) $(LP_TOP_LANE_LEF) $(LP_ECO1_LIBS),$(LP_ECO2_ENV))
 
 $(LP_ECO2)/6_final.odb: $(LP_ECO2)/stamps/metal_eco
 	$(call metal_eco,$(LP_ECO2),$(LP_TOP),credit,$(LP_ECO2_REFERENCE),$(LP_ECO2_ENV),$(LP_ECO1)/views/tfu_lane_typical.lib)

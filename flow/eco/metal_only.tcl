@@ -52,26 +52,35 @@ if {$step eq "netlist"} {
 }
 
 # SCRATCH ROUTE
-# A session read from the DEF, in which every net but the changed ones is
-# special wiring. Only the changed nets are routed, on M2 to M4 with pin
-# access from M1, and the session keeps nothing but their wires.
+# A session read from the DEF, in which every net but the changed ones of
+# this pass is special wiring, so only those are routed and the session
+# keeps nothing but their wires. Nets without wire from V4 up are routed on
+# M2 to M4 with pin access from M1. Nets with such wire keep the level's
+# layers, since a net with wire above the top layer is routed anew, and are
+# asked to keep their new wire on M2 to M4; the comparison after the splice
+# proves that they did.
 if {$step eq "route"} {
-  read_def $eco/held.def
-  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
-
-  # The level's layers stay set, since a net with wire above the top layer
-  # of the route is routed anew; the changed nets are asked to keep their
-  # new wire on M2 to M4, and the comparison after the splice proves it.
+  set pass $::env(ROUTE_PASS)
+  read_def $eco/held_$pass.def
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
       lappend changed [$net getName]
     }
   }
-  set_net_routing -layers M2-M4 $changed
-  global_route -critical_nets_percentage 0 -congestion_report_file $build/reports/6_eco_congestion.rpt
-  detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -droute_end_iter 64 -no_timing -verbose 1
-  write_def $eco/routed.def
+  if {[llength $changed] > 0} {
+    if {$pass eq "low"} {
+      set_routing_layers -signal M2-M4 -clock M2-M4
+    } else {
+      set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+    }
+    set_net_routing -layers M2-M4 $changed
+    global_route -critical_nets_percentage 0 -congestion_report_file $build/reports/6_eco_congestion_$pass.rpt
+    detailed_route -output_drc $build/reports/6_eco_route_drc_$pass.rpt -droute_end_iter 64 -no_timing -verbose 1
+  } else {
+    write_lines $build/reports/6_eco_route_drc_$pass.rpt {}
+  }
+  write_def $eco/routed_$pass.def
   exit
 }
 

@@ -6,8 +6,10 @@ from collections import defaultdict
 ROUNDS = 8
 
 # New nets lie on the paths through the patch, whose inputs come from
-# registers, so their wire counts several times a branch to an input.
-NEW_NET_WEIGHT = 4
+# registers, so their wire counts several times a branch to an input, and
+# more behind the weaker spare kinds.
+DRIVE_WEIGHT = {"NOR2xp33": 8, "NAND2xp5": 6, "AOI22xp5": 8, "OAI22xp5": 8, "XOR2xp5": 8,
+                "INVx2": 3, "AO21x1": 4, "BUFx4": 1}
 
 
 def min_cost_matching(cost):
@@ -66,20 +68,8 @@ def centre(points):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--gates", required=True, help="the gates of the spare synthesis")
-    parser.add_argument("--layout", required=True, help="free spares and the pins of the nets to join")
-    parser.add_argument("--out", required=True, help="the assignment, as JSON")
-    parser.add_argument("--report", required=True)
-    arguments = parser.parse_args()
-    with open(arguments.gates) as handle:
-        gates = json.load(handle)
-    with open(arguments.layout) as handle:
-        layout = json.load(handle)
-
-    # Points of the existing nets and of the loads that move, by port.
-    fixed = {port: [tuple(point) for point in points] for port, points in layout["ports"].items()}
+def assign(gates, fixed, spares):
+    """Gate index -> spare, and the (gate, pin) members of each net."""
     members = defaultdict(list)
     for index, gate in enumerate(gates["gates"]):
         for pin, net in gate["pins"].items():
@@ -106,7 +96,7 @@ def main():
         position.setdefault(index, centre(everything))
 
     by_kind = defaultdict(list)
-    for spare in layout["spares"]:
+    for spare in spares:
         by_kind[spare["master"]].append(spare)
     wanted = defaultdict(list)
     for index, gate in enumerate(gates["gates"]):
@@ -136,12 +126,12 @@ def main():
     for _ in range(ROUNDS):
         previous = {index: spare["name"] for index, spare in placed.items()}
         for master, indices in sorted(wanted.items()):
-            spares = by_kind[master]
+            candidates = by_kind[master]
             cost = [[sum(pin_cost(index, spare, pin, placed) for pin in gates["gates"][index]["pins"])
-                     for spare in spares] for index in indices]
+                     for spare in candidates] for index in indices]
             for index, column in zip(indices, min_cost_matching(cost)):
-                placed[index] = spares[column]
-                position[index] = tuple(spares[column]["pins"]["Y"])
+                placed[index] = candidates[column]
+                position[index] = tuple(candidates[column]["pins"]["Y"])
         if previous == {index: spare["name"] for index, spare in placed.items()}:
             break
 
@@ -150,18 +140,10 @@ def main():
     # one kind, kept while they shorten the wire of all nets together: a
     # branch from each spare pin to an existing net, and the half perimeter
     # of the spare pins and the nearest moved load on each new net.
-    def net_length(net, where):
-        points = [tuple(where[index]["pins"][pin]) for index, pin in members[net]]
-        if net in gates["inputs"]:
-            return sum(distance(point, fixed[net]) for point in points)
-        if net in fixed:
-            points.append(min(fixed[net], key=lambda load: distance(load, points)))
-        xs = [x for x, _ in points]
-        ys = [y for _, y in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+    weight = {gate["pins"]["Y"]: DRIVE_WEIGHT[gate["master"].split("_")[0]] for gate in gates["gates"]}
 
     def total(where):
-        return sum(net_length(net, where) * (1 if net in gates["inputs"] else NEW_NET_WEIGHT) for net in members)
+        return sum(net_length(gates, fixed, members, net, where) * weight.get(net, 1) for net in members)
 
     best = total(placed)
     improved = True
@@ -182,19 +164,49 @@ def main():
                     best = cost
                     placed = trial
                     improved = True
+    return placed, members
 
-    lines = ["gate          master                 spare                  x_um      y_um   pin distances (um)"]
+
+def net_length(gates, fixed, members, net, where):
+    points = [tuple(where[index]["pins"][pin]) for index, pin in members[net]]
+    if net in gates["inputs"]:
+        return sum(distance(point, fixed[net]) for point in points)
+    if net in fixed:
+        points.append(min(fixed[net], key=lambda load: distance(load, points)))
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gates", required=True, help="the gates of the spare synthesis")
+    parser.add_argument("--layout", required=True, help="free spares and the pins of the nets to join")
+    parser.add_argument("--out", required=True, help="the assignment, as JSON")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+    with open(arguments.gates) as handle:
+        gates = json.load(handle)
+    with open(arguments.layout) as handle:
+        layout = json.load(handle)
+
+    # Points of the existing nets and of the loads that move, by port.
+    fixed = {port: [tuple(point) for point in points] for port, points in layout["ports"].items()}
+    placed, members = assign(gates, fixed, layout["spares"])
+
+    lines = ["gate                 master                 spare                  x_um      y_um   wire (um)"]
     total = 0
     record = []
     for index, gate in enumerate(gates["gates"]):
         spare = placed[index]
-        distances = {pin: pin_cost(index, spare, pin, placed) / 1000 for pin in sorted(gate["pins"])}
-        total += sum(distances.values())
+        length = sum(net_length(gates, fixed, members, net, placed) / 1000 for net in set(gate["pins"].values()))
         record.append({"gate": gate["name"], "master": gate["master"], "spare": spare["name"],
-                       "pins": gate["pins"], "distance_um": round(sum(distances.values()), 3)})
-        lines.append(f"{gate['name']:<13} {gate['master']:<22} {spare['name']:<20} {spare['x'] / 1000:8.3f}  {spare['y'] / 1000:8.3f}   "
-                     + " ".join(f"{pin}={value:.2f}" for pin, value in distances.items()))
-    lines.append(f"{len(record)} gates on spares, {total:.2f} um from spare pins to the nearest pin of each net in all")
+                       "pins": gate["pins"], "wire_um": round(length, 3)})
+        lines.append(f"{gate['name']:<20} {gate['master']:<22} {spare['name']:<20} {spare['x'] / 1000:8.3f}  "
+                     f"{spare['y'] / 1000:8.3f}   {length:7.2f}")
+    for net in members:
+        total += net_length(gates, fixed, members, net, placed) / 1000
+    lines.append(f"{len(record)} gates on spares, {total:.2f} um of wire by branch and half perimeter in all")
     with open(arguments.out, "w") as handle:
         json.dump(record, handle, indent=1)
     with open(arguments.report, "w") as handle:

@@ -248,6 +248,9 @@ def special_record(record, technology, rules):
     return "\n      ".join(lines) + " ;\n"
 
 
+# Changed nets with wire from V4 up are routed in a pass of their own, with
+# the level's layers: the router takes a net whose wire lies above its
+# layers for a new route. The others go first, with M2 to M4 alone.
 def hold(arguments):
     design = Design(arguments.design)
     technology = Technology(arguments.tech_lef)
@@ -257,15 +260,19 @@ def hold(arguments):
     missing = changed - set(design.nets)
     if missing:
         raise SystemExit(f"changed nets missing from {arguments.design}: {sorted(missing)[:5]}")
+    limit = technology.rank(arguments.top_layer)
     routed = []
     special = list(design.special)
     for name, record in design.nets.items():
-        if name in changed:
+        high = any(max(technology.rank(layer) for layer in element_layers(piece, technology)) > limit
+                   for piece in elements(split_record(record)[1], technology))
+        if name in changed and high == (arguments.route_pass == "high"):
             routed.append(record)
         else:
             special.append(special_record(record, technology, rules))
     design.write(arguments.out, routed, special)
-    print(f"hold: {len(special) - len(design.special)} nets held as special wiring, {len(routed)} left to route")
+    print(f"hold: {len(special) - len(design.special)} nets held as special wiring, "
+          f"{len(routed)} changed nets {'with' if arguments.route_pass == 'high' else 'without'} wire above {arguments.top_layer} to route")
 
 
 # STUBS
@@ -365,32 +372,25 @@ def splice(arguments):
     routed = Design(arguments.routed)
     technology = Technology(arguments.tech_lef)
     technology.add_def_vias(design.text)
-    changed = set(read_list(arguments.changed))
 
-    # What the router added to and took from each part goes to its net.
-    gained = defaultdict(Counter)
-    lost = defaultdict(Counter)
-    for part_name, record in held.nets.items():
-        name = part_name
-        before = Counter(elements(split_record(record)[1], technology))
-        after = Counter(elements(split_record(routed.nets[part_name])[1], technology))
-        gained[name] += after - before
-        lost[name] += before - after
+    # What the router added to and took from each net it routed.
     nets = []
     taken = 0
     for name, record in design.nets.items():
-        if name not in changed:
+        if name not in held.nets:
             nets.append(record)
             continue
+        before = Counter(elements(split_record(held.nets[name])[1], technology))
+        after = Counter(elements(split_record(routed.nets[name])[1], technology))
         header, routing = split_record(record)
         pieces = Counter(elements(routing, technology))
-        if lost[name] - pieces:
+        if before - after - pieces:
             raise SystemExit(f"splice: the router took wire from {name} that it does not have")
-        taken += sum(lost[name].values())
-        pieces = pieces - lost[name] + gained[name]
+        taken += sum((before - after).values())
+        pieces = pieces - (before - after) + (after - before)
         nets.append(header + routing_text(sorted(pieces.elements(), key=str), technology) + " ;\n")
     design.write(arguments.out, nets, design.special)
-    print(f"splice: {len(changed)} nets take the router's wiring, {taken} pieces of their old wire were moved by it")
+    print(f"splice: {len(held.nets)} nets take the router's wiring, {taken} pieces of their old wire were moved by it")
 
 
 # WIRES FOR THE DATABASE
@@ -502,8 +502,10 @@ def blocked(arguments):
         width, height = sizes.get(match.group(2), (0, 0))
         x, y = int(match.group(3)), int(match.group(4))
         spares.append((match.group(1), x, y, x + width, y + height))
-    with open(arguments.drc) as handle:
-        report = handle.read()
+    report = ""
+    for path in arguments.drc:
+        with open(path) as handle:
+            report += handle.read()
     found = set()
     outside = 0
     for x1, y1, x2, y2 in re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", report):
@@ -537,7 +539,7 @@ def main():
         command.add_argument("--tech-lef", required=True)
         if name == "blocked":
             command.add_argument("--cell-lef", required=True)
-            command.add_argument("--drc", required=True)
+            command.add_argument("--drc", nargs="+", required=True)
         if name == "compare":
             command.add_argument("--before", required=True)
             command.add_argument("--after", required=True)
@@ -545,8 +547,11 @@ def main():
         else:
             command.add_argument("--design", required=True)
             command.add_argument("--out", required=True)
-        if name in ("hold", "splice", "wires", "compare"):
+        if name in ("hold", "wires", "compare"):
             command.add_argument("--changed", required=True)
+        if name == "hold":
+            command.add_argument("--route-pass", choices=["low", "high"], required=True)
+            command.add_argument("--top-layer", default="M4")
         if name == "splice":
             command.add_argument("--routed", required=True)
             command.add_argument("--held", required=True)
