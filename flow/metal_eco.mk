@@ -13,6 +13,10 @@ LP_ECO1_LIBS := $(foreach corner,slow typical fast,$(LP_ECO1)/views/tfu_lane_$(c
 
 SPARE_CELLS := INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
   AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO21x1_ASAP7_75t_R
+# A new net longer than this many microns behind a NOR2, NAND2 or complex
+# spare is driven by a spare buffer next to it: in ECO 1 three such buffers
+# took sign-off's setup slack from -63 to -22 ps.
+SPARE_BUFFER_OVER ?= 10
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 METAL_ECO_SCRIPTS := flow/eco/metal_only.tcl flow/eco/spare_def.py flow/eco/spare_synth.py \
@@ -66,7 +70,7 @@ DESIGN_OF_credit := ordesa_tfu
 
 # ECO 1: THE LANE
 LP_ECO1_ENV = DESIGN=tfu_lane BUILD_DIR=$(LP_ECO1) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) ROUTING_LAYERS=M2-M6 \
-  BASE_DB=$(LP_LANE)/6_final.odb
+  BASE_DB=$(LP_LANE)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER)
 
 lp-eco1: $(LP_ECO1)/6_final.odb
 lp-eco1-views: $(LP_ECO1)/views/tfu_lane.lef
@@ -87,7 +91,8 @@ $(LP_ECO1)/views/tfu_lane.lef: $(LP_ECO1)/6_final.odb flow/lane/views.tcl $(LANE
 # The revision's top keeps its lane abstract and is timed with the views of
 # the metal-only ECO 1 lane.
 LP_ECO2_ENV = DESIGN=ordesa_tfu BUILD_DIR=$(LP_ECO2) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) ROUTING_LAYERS=M2-M7 \
-  BASE_DB=$(LP_TOP)/6_final.odb BLOCK_LEFS=$(LP_TOP_LANE_LEF) BLOCK_LIBS_SLOW=$(LP_ECO1)/views/tfu_lane_slow.lib \
+  BASE_DB=$(LP_TOP)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER) \
+  BLOCK_LEFS=$(LP_TOP_LANE_LEF) BLOCK_LIBS_SLOW=$(LP_ECO1)/views/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LP_ECO1)/views/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LP_ECO1)/views/tfu_lane_fast.lib
 $(LP_ECO2)/%: PIN := taskset -c $(TOP_CPUS)
 

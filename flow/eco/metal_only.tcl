@@ -191,7 +191,7 @@ if {$step eq "edit"} {
 
   # ASSIGNMENT
   exec python3 flow/eco/spare_assign.py --gates $eco/gates.json --layout $eco/layout.json \
-    --out $eco/assignment.json --report $build/reports/6_eco_spares.rpt >@ stdout 2>@ stderr
+    --buffer-over $::env(SPARE_BUFFER_OVER) --out $eco/assignment.json --report $build/reports/6_eco_spares.rpt >@ stdout 2>@ stderr
   source $eco/assignment.tcl
 
   # Every net whose pins change, with the pins that leave it.

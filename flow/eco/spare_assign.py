@@ -10,6 +10,7 @@ ROUNDS = 8
 # more behind the weaker spare kinds.
 DRIVE_WEIGHT = {"NOR2xp33": 8, "NAND2xp5": 6, "AOI22xp5": 8, "OAI22xp5": 8, "XOR2xp5": 8,
                 "INVx2": 3, "AO21x1": 4, "BUFx4": 1}
+BUFFER = "BUFx4_ASAP7_75t_R"
 
 
 def min_cost_matching(cost):
@@ -178,10 +179,60 @@ def net_length(gates, fixed, members, net, where):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
+def buffer_long_nets(gates, fixed, members, placed, limit):
+    """A spare buffer behind each weak gate whose new net is longer than
+    the limit; returns how many."""
+    count = 0
+    for net in list(members):
+        drivers = [index for index, pin in members[net] if pin == "Y"]
+        if net in gates["inputs"] or not drivers:
+            continue
+        driver = gates["gates"][drivers[0]]
+        if DRIVE_WEIGHT[driver["master"].split("_")[0]] < 6 or net_length(gates, fixed, members, net, placed) <= limit:
+            continue
+        driven = f"{net.strip('_')}_weak"
+        driver["pins"]["Y"] = driven
+        gates["gates"].append({"name": f"{driven}_buffer", "master": BUFFER, "pins": {"A": driven, "Y": net}})
+        count += 1
+    return count
+
+
+def place_buffers(gates, fixed, placed, spares):
+    """Each new buffer on the free spare buffer that keeps the wire from its
+    weak driver shortest, the other gates staying on their spares."""
+    members = defaultdict(list)
+    for index, gate in enumerate(gates["gates"]):
+        for pin, net in gate["pins"].items():
+            members[net].append((index, pin))
+    taken = {spare["name"] for spare in placed.values()}
+    for index, gate in enumerate(gates["gates"]):
+        if index in placed:
+            continue
+        best = None
+        for spare in spares:
+            if spare["master"] != gate["master"] or spare["name"] in taken:
+                continue
+            cost = 0
+            for pin, net in gate["pins"].items():
+                point = tuple(spare["pins"][pin])
+                targets = [tuple(placed[other]["pins"][other_pin]) for other, other_pin in members[net]
+                           if other != index and other in placed] + fixed.get(net, [])
+                cost += distance(point, targets) * (8 if pin == "A" else 1)
+            if best is None or cost < best[0]:
+                best = (cost, spare)
+        if best is None:
+            raise SystemExit(f"no free spare buffer for {gate['name']}")
+        placed[index] = best[1]
+        taken.add(best[1]["name"])
+    return members
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gates", required=True, help="the gates of the spare synthesis")
     parser.add_argument("--layout", required=True, help="free spares and the pins of the nets to join")
+    parser.add_argument("--buffer-over", type=float, default=0,
+                        help="microns of new net behind a weak spare beyond which a spare buffer drives the net")
     parser.add_argument("--out", required=True, help="the assignment, as JSON")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -193,6 +244,10 @@ def main():
     # Points of the existing nets and of the loads that move, by port.
     fixed = {port: [tuple(point) for point in points] for port, points in layout["ports"].items()}
     placed, members = assign(gates, fixed, layout["spares"])
+    buffers = 0
+    if arguments.buffer_over > 0:
+        buffers = buffer_long_nets(gates, fixed, members, placed, arguments.buffer_over * 1000)
+        members = place_buffers(gates, fixed, placed, layout["spares"])
 
     lines = ["gate                 master                 spare                  x_um      y_um   wire (um)"]
     total = 0
@@ -206,7 +261,8 @@ def main():
                      f"{spare['y'] / 1000:8.3f}   {length:7.2f}")
     for net in members:
         total += net_length(gates, fixed, members, net, placed) / 1000
-    lines.append(f"{len(record)} gates on spares, {total:.2f} um of wire by branch and half perimeter in all")
+    lines.append(f"{len(record)} gates on spares, {buffers} of them buffers on long wires, "
+                 f"{total:.2f} um of wire by branch and half perimeter in all")
     with open(arguments.out, "w") as handle:
         json.dump(record, handle, indent=1)
     with open(arguments.report, "w") as handle:
