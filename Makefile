@@ -37,6 +37,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include flow/lp_eco.mk
+include flow/metal_eco.mk
 include flow/power.mk
 include flow/repair.mk
 include flow/spares.mk
