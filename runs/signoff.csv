@@ -137,4 +137,4 @@ tfu_lane_lp,power_mw,21.7875
 tfu_lane_lp,setup_slack_ns,0.035247
 tfu_lane_lp,synth_cells,29199
 tfu_lane_lp,timed_endpoints,16058
-tfu_lane_lp,wire_length_um,210020
+tfu_lane_lp,wire_length_um,204926
