@@ -7,7 +7,7 @@ CI_STEPS := ci-function ci-lane-coverage ci-lane-place ci-lane-equivalence ci-la
   ci-eco1-function ci-eco2-function \
   ci-grade-function ci-grade-lane-place ci-grade-lane-equivalence ci-grade-lane-early ci-grade-lane-floorplan ci-grade-top-early \
   ci-lp-function ci-lp-formal ci-lp-gate-equivalence ci-lp-core-reset ci-lp-error-records ci-lp-lane-place ci-lp-lane-equivalence ci-lp-lane-early \
-  ci-lp-lane-floorplan ci-lp-top-early
+  ci-lp-lane-floorplan ci-lp-top-early ci-lp-eco1-function ci-lp-eco2-function ci-lp-spares
 
 .PHONY: ci $(CI_STEPS)
 
@@ -139,3 +139,20 @@ ci-lp-top-early:
 	test -f $(LP_LANE)/4_place.odb
 	$(MAKE) --no-print-directory lp-lane-abstract lp-top-synth
 	signoff run signoff/ordesa_tfu_lp.toml --early $(LP_TOP)/synth/synth.v --out $(CI)/early_top_lp
+
+# METAL-ONLY ECO REVISIONS OF THE LOW-POWER REVISION
+# Their design and bench on the patched copies with the revision's define.
+ci-lp-eco1-function:
+	$(MAKE) --no-print-directory lp-eco1-source
+	signoff run signoff/tfu_lane_lp_eco1.toml --only lock,design,bench --out $(CI)/lp_eco1_function
+
+ci-lp-eco2-function:
+	$(MAKE) --no-print-directory lp-eco2-source
+	signoff run signoff/ordesa_tfu_lp_eco2.toml --only lock,design,bench --out $(CI)/lp_eco2_function
+
+# The revision's placed lane keeps its spares, and the spare check fails on
+# a resized and a moved spare.
+ci-lp-spares:
+	test -f $(LP_LANE)/4_place.odb
+	$(MAKE) --no-print-directory lp GOALS="$(LP_LANE)/reports/4_place_spares.rpt"
+	$(MAKE) --no-print-directory lp-spare-check-fails

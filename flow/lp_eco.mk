@@ -106,3 +106,107 @@ lp-eco-masks-check:
 	  || { echo "m3: the comparison failed"; exit 1; }
 	@grep -q '^masks changed: M3$$' $(MASK_CHECK)/m3.txt || { echo "m3: masks other than M3 listed"; exit 1; }
 	@echo "m3: $$(grep '^PASS' $(MASK_CHECK)/m3.txt)"
+
+# GDS, VIEWS AND ABSTRACTS OF THE METAL-ONLY REVISIONS
+# ECO 2's GDS holds ECO 1's lanes under the revision's lane abstract, which
+# ECO 1 must leave unchanged.
+.PHONY: lp-eco1-gds lp-eco2-gds lp-eco2-views lp-eco2-abstract lp-eco-abstract lp-eco-handoff
+
+lp-eco1-gds: $(LP_ECO1)/6_final.gds
+lp-eco2-gds: $(LP_ECO2)/6_final.gds
+lp-eco2-views: $(LP_ECO2)/views/ordesa_tfu.lef
+lp-eco2-abstract: $(LP_ECO2)/abstract/ordesa_tfu.lef
+
+$(LP_ECO1)/6_final.gds: $(LP_ECO1)/6_final.odb flow/common/gds.py
+	GDS_ALLOW_EMPTY="fakeram_* fakeregfile_*" $(PIN) $(KLAYOUT_PYTHON) flow/common/gds.py $(LP_ECO1)/6_final.def $@ > $(LP_ECO1)/logs/6_gds.log 2>&1 || { tail -20 $(LP_ECO1)/logs/6_gds.log; exit 1; }
+
+$(LP_ECO2)/stamps/gds: FORCE | $(LP_ECO2)/6_final.odb $(LP_ECO1)/6_final.gds
+	$(call checksum,$(LP_ECO2)/6_final.def $(LP_ECO1)/6_final.gds $(LP_TOP_LANE_LEF) flow/top/gds.py)
+
+$(LP_ECO2)/6_final.gds: $(LP_ECO2)/stamps/gds
+	$(PIN) $(KLAYOUT_PYTHON) flow/top/gds.py $(LP_ECO2)/6_final.def $(LP_TOP_LANE_LEF) $(LP_ECO1)/6_final.gds $@ > $(LP_ECO2)/logs/6_gds.log 2>&1 || { tail -20 $(LP_ECO2)/logs/6_gds.log; exit 1; }
+
+$(LP_ECO2)/views/ordesa_tfu.lef: $(LP_ECO2)/6_final.odb flow/top/views.tcl $(TOP_CORNER_TCL) $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(foreach corner,$(TOP_CORNERS),$(LP_ECO2_ENV) CORNERS=$(corner) $(call layout,flow/top/views.tcl,$(LP_ECO2)/logs/views_$(corner).log) &&) true
+
+$(LP_ECO2)/abstract/ordesa_tfu.lef: $(LP_ECO2)/6_final.odb $(TOP_ABSTRACT_SCRIPTS)
+	$(call top_abstract,$<,$(LP_ECO2)/logs/top_abstract.log)
+
+$(LP_ECO1)/lane/tfu_lane.lef: $(LP_ECO1)/6_final.odb $(ABSTRACT_SCRIPTS)
+	$(call edge_abstract,$<,$(LP_ECO1)/logs/lane_abstract.log)
+
+lp-eco-abstract: $(LP_ECO1)/lane/tfu_lane.lef
+	@if cmp -s $< $(LP_TOP_LANE_LEF); then \
+	  echo "the metal-only ECO 1 lane's abstract equals the revision's"; \
+	else \
+	  echo "the metal-only ECO 1 lane's abstract differs from the revision's"; \
+	  diff $< $(LP_TOP_LANE_LEF) | head -20; exit 1; \
+	fi
+
+# HAND-OFF FOLDERS
+LP_ECO1_RUN ?= lp-eco1-m1
+LP_ECO2_RUN ?= lp-eco2-m1
+
+lp-eco-handoff: $(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256 $(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256
+
+$(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256: $(LP_ECO1)/6_final.gds $(LP_ECO1)/views/tfu_lane.lef $(LP_TOP_LANE_LEF) $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(LP_ECO1),tfu_lane,$(LP_TOP_LANE_LEF),$(LANE_SDC))
+	$(call handoff_finish,$(LP_ECO1),tfu_lane,$(LP_ECO1_RUN))
+
+$(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256: $(LP_ECO2)/6_final.gds $(LP_ECO2)/views/ordesa_tfu.lef $(LP_ECO2)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
+	$(call handoff_copy,$(LP_ECO2),ordesa_tfu,$(LP_ECO2)/abstract/ordesa_tfu.lef,$(TOP_SDC))
+	$(call handoff_finish,$(LP_ECO2),ordesa_tfu,$(LP_ECO2_RUN),$(SUPPLY_PIN_LAYER))
+
+# SPARES OF THE METAL-ONLY REVISIONS
+# Every spare keeps its master, place and lock; the spares that the change
+# wired in are named by its assignment report, and only their pins differ.
+.PHONY: lp-eco1-spares lp-eco2-spares
+
+lp-eco1-spares: $(LP_ECO1)/reports/6_final_spares.rpt
+lp-eco2-spares: $(LP_ECO2)/reports/6_final_spares.rpt
+
+$(LP_ECO1)/reports/spares_used.txt: $(LP_ECO1)/6_final.odb
+	awk '$$3 ~ /^spare_/ { print $$3 }' $(LP_ECO1)/reports/6_eco_spares.rpt | sort > $@
+	@test -s $@ || { echo "no spare in $(LP_ECO1)/reports/6_eco_spares.rpt"; rm -f $@; exit 1; }
+
+$(LP_ECO2)/reports/spares_used.txt: $(LP_ECO2)/6_final.odb
+	awk '$$3 ~ /^spare_/ { print $$3 }' $(LP_ECO2)/reports/6_eco_spares.rpt | sort > $@
+	@test -s $@ || { echo "no spare in $(LP_ECO2)/reports/6_eco_spares.rpt"; rm -f $@; exit 1; }
+
+$(LP_ECO1)/reports/6_final_spares.rpt: $(LP_ECO1)/6_final.def $(LP_LANE)/spares.csv $(LP_ECO1)/reports/spares_used.txt $(SPARE_CHECK)
+	$(call spare_check,$<,$(LP_LANE)/spares.csv,$@,SPARES_USED=$(LP_ECO1)/reports/spares_used.txt)
+
+$(LP_ECO2)/reports/6_final_spares.rpt: $(LP_ECO2)/6_final.def $(LP_TOP)/spares.csv $(LP_ECO2)/reports/spares_used.txt $(SPARE_CHECK)
+	$(call spare_check,$<,$(LP_TOP)/spares.csv,$@,SPARES_USED=$(LP_ECO2)/reports/spares_used.txt BLOCK_LEFS=$(LP_TOP_LANE_LEF))
+
+# BUILD
+lp-eco-signoff-build:
+	$(MAKE) --no-print-directory lp-eco1-synth
+	$(MAKE) --no-print-directory lp-eco1-gds lp-eco1-views
+	$(MAKE) --no-print-directory lp-eco2-synth
+	$(MAKE) --no-print-directory lp-eco2-gds lp-eco2-views
+	$(MAKE) --no-print-directory lp-eco-handoff
+
+# SIGN-OFF OF THE METAL-ONLY REVISIONS
+# Both revisions with the sign-off command, their spares, masks, lane
+# abstract and benches, and the project's own checks on ECO 1's lanes under
+# ECO 2's top.
+LP_ECO_CHECK_VARS = CHECK_LANE=$(LP_ECO1) CHECK_TOP=$(LP_ECO2) LANE_VIEWS=$(LP_ECO1)/views LANE_LEF=$(LP_TOP_LANE_LEF) \
+  SCAN_LANE_DIR=$(LP_ECO1) SCAN_TOP_DIR=$(LP_ECO2) \
+  CHECKS=$(BUILD)/checks_lp_eco SCAN_BUILD=$(BUILD)/scan_lp_eco SIM_BUILD=$(BUILD)/tb_lp_eco_checks \
+  XSTATE_RTL="$(addprefix $(BUILD)/eco2/src/,$(SIM_RTL))" SCAN_TOP_STAGE=6_final
+LP_ECO_OWN_CHECKS := flat-timing vt-share channels floorplan-final scan-shift-lane scan-shift-top reset-xstate
+SIGNOFF_LP_ECO_STEPS := lp-signoff-lane-eco1 lp-signoff-top-eco2 lp-eco1-spares lp-eco2-spares lp-eco1-masks lp-eco2-masks \
+  lp-eco-abstract lp-eco1-bench lp-eco2-bench $(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS))
+
+.PHONY: lp-eco-signoff-build signoff-lane-eco1 signoff-top-eco2 $(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS))
+
+signoff-lane-eco1:
+	$(call signoff_run,tfu_lane_lp_eco1)
+
+signoff-top-eco2:
+	$(call signoff_run,ordesa_tfu_lp_eco2)
+
+$(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS)): lp-eco-%: eco2-source
+	@$(MAKE) --no-print-directory $(LP_VARS) $* $(LP_ECO_CHECK_VARS)

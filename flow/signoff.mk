@@ -2,9 +2,10 @@
 # Every level is built to its GDS and views, the lane first, since the top
 # reads the lane's, and then both ECO revisions on the frozen databases; the
 # speed grade's and the low-power revision's two levels are built beside
-# them. The sign-off command and the project's own checks then run on the
-# base, on the ECO revisions, on the speed grade and on the low-power
-# revision side by side, each on cores of its own. Every check runs even
+# them, the revision's metal-only ECO revisions after its own. The sign-off
+# command and the project's own checks then run on the base, on the ECO
+# revisions, on the speed grade, on the low-power revision and on its ECO
+# revisions side by side, each on cores of its own. Every check runs even
 # after an earlier one failed, and the last line counts them.
 CHECKS := $(BUILD)/checks
 CHECK_LANE ?= $(LANE)
@@ -14,10 +15,11 @@ SIGNOFF_BASE_STEPS := release-defs signoff-lane signoff-top flat-timing vt-share
   scan-shift-lane scan-shift-top reset-xstate power-lane power-top
 SIGNOFF_ECO_STEPS := signoff-eco1 signoff-eco2 eco-abstract eco-flat-timing eco-vt-share eco-channels \
   eco-floorplan-final eco-scan-shift-lane eco-scan-shift-top eco-reset-xstate
-SIGNOFF_BASE_CPUS ?= 0-3
-SIGNOFF_ECO_CPUS ?= 4-7
-SIGNOFF_GRADE_CPUS ?= 8-11
-SIGNOFF_LP_CPUS ?= 12-14
+SIGNOFF_BASE_CPUS ?= 0-2
+SIGNOFF_ECO_CPUS ?= 3-5
+SIGNOFF_GRADE_CPUS ?= 6-8
+SIGNOFF_LP_CPUS ?= 9-11
+SIGNOFF_LP_ECO_CPUS ?= 12-14
 
 .PHONY: signoff signoff-steps signoff-build release-build signoff-lane signoff-top flat-timing vt-share channels floorplan-final
 
@@ -29,13 +31,15 @@ signoff: signoff-build
 	  CPUS=$(SIGNOFF_GRADE_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_CPUS) > $(CHECKS)/steps_grade.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LP_STEPS)" \
 	  CPUS=$(SIGNOFF_LP_CPUS) TOP_CPUS=$(SIGNOFF_LP_CPUS) > $(CHECKS)/steps_lp.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_LP_ECO_STEPS)" \
+	  CPUS=$(SIGNOFF_LP_ECO_CPUS) TOP_CPUS=$(SIGNOFF_LP_ECO_CPUS) > $(CHECKS)/steps_lp_eco.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" \
 	  CPUS=$(SIGNOFF_ECO_CPUS) TOP_CPUS=$(SIGNOFF_ECO_CPUS) > $(CHECKS)/steps_eco.log 2>&1; \
 	  wait; \
-	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log; \
-	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log | \
+	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log $(CHECKS)/steps_lp_eco.log; \
+	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log $(CHECKS)/steps_lp_eco.log | \
 	  awk '/passed,.*failed$$/ { passed += $$1; failed += $$3; lines++ } \
-	    END { if (lines != 4) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+	    END { if (lines != 5) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
 
 signoff-steps:
 	@passed=0; failed=0; \
@@ -62,7 +66,8 @@ signoff-build:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory grade-signoff-build CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_GRADE_BUILD_CPUS) \
 	  > $(BUILD)/grade_build.log 2>&1 & grade=$$!; \
-	  $(MAKE) --no-print-directory lp-signoff-build CPUS=$(SIGNOFF_LP_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_LP_BUILD_CPUS) \
+	  { $(MAKE) --no-print-directory lp-signoff-build CPUS=$(SIGNOFF_LP_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_LP_BUILD_CPUS) && \
+	    $(MAKE) --no-print-directory lp-eco-signoff-build CPUS=$(SIGNOFF_LP_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_LP_BUILD_CPUS); } \
 	  > $(BUILD)/lp_build.log 2>&1 & lp=$$!; \
 	  $(MAKE) --no-print-directory release-build CPUS=$(SIGNOFF_BUILD_CPUS) TOP_CPUS=$(SIGNOFF_BUILD_CPUS); release=$$?; \
 	  wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
