@@ -496,6 +496,100 @@ three findings and their fixes:
        class of the release and of each layout run of the revision; the
        duty table of the register gating (``make power-duties``)
 
+Spare cells and metal-only ECO review
+=====================================
+
+The plan for spare cells in the low-power revision and for ECO 1 and ECO 2
+made again on it in metal alone was reviewed before its first run. Its
+eight findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The release's ECO stage erases every touched net's wiring and routes
+       it again on M2 to M6 or M7, and the router also moves neighbours and
+       clock trunks, so the layers from V4 up would change, and a changed
+       net routed on M5 to M7 cannot be routed again whole on M1 to M4.
+     - serious
+     - A changed net keeps its wires and gains only the branch to a spare
+       pin, or loses only the stub to a pin that leaves it. Every other net
+       is held as special wiring in a session read from the DEF, and the
+       router's additions are spliced back. The base route keeps each
+       spare pin's M2 and M3 way in free.
+     - the frozen check of both ECO revisions with the layers from V4 up;
+       the stage's own comparison of the nets rerouted with the changed
+       nets; the mask lists from the GDS (``make lp-eco1-masks
+       lp-eco2-masks``), seen to fail on an M5 shape
+       (``make lp-eco-masks-check``); the spare access screen
+       (``make lp-spare-access-fails``)
+   * - E2
+     - The scan check fails ``full_scan`` for any flip-flop on no chain, and
+       a spare flip-flop present at stitching, whose clock reaches no clock
+       port, stops the place stage.
+     - serious
+     - Spares are created after scan stitching. The scan checks leave out
+       ``spare_*`` and print the spare count.
+     - the floorplan and scan check and scan shift of run lp-s2 with the
+       spare count; ``make lp-scan-check-fails``, where ``full_scan``
+       fails on a flip-flop outside the spare pattern
+   * - E3
+     - A held spare flip-flop with tied inputs stops the clock tree
+       builder.
+     - serious
+     - Only combinational spares and tie cells are held from repair. Spare
+       flip-flops are locked in place only. A check after each stage finds
+       every spare with its master, place and tied pins.
+     - every stage of lp-s2 with the spare check (``make lp-lane-spares
+       lp-top-spares``); ``make lp-spare-check-fails`` with a resized and a
+       moved spare
+   * - E4
+     - With a flip-flop in every cluster the lane's spares would take
+       lp-r5's 4,520 um2 to 4,568, and the revision's runs spread over
+       58 um2, against the goal of 4,600.
+     - serious
+     - A flip-flop in one cluster in four. The lane is laid out with its
+       spares first, and the grid is thinned if its area passes 4,580 um2.
+     - the spare table of run lp-s2 (36.0 um2 in a lane); the revision's
+       cell area goal at both levels (4,563.4 and 5,489.9 um2)
+   * - E5
+     - The approvals are independent, but the signed-off ECO 2 top holds
+       ECO 1's lanes, and no signed-off top holds ECO 1 lanes under the base
+       top.
+     - serious
+     - The signed-off revisions stay those of the requirements. Each ECO's
+       masks are listed per level, and the single-approval combinations are
+       written down as not signed off.
+     - the per-level mask lists; doc/integration.rst and the README
+   * - E6
+     - The nearest clock leaf may be gated by an unrelated enable, so a spare
+       register joined there would load only under that enable.
+     - minor
+     - A spare register joins an ungated leaf of its clock, or one whose
+       gate's enable covers every cycle it must load, and a chain of that
+       clock.
+     - the specification's rule for spare registers (section Spare cells)
+   * - E7
+     - A square grid of pitch p leaves points p/sqrt(2) from its nearest
+       node, so a 20 um grid leaves cells 14 um away, not 12.
+     - minor
+     - About 21 um apart, every cell within about 15 um.
+     - the spare table of run lp-s2 (at most 15.6 um in a lane)
+   * - E8
+     - ECO 2's four two-input ORs take a NOR2 and an inverter each, all
+       four NOR2 and four inverters of two clusters, and leave no
+       inverter pair for the walker step.
+     - minor
+     - Three clusters beside the walker's credit check.
+     - ECO 2's gate-by-gate spare assignment and its timing at every
+       corner (run record of the metal-only ECOs)
+
 Status of the runs
 ==================
 
