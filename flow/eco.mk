@@ -198,6 +198,7 @@ define handoff_copy
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(1)/views/$(2)_$(corner).spef $(1)/views/$(2)_$(corner).lib $(@D)/ &&) true
 	cp $(4) constraints/$(2)_shift.sdc $(@D)/
 	cp $(3) $(@D)/$(2).lef
+	$(if $(wildcard $(1)/spares.csv),cp $(1)/spares.csv $(@D)/$(2)_spares.csv)
 endef
 
 # The top's abstract must also carry every supply strap of the routed DEF

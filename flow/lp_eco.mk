@@ -150,16 +150,21 @@ LP_ECO2_RUN ?= lp-eco2-m1
 
 lp-eco-handoff: $(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256 $(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256
 
-$(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256: $(LP_ECO1)/6_final.gds $(LP_ECO1)/views/tfu_lane.lef $(LP_TOP_LANE_LEF) $(HANDOFF_SCRIPTS)
+$(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256: $(LP_ECO1)/6_final.gds $(LP_ECO1)/views/tfu_lane.lef $(LP_ECO1)/reports/spares_used.txt $(HANDOFF_SCRIPTS)
 	$(call handoff_copy,$(LP_ECO1),tfu_lane,$(LP_TOP_LANE_LEF),$(LANE_SDC))
+	cp $(LP_LANE)/spares.csv $(@D)/tfu_lane_spares.csv
+	cp $(LP_ECO1)/reports/spares_used.txt $(@D)/tfu_lane_spares_used.txt
 	$(call handoff_finish,$(LP_ECO1),tfu_lane,$(LP_ECO1_RUN))
 
-$(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256: $(LP_ECO2)/6_final.gds $(LP_ECO2)/views/ordesa_tfu.lef $(LP_ECO2)/abstract/ordesa_tfu.lef $(HANDOFF_SCRIPTS)
+$(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256: $(LP_ECO2)/6_final.gds $(LP_ECO2)/views/ordesa_tfu.lef $(LP_ECO2)/abstract/ordesa_tfu.lef \
+  $(LP_ECO2)/reports/spares_used.txt $(HANDOFF_SCRIPTS)
 	$(call handoff_copy,$(LP_ECO2),ordesa_tfu,$(LP_ECO2)/abstract/ordesa_tfu.lef,$(TOP_SDC))
+	cp $(LP_TOP)/spares.csv $(@D)/ordesa_tfu_spares.csv
+	cp $(LP_ECO2)/reports/spares_used.txt $(@D)/ordesa_tfu_spares_used.txt
 	$(call handoff_finish,$(LP_ECO2),ordesa_tfu,$(LP_ECO2_RUN),$(SUPPLY_PIN_LAYER))
 
 # SPARES OF THE METAL-ONLY REVISIONS
-# Every spare keeps its master, place and lock; the spares that the change
+# Every spare keeps its master, place and lock. The spares that the change
 # wired in are named by its assignment report, and only their pins differ.
 .PHONY: lp-eco1-spares lp-eco2-spares
 
