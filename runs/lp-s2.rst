@@ -181,7 +181,11 @@ around the locked clusters the rest. At the top the spares are 51 um2 of
 Crosstalk
 ---------
 
-The crosstalk screen (runs/xt-s1.rst, runs/xt-s2.rst) flags 2,322 nets of
-this layout's top over its threshold, against 2,940 at the release. The
-cures of xt-s2 did not bring the count down in two rounds, so this layout
-carries none of them, and the item stays open (README, known weaknesses).
+The crosstalk screen (``make top-crosstalk``, then ``make lp-top-crosstalk
+XT_LAYOUT=build/ordesa_tfu_lp/6_final.def``; method in runs/xt-s1.rst)
+flags 2,426 of this layout's 36,000 top nets over 25% of the supply,
+against 2,940 of 44,460 at the release. Of the 1,960 nets into or over the
+lanes 365 are flagged (212 at the release), and of the 791 nets that the
+release's repair buffered there 234 (279 at the release). The cures of
+xt-s2 did not bring the count down in two rounds on lp-s1, so this layout
+carries none of them, and the item stays open in signoff/pending.

@@ -58,18 +58,18 @@ ordesa_tfu_lp,bench_cycles_per_sample,15.74
 ordesa_tfu_lp,bench_latency_cycles,22
 ordesa_tfu_lp,bench_mult_columns,4
 ordesa_tfu_lp,bench_unaligned_cycles_per_sample,30.86
-ordesa_tfu_lp,cell_area_um2,5373.28
+ordesa_tfu_lp,cell_area_um2,5489.89
 ordesa_tfu_lp,core_area_um2,12933
 ordesa_tfu_lp,die_area_um2,68257.7
 ordesa_tfu_lp,excepted_endpoints,1156
 ordesa_tfu_lp,exceptions,18
-ordesa_tfu_lp,hold_slack_ns,0.004273
+ordesa_tfu_lp,hold_slack_ns,0.003039
 ordesa_tfu_lp,max_delays_ns,10.943
-ordesa_tfu_lp,own_logic_power_mw,10.1205
+ordesa_tfu_lp,own_logic_power_mw,9.82174
 ordesa_tfu_lp,period_ns,0.943
-ordesa_tfu_lp,power_mw,105.506
+ordesa_tfu_lp,power_mw,105.072
 ordesa_tfu_lp,sample_interval_at_8_columns,7.87
-ordesa_tfu_lp,setup_slack_ns,0.051743
+ordesa_tfu_lp,setup_slack_ns,0.032394
 ordesa_tfu_lp,synth_cells,24575
 ordesa_tfu_lp,timed_endpoints,34634
 ordesa_tfu_lp,wire_length_um,426749
