@@ -29,7 +29,7 @@ define metal_eco
 	@mkdir -p $(1)/logs $(1)/reports $(1)/eco
 	$(5) ECO_STEP=netlist $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_netlist.log)
 	$(PIN) python3 flow/eco/patch_points.py --synth $(2)/synth/synth.v --netlist $(1)/eco/base.v \
-	  --reference $(4) --top $(DESIGN_OF_$(3)) --eco $(3) --out $(1)/eco/patch.tcl --json $(1)/eco/patches.json \
+	  --reference $(4) --top $(DESIGN_OF_$(3)) --eco $(3) --out $(1)/eco/patch.tcl --json $(1)/eco/patches.json --taps \
 	  --liberty $(6) > $(1)/logs/6_eco_points.log
 	python3 flow/eco/spare_synth.py verilog --patches $(1)/eco/patches.json --verilog $(1)/eco/patches.v --ports $(1)/eco/ports.json
 	$(call spare_synthesize,$(1)/eco/patches.v,$(1)/eco/mapped.v,$(1)/logs/6_eco_synth.log)

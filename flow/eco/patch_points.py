@@ -148,16 +148,75 @@ class Patch:
         lines.append(f"dict set eco_patches {self.name} output {source(self.output)}")
         return "\n".join(lines)
 
-    def record(self):
+    def record(self, taps=None):
         def source(term):
             kind, value = term
-            return ["new", value] if kind == "new" else ["cell", value[0], value[1]]
+            if kind == "new":
+                return ["new", value]
+            if taps is None:
+                return ["cell", value[0], value[1], 0]
+            return ["cell", *taps.tap(*value)]
         return {
             "gates": [[name, master, output_pin, {pin: source(term) for pin, term in pins.items()}]
                       for name, master, pins, output_pin in self.gates],
             "replace": [list(replaced) for replaced in self.replace],
             "output": source(self.output),
         }
+
+
+# METAL-ONLY TAPS
+# A spare input reads either polarity of a signal, because the spare
+# synthesis absorbs the inversion. Each input takes the net with the fewest
+# buffer and inverter stages behind its register, and then the fewest loads,
+# so that an existing inverter loaded by the new branch stays off the path.
+class Taps:
+    def __init__(self, module, cells, sequential, values, replaced):
+        self.module = module
+        self.cells = cells
+        self.values = values
+        self.drivers = netlist.drivers_of(module, cells, sequential)
+        self.loads = {}
+        for instance, (master, pins) in module.cells.items():
+            inputs = cells[master][0] if master in cells else sequential.get(master, ([], []))[0]
+            for pin, net in pins.items():
+                if pin.split("[")[0] in inputs:
+                    self.loads[net] = self.loads.get(net, 0) + 1
+        self.by_value = {}
+        for net, value in values.items():
+            if net in self.drivers and net not in replaced:
+                self.by_value.setdefault(value, []).append(net)
+
+    def stages(self, net):
+        """Buffers and inverters between the net and the register behind it,
+        or None where a logic gate drives it."""
+        count = 0
+        while net in self.drivers:
+            instance, pin, master = self.drivers[net]
+            if master not in self.cells:
+                return count
+            inputs, outputs = self.cells[master]
+            function = outputs[pin].replace(" ", "")
+            if len(inputs) != 1 or function not in (inputs[0], f"!{inputs[0]}", f"(!{inputs[0]})"):
+                return None
+            count += 1
+            net = self.module.cells[instance][1][inputs[0]]
+        return None
+
+    def tap(self, instance, pin):
+        """(instance, pin, inverted) of the net that the input should read."""
+        net = self.module.cells[instance][1][pin]
+        value = self.values[net]
+        candidates = []
+        for inverted, wanted in ((0, value), (1, ~value & MASK)):
+            for other in self.by_value.get(wanted, []):
+                count = self.stages(other)
+                if count is not None:
+                    candidates.append((count, self.loads.get(other, 0), inverted, other))
+        if not candidates:
+            return instance, pin, 0
+        _, _, inverted, chosen = min(candidates)
+        driver, driver_pin, _ = self.drivers[chosen]
+        return driver, driver_pin, inverted
 
 
 def trace(synth, drivers, cells, net):
@@ -335,6 +394,8 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--json", help="the patches as JSON, for the metal-only ECO")
+    parser.add_argument("--taps", action="store_true",
+                        help="inputs of the JSON patches read the net of either polarity nearest a register")
     parser.add_argument("--patched", help="a netlist with the patches in place, checked in place of the patches found here")
     arguments = parser.parse_args()
     cells, sequential = netlist.read_liberty_functions(netlist.platform_liberty("TT") + arguments.liberty)
@@ -393,8 +454,12 @@ def main():
         for patch in patches:
             handle.write(patch.tcl() + "\n")
     if arguments.json:
+        taps = None
+        if arguments.taps:
+            replaced = {flat.cells[instance][1][pin] for patch in patches for instance, pin, _ in patch.replace}
+            taps = Taps(flat, cells, sequential, context.values, replaced)
         with open(arguments.json, "w") as handle:
-            json.dump({patch.name: patch.record() for patch in patches}, handle, indent=1)
+            json.dump({patch.name: patch.record(taps) for patch in patches}, handle, indent=1)
     for patch in patches:
         replaced = ", ".join(f"{instance}/{pin}{' (inverted)' if inverted else ''}" for instance, pin, inverted in patch.replace)
         print(f"{patch.name}: {len(patch.gates)} new gates replace {replaced}")
