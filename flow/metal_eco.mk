@@ -32,7 +32,8 @@ define metal_eco
 	  --reference $(4) --top $(DESIGN_OF_$(3)) --eco $(3) --out $(1)/eco/patch.tcl --json $(1)/eco/patches.json --taps \
 	  --liberty $(6) > $(1)/logs/6_eco_points.log
 	python3 flow/eco/spare_synth.py verilog --patches $(1)/eco/patches.json --verilog $(1)/eco/patches.v --ports $(1)/eco/ports.json
-	$(call spare_synthesize,$(1)/eco/patches.v,$(1)/eco/mapped.v,$(1)/logs/6_eco_synth.log)
+	$(5) ECO_STEP=arrivals CORNERS=slow $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_arrivals.log)
+	$(call spare_synthesize,$(1)/eco/patches.v,$(1)/eco/mapped.v,$(1)/logs/6_eco_synth.log,$(1)/eco/patches.sdc)
 	python3 flow/eco/spare_synth.py gates --patches $(1)/eco/patches.json --ports $(1)/eco/ports.json \
 	  --netlist $(1)/eco/mapped.v --out $(1)/eco/gates.json
 	rm -f $(1)/eco/blocked.txt

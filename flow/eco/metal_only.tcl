@@ -51,6 +51,38 @@ if {$step eq "netlist"} {
   exit
 }
 
+# ARRIVALS
+# The spare synthesis is timed by the base's own slow-corner arrival at
+# each net that the new logic reads and the required time at each net that
+# it replaces, both from the clock edge of a virtual clock.
+if {$step eq "arrivals"} {
+  read_db $::env(BASE_DB)
+  read_constraints
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  source $eco/ports.tcl
+  proc pin_of {name} {
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  set period [get_property [get_clocks clk] period]
+  set lines [list "create_clock -name eco -period $period"]
+  dict for {port name} $eco_port_inputs {
+    set arrival [get_property [pin_of $name] arrival_max]
+    lappend lines [format {set_input_delay -clock eco %.1f [get_ports %s]} $arrival $port]
+  }
+  dict for {port names} $eco_port_outputs {
+    set required ""
+    foreach name $names {
+      set time [get_property [pin_of $name] required_max]
+      if {$required eq "" || $time < $required} {
+        set required $time
+      }
+    }
+    lappend lines [format {set_output_delay -clock eco %.1f [get_ports %s]} [expr {$period - $required}] $port]
+  }
+  write_lines $eco/patches.sdc $lines
+  exit
+}
+
 # SCRATCH ROUTE
 # A session read from the DEF, in which every net but the changed ones of
 # this pass is special wiring, so only those are routed and the session
