@@ -17,6 +17,13 @@ SPARE_CELLS := INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33
 # spare is driven by a spare buffer next to it: in ECO 1 three such buffers
 # took sign-off's setup slack from -63 to -22 ps.
 SPARE_BUFFER_OVER ?= 10
+# SPARE_TAPS=1 lets each spare input read the net of either polarity nearest
+# its register. SPARE_TIMING=1 times the spare synthesis by the base's
+# arrivals and required times and chooses and buffers the spares by a
+# slow-corner delay model. Neither closed ECO 1 (runs/lp-eco1-m1.rst), so
+# both are off by default.
+SPARE_TAPS ?= 0
+SPARE_TIMING ?= 0
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 METAL_ECO_SCRIPTS := flow/eco/metal_only.tcl flow/eco/spare_def.py flow/eco/spare_synth.py \
@@ -29,11 +36,11 @@ define metal_eco
 	@mkdir -p $(1)/logs $(1)/reports $(1)/eco
 	$(5) ECO_STEP=netlist $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_netlist.log)
 	$(PIN) python3 flow/eco/patch_points.py --synth $(2)/synth/synth.v --netlist $(1)/eco/base.v \
-	  --reference $(4) --top $(DESIGN_OF_$(3)) --eco $(3) --out $(1)/eco/patch.tcl --json $(1)/eco/patches.json --taps \
+	  --reference $(4) --top $(DESIGN_OF_$(3)) --eco $(3) --out $(1)/eco/patch.tcl --json $(1)/eco/patches.json $(if $(filter 1,$(SPARE_TAPS)),--taps) \
 	  --liberty $(6) > $(1)/logs/6_eco_points.log
 	python3 flow/eco/spare_synth.py verilog --patches $(1)/eco/patches.json --verilog $(1)/eco/patches.v --ports $(1)/eco/ports.json
-	$(5) ECO_STEP=arrivals CORNERS=slow $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_arrivals.log)
-	$(call spare_synthesize,$(1)/eco/patches.v,$(1)/eco/mapped.v,$(1)/logs/6_eco_synth.log,$(1)/eco/patches.sdc)
+	$(if $(filter 1,$(SPARE_TIMING)),$(5) ECO_STEP=arrivals CORNERS=slow $(call layout,flow/eco/metal_only.tcl,$(1)/logs/6_eco_arrivals.log))
+	$(call spare_synthesize,$(1)/eco/patches.v,$(1)/eco/mapped.v,$(1)/logs/6_eco_synth.log,$(if $(filter 1,$(SPARE_TIMING)),$(1)/eco/patches.sdc))
 	python3 flow/eco/spare_synth.py gates --patches $(1)/eco/patches.json --ports $(1)/eco/ports.json \
 	  --netlist $(1)/eco/mapped.v --out $(1)/eco/gates.json
 	rm -f $(1)/eco/blocked.txt
@@ -71,7 +78,7 @@ DESIGN_OF_credit := ordesa_tfu
 
 # ECO 1: THE LANE
 LP_ECO1_ENV = DESIGN=tfu_lane BUILD_DIR=$(LP_ECO1) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) ROUTING_LAYERS=M2-M6 \
-  BASE_DB=$(LP_LANE)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER)
+  BASE_DB=$(LP_LANE)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER) SPARE_TAPS=$(SPARE_TAPS) SPARE_TIMING=$(SPARE_TIMING)
 
 lp-eco1: $(LP_ECO1)/6_final.odb
 lp-eco1-views: $(LP_ECO1)/views/tfu_lane.lef
@@ -92,7 +99,7 @@ $(LP_ECO1)/views/tfu_lane.lef: $(LP_ECO1)/6_final.odb flow/lane/views.tcl $(LANE
 # The revision's top keeps its lane abstract and is timed with the views of
 # the metal-only ECO 1 lane.
 LP_ECO2_ENV = DESIGN=ordesa_tfu BUILD_DIR=$(LP_ECO2) SDC_FUNC=$(TOP_SDC) THREADS=$(TOP_THREADS) ROUTING_LAYERS=M2-M7 \
-  BASE_DB=$(LP_TOP)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER) \
+  BASE_DB=$(LP_TOP)/6_final.odb SPARE_BUFFER_OVER=$(SPARE_BUFFER_OVER) SPARE_TAPS=$(SPARE_TAPS) SPARE_TIMING=$(SPARE_TIMING) \
   BLOCK_LEFS=$(LP_TOP_LANE_LEF) BLOCK_LIBS_SLOW=$(LP_ECO1)/views/tfu_lane_slow.lib \
   BLOCK_LIBS_TYPICAL=$(LP_ECO1)/views/tfu_lane_typical.lib BLOCK_LIBS_FAST=$(LP_ECO1)/views/tfu_lane_fast.lib
 $(LP_ECO2)/%: PIN := taskset -c $(TOP_CPUS)

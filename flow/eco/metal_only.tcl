@@ -222,8 +222,13 @@ if {$step eq "edit"} {
   puts "eco: [llength $spare_lines] free spares, [llength $blocked] barred after an earlier route"
 
   # ASSIGNMENT
+  set timing {}
+  if {$::env(SPARE_TIMING)} {
+    set timing [list --constraints $eco/patches.sdc]
+  }
   exec python3 flow/eco/spare_assign.py --gates $eco/gates.json --layout $eco/layout.json \
-    --buffer-over $::env(SPARE_BUFFER_OVER) --out $eco/assignment.json --report $build/reports/6_eco_spares.rpt >@ stdout 2>@ stderr
+    --buffer-over $::env(SPARE_BUFFER_OVER) {*}$timing \
+    --out $eco/assignment.json --report $build/reports/6_eco_spares.rpt >@ stdout 2>@ stderr
   source $eco/assignment.tcl
 
   # Every net whose pins change, with the pins that leave it.
