@@ -6,7 +6,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 LANE_PIN_PLAN ?=
 LANE_ENV := DESIGN=tfu_lane BUILD_DIR=$(LANE) SDC_FUNC=$(LANE_SDC) THREADS=$(THREADS) SCAN_DOMAINS="clk {0 1 2 3}" \
   $(if $(LANE_PIN_PLAN),PIN_PLAN=$(LANE_PIN_PLAN)) $(if $(SRAM_POWER_MW),SRAM_POWER_MW="$(SRAM_POWER_MW)") \
-  HOLD_ARGS="$(HOLD_ARGS)" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(if $(LANE_SPARE_GRID),SPARE_GRID="$(LANE_SPARE_GRID)")
+  HOLD_ARGS="$(HOLD_ARGS)" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(if $(LANE_SPARE_GRID),SPARE_GRID="$(LANE_SPARE_GRID)" SPARE_ANCHOR_CLUSTERS=$(LANE_SPARE_ANCHORS))
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-ir lane-cts lane-route lane-eco lane-gds lane-views lane-abstract
 
@@ -57,7 +57,7 @@ $(LANE)/3_2_pdn.odb: $(LANE)/stamps/pdn
 	$(LANE_ENV) $(call layout,flow/lane/pdn.tcl,$(LANE)/logs/3_2_pdn.log)
 
 $(LANE)/stamps/place: FORCE | $(LANE)/3_2_pdn.odb
-	$(call checksum,flow/lane/place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) $(LANE)/3_2_pdn.odb $(LANE_SDC) $(if $(LANE_SPARE_GRID),flow/common/spares.tcl),$(LANE_SPARE_GRID))
+	$(call checksum,flow/lane/place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) $(LANE)/3_2_pdn.odb $(LANE_SDC) $(if $(LANE_SPARE_GRID),flow/common/spares.tcl),$(strip $(LANE_SPARE_GRID) $(LANE_SPARE_ANCHORS)))
 
 $(LANE)/4_place.odb: $(LANE)/stamps/place
 	$(LANE_ENV) $(call layout,flow/lane/place.tcl,$(LANE)/logs/4_place.log)

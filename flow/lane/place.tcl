@@ -37,8 +37,9 @@ global_placement -density $density -skip_io
 source flow/common/scan_stitch.tcl
 
 # SPARE CELLS
-# A grid over the rows, and one cluster beside each channel's rounding
-# logic, where the channel's result register bits find their cone.
+# A grid over the rows, and SPARE_ANCHOR_CLUSTERS clusters beside each
+# channel's rounding logic, where the channel's result register bits find
+# their cone.
 if {$spares} {
   set anchors {}
   for {set channel 0} {$channel < 4} {incr channel} {
@@ -46,7 +47,10 @@ if {$spares} {
     for {set bit 0} {$bit < 16} {incr bit} {
       lappend registers "res_data\[[expr {16 * $channel + $bit}]\]"
     }
-    lappend anchors [lrange [cone_centre $registers u_round/*] 0 1]
+    set centre [lrange [cone_centre $registers u_round/*] 0 1]
+    for {set copy 0} {$copy < $::env(SPARE_ANCHOR_CLUSTERS)} {incr copy} {
+      lappend anchors $centre
+    }
   }
   place_spares {*}$::env(SPARE_GRID) $anchors $build/spares.csv
 }
