@@ -1462,9 +1462,12 @@ output is connected.
 
 The place stage creates the clusters after scan stitching, each on one row
 with a free site between its cells, and locks them. The lane holds a grid of
-7 by 4 nodes over its rows, about 21 um apart, and one cluster at the mean
+7 by 4 nodes over its rows, about 21 um apart, and two clusters at the mean
 place of each channel's rounding cells, found from the cone of that
-channel's 16 result register bits. The top holds a grid of 21 by 2 nodes
+channel's 16 result register bits. ECO 1 mapped on the spare kinds takes
+four NOR2 and two NAND2 a channel, and a cluster holds two of each, so one
+cluster a channel left part of each channel's logic 13 to 20 um away on
+weak gates. The top holds a grid of 21 by 2 nodes
 along the spine and three clusters at the walker's credit check, where
 ECO 2 lands. A node over a macro takes the nearest free run of sites at
 least 2 um from any macro or lane. The places are written to ``spares.csv``

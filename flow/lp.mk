@@ -8,8 +8,8 @@ LP_LANE := $(BUILD)/tfu_lane_lp
 LP_TOP := $(BUILD)/ordesa_tfu_lp
 
 # Layout runs of the revision's databases, named in the hand-off manifests.
-LP_LANE_RUN ?= lp-s2
-LP_TOP_RUN ?= lp-s2
+LP_LANE_RUN ?= lp-s3
+LP_TOP_RUN ?= lp-s3
 
 # SETTINGS
 # Hold is repaired on the routed stages' wires only and at ends that miss
@@ -42,7 +42,7 @@ lp-signoff-build:
 	$(MAKE) --no-print-directory lp-stage-table-base
 
 # SIGN-OFF OF THE REVISION
-# The revision's stage DEFs against those of its layout run lp-s2, the
+# The revision's stage DEFs against those of its layout run lp-s3, the
 # spare cells after every stage with their pin access, the spare and scan
 # checks' own failing cases, the release's checks, the directed core reset
 # case on the revision's RTL and final netlists, the error records case on

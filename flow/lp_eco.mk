@@ -145,8 +145,8 @@ lp-eco-abstract: $(LP_ECO1)/lane/tfu_lane.lef
 	fi
 
 # HAND-OFF FOLDERS
-LP_ECO1_RUN ?= lp-eco1-m1
-LP_ECO2_RUN ?= lp-eco2-m1
+LP_ECO1_RUN ?= lp-eco1-m2
+LP_ECO2_RUN ?= lp-eco2-m2
 
 lp-eco-handoff: $(HANDOFF)/tfu_lane_lp_eco1/MANIFEST.sha256 $(HANDOFF)/ordesa_tfu_lp_eco2/MANIFEST.sha256
 

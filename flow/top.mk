@@ -132,7 +132,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 CROSSTALK_CURES ?=
 
 $(TOP)/stamps/eco: FORCE | $(TOP)/5_2_route.odb
-	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb $(CROSSTALK_CURES),$(HOLD_ARGS))
+	$(call checksum,flow/top/eco.tcl $(TOP_CORNER_TCL) $(TOP)/5_2_route.odb $(CROSSTALK_CURES) $(if $(TOP_SPARE_GRID),flow/common/spare_access.tcl),$(HOLD_ARGS))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/eco
 	$(TOP_ENV) CROSSTALK_CURES=$(CROSSTALK_CURES) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log)

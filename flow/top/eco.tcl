@@ -282,7 +282,15 @@ if {$setup + $hold + $electrical + $ports == 0 && [llength $crosstalk_cures] == 
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    # The revision's spare pins keep their M2 and M3 stubs here too.
+    if {[info exists ::env(SPARE_GRID)]} {
+      source flow/common/spare_access.tcl
+      reserve_spare_access
+    }
     detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[info exists ::env(SPARE_GRID)]} {
+      release_spare_access
+    }
     save_stage 6_final
   }
   extract_parasitics -for_timing -ext_model_file $rcx_rules
