@@ -169,6 +169,13 @@ and ``make lp-handoff-base`` those of the low-power revision's two levels.
    * - ``ordesa_tfu_lp``
      - the top of the low-power revision, which holds four lanes of the
        revision (``tfu_lane_lp``), never the released lanes
+   * - ``tfu_lane_lp_eco1``
+     - the revision's lane after ECO 1 made in metal alone: ties round to
+       even
+   * - ``ordesa_tfu_lp_eco2``
+     - the revision's top after ECO 2 made in metal alone, with four
+       ``tfu_lane_lp_eco1`` lanes: the walker issues to a lane only with four
+       free credits
 
 Each folder holds these views.
 
@@ -196,6 +203,10 @@ Each folder holds these views.
      - the block's abstract: the lanes' is the one that the top was placed
        and routed with, and the top's is written from the routed top by
        the same steps
+   * - ``NAME_spares.csv``
+     - in the revision's folders, the spare cells with master, place,
+       orientation and cluster; the metal-only ECO revisions' folders also
+       list in ``NAME_spares_used.txt`` the spares that their change wired in
    * - ``MANIFEST.sha256``
      - the SHA-256 checksum of every other file in the folder, with the
        layout run, the commit and the routed database it was made from
@@ -269,3 +280,52 @@ of the old decision by function in the database's netlist, adds new gates in
 the sites of filler cells, removes the gates left without loads and routes
 the changed nets again. No flip-flop is added, and no other cell moves.
 Run records of congestion and slack are kept in ``runs/``.
+
+Spare cells and metal-only changes
+==================================
+
+The revision's layouts carry spare cells for changes after the base layers
+are made (specification, section Spare cells). Every spare matches
+``spare_*``, its cluster is ``spare_cNN``, and its inputs sit on the
+cluster's tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``. A lane holds 36
+clusters and the top 45. Each cluster holds two ``INVx2``, two ``BUFx4``, two
+``NAND2xp5``, two ``NOR2xp33``, one ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+and ``AO21x1`` and a tie-low and a tie-high cell, and clusters 0, 4, 8 and
+so on also an ``SDFHx1``. The lane's clusters include two beside each
+channel's rounding logic and the top's three beside the walker's credit
+check. The places file of the hand-off folder gives each
+spare's master, place and cluster. A later change takes spares that no
+earlier change used (``NAME_spares_used.txt``).
+
+A change that needs a register joins a spare flip-flop to a clock leaf of
+the same clock that carries no gate, or whose gate's enable covers every
+cycle in which the register must load, and to a scan chain of that clock.
+Both connections are made by rewiring and listed with their reason in the
+frozen check of that change.
+
+ECO 1 and ECO 2 were made again on the revision in M1 to M4 and their vias
+alone. The two approvals are independent and the lane is a hard block, so
+each change's masks are listed per level: ECO 1's inside the lane, and
+ECO 2's in the top's own wiring. Both change six masks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - change
+     - level
+     - masks that differ from the revision's
+   * - ECO 1 (``tfu_lane_lp_eco1``)
+     - lane
+     - M2, V1, V2, M3, V3, M4
+   * - ECO 2 (``ordesa_tfu_lp_eco2``)
+     - top, own wiring
+     - M2, V1, V2, M3, V3, M4
+
+M1 and every layer from V4 up are the revision's, and so are all base
+layers. The lists come from a layer-by-layer comparison of the two GDS
+files (``make lp-eco1-masks lp-eco2-masks``). The signed-off databases are
+ECO 1's lane (``tfu_lane_lp_eco1``) and ECO 2's top with ECO 1's lanes
+(``ordesa_tfu_lp_eco2``). The combinations of one approval alone, the
+revision's top with ECO 1 lanes and ECO 2 on the revision's lanes, are not
+signed off.
