@@ -358,6 +358,72 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - 4,520.0 lane, 5,373.3 top um2 cells
      - lane place -4.2/-4.2, groute +17.6/+7.9, ECO +29.5/+8.1; top place +44.0/-8.5, groute +34.3/+4.7, ECO +42.8/+5.1
+   * - lp-s1
+     - lane and top
+     - 0418a6d, edc4d16
+     - routed, ECO stage (trial)
+     - +23.7 lane, +55.8 top (flow)
+     - 0
+     - +8.1 lane, +5.1 top (flow)
+     - not read
+     - 0
+     - 4,553 lane (sign-off), 28 then 32 lane clusters
+     - lane sign-off PASS with 28 clusters; 16 lane spare pins blocked
+   * - lp-s2
+     - lane and top
+     - 0297fd1
+     - routed, ECO stage
+     - +36.6 lane, +32.4 top
+     - 0
+     - +6.4 lane, +3.0 top
+     - not read
+     - 0
+     - 4,563.4 lane, 5,489.9 top um2 cells
+     - every spare pin reachable; ECO 1 on it missed by 13.6 ps
+   * - lp-eco1-m1
+     - lane
+     - lp-s2, fa86e5d
+     - metal-only ECO 1, four attempts
+     - -13.6 best (sign-off)
+     - -0.07 best
+     - +6.4
+     - n/a
+     - 0
+     - 0 cells added, removed, moved, resized
+     - attempts -13.6, -41.1, -89.4, -51.1 ps
+   * - lp-s3
+     - lane and top
+     - a3a4a32, 62d2bb8
+     - routed, ECO stage
+     - +37.7 lane, +64.7 top
+     - 0
+     - +7.5 lane, +2.4 top
+     - not read
+     - 0
+     - 4,566.8 lane, 5,525.6 top um2 cells
+     - two clusters a channel in the lane; top ECO stage keeps the stubs
+   * - lp-eco1-m2
+     - lane
+     - lp-s3, 62d2bb8
+     - metal-only ECO 1
+     - +27.9
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - 0 cells added, removed, moved, resized; 72 nets rerouted
+     - masks M2 V1 V2 M3 V3 M4
+   * - lp-eco2-m2
+     - top
+     - lp-s3, 62d2bb8
+     - metal-only ECO 2
+     - ECO2_WNS
+     - 0
+     - ECO2_HOLD
+     - n/a
+     - 0
+     - 0 cells added, removed, moved, resized; 19 nets rerouted
+     - masks M2 V1 V2 M3 V3 M4
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
@@ -367,8 +433,10 @@ clean clone is the ``make signoff`` run recorded with top-r3, which rebuilt
 both levels from 570837f. Its record gives the top's slacks and the lane's
 verdict (PASS), but no other figure.
 
-Analyses of a recorded layout, such as eco-room and top-port-margins, are
-not runs and have no row, nor has handoff-h1, which wrote and checked the
+Analyses of a recorded layout, such as eco-room, top-port-margins and the
+crosstalk screens xt-s1 and xt-s2, are not runs and have no row (xt-s2's
+two cure rounds on lp-s1 were trials of the ECO stage, not layouts of
+record), nor has handoff-h1, which wrote and checked the
 hand-off folders of the release databases without changing them. Run eco1-t1 took the lane ECO with a draft of the
 rounding patch; its frozen check stopped because a new gate and its output
 net had the same name, which the netlist reader refused, and it was stopped

@@ -58,21 +58,21 @@ ordesa_tfu_lp,bench_cycles_per_sample,15.74
 ordesa_tfu_lp,bench_latency_cycles,22
 ordesa_tfu_lp,bench_mult_columns,4
 ordesa_tfu_lp,bench_unaligned_cycles_per_sample,30.86
-ordesa_tfu_lp,cell_area_um2,5489.89
+ordesa_tfu_lp,cell_area_um2,5525.62
 ordesa_tfu_lp,core_area_um2,12933
 ordesa_tfu_lp,die_area_um2,68257.7
 ordesa_tfu_lp,excepted_endpoints,1156
 ordesa_tfu_lp,exceptions,18
-ordesa_tfu_lp,hold_slack_ns,0.003039
+ordesa_tfu_lp,hold_slack_ns,0.002354
 ordesa_tfu_lp,max_delays_ns,10.943
-ordesa_tfu_lp,own_logic_power_mw,9.82174
+ordesa_tfu_lp,own_logic_power_mw,9.87113
 ordesa_tfu_lp,period_ns,0.943
-ordesa_tfu_lp,power_mw,105.072
+ordesa_tfu_lp,power_mw,104.82
 ordesa_tfu_lp,sample_interval_at_8_columns,7.87
-ordesa_tfu_lp,setup_slack_ns,0.032394
-ordesa_tfu_lp,synth_cells,24575
+ordesa_tfu_lp,setup_slack_ns,0.064739
+ordesa_tfu_lp,synth_cells,24492
 ordesa_tfu_lp,timed_endpoints,34634
-ordesa_tfu_lp,wire_length_um,426749
+ordesa_tfu_lp,wire_length_um,428954
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
@@ -126,15 +126,35 @@ tfu_lane_lp,bench_cycles_per_sample,15.74
 tfu_lane_lp,bench_latency_cycles,22
 tfu_lane_lp,bench_mult_columns,4
 tfu_lane_lp,bench_unaligned_cycles_per_sample,30.86
-tfu_lane_lp,cell_area_um2,4520
+tfu_lane_lp,cell_area_um2,4566.78
 tfu_lane_lp,core_area_um2,13474.3
 tfu_lane_lp,die_area_um2,13474.3
 tfu_lane_lp,excepted_endpoints,0
 tfu_lane_lp,exceptions,2
-tfu_lane_lp,hold_slack_ns,0.005696
+tfu_lane_lp,hold_slack_ns,0.007543
 tfu_lane_lp,period_ns,0.943
-tfu_lane_lp,power_mw,21.7875
-tfu_lane_lp,setup_slack_ns,0.035247
+tfu_lane_lp,power_mw,21.6785
+tfu_lane_lp,setup_slack_ns,0.037658
 tfu_lane_lp,synth_cells,29199
 tfu_lane_lp,timed_endpoints,16058
-tfu_lane_lp,wire_length_um,204926
+tfu_lane_lp,wire_length_um,205895
+tfu_lane_lp_eco1,bench_cycles_per_sample,15.74
+tfu_lane_lp_eco1,bench_latency_cycles,22
+tfu_lane_lp_eco1,bench_mult_columns,4
+tfu_lane_lp_eco1,bench_unaligned_cycles_per_sample,30.86
+tfu_lane_lp_eco1,cell_area_um2,4566.78
+tfu_lane_lp_eco1,core_area_um2,13474.3
+tfu_lane_lp_eco1,die_area_um2,13474.3
+tfu_lane_lp_eco1,eco_cells_added,0
+tfu_lane_lp_eco1,eco_cells_moved,0
+tfu_lane_lp_eco1,eco_cells_removed,0
+tfu_lane_lp_eco1,eco_cells_resized,0
+tfu_lane_lp_eco1,excepted_endpoints,0
+tfu_lane_lp_eco1,exceptions,2
+tfu_lane_lp_eco1,hold_slack_ns,0.007543
+tfu_lane_lp_eco1,period_ns,0.943
+tfu_lane_lp_eco1,power_mw,21.6786
+tfu_lane_lp_eco1,setup_slack_ns,0.02787
+tfu_lane_lp_eco1,synth_cells,29258
+tfu_lane_lp_eco1,timed_endpoints,16058
+tfu_lane_lp_eco1,wire_length_um,206180
