@@ -73,6 +73,25 @@ ordesa_tfu_lp,setup_slack_ns,0.064739
 ordesa_tfu_lp,synth_cells,24492
 ordesa_tfu_lp,timed_endpoints,34634
 ordesa_tfu_lp,wire_length_um,428954
+ordesa_tfu_lp_eco2,bench_cycles_per_sample,15.74
+ordesa_tfu_lp_eco2,bench_latency_cycles,22
+ordesa_tfu_lp_eco2,bench_mult_columns,4
+ordesa_tfu_lp_eco2,bench_unaligned_cycles_per_sample,30.86
+ordesa_tfu_lp_eco2,cell_area_um2,5525.62
+ordesa_tfu_lp_eco2,core_area_um2,12933
+ordesa_tfu_lp_eco2,die_area_um2,68257.7
+ordesa_tfu_lp_eco2,excepted_endpoints,1156
+ordesa_tfu_lp_eco2,exceptions,18
+ordesa_tfu_lp_eco2,hold_slack_ns,0.002354
+ordesa_tfu_lp_eco2,max_delays_ns,10.943
+ordesa_tfu_lp_eco2,own_logic_power_mw,9.87173
+ordesa_tfu_lp_eco2,period_ns,0.943
+ordesa_tfu_lp_eco2,power_mw,104.821
+ordesa_tfu_lp_eco2,sample_interval_at_8_columns,7.87
+ordesa_tfu_lp_eco2,setup_slack_ns,0.064739
+ordesa_tfu_lp_eco2,synth_cells,24395
+ordesa_tfu_lp_eco2,timed_endpoints,34634
+ordesa_tfu_lp_eco2,wire_length_um,429063
 tfu_lane,bench_cycles_per_sample,15.74
 tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
