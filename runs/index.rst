@@ -417,9 +417,9 @@ sign-off's figures stay in the WNS and hold columns.
      - top
      - lp-s3, 62d2bb8
      - metal-only ECO 2
-     - ECO2_WNS
+     - +64.7
      - 0
-     - ECO2_HOLD
+     - +2.4
      - n/a
      - 0
      - 0 cells added, removed, moved, resized; 19 nets rerouted

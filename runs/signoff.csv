@@ -80,6 +80,10 @@ ordesa_tfu_lp_eco2,bench_unaligned_cycles_per_sample,30.86
 ordesa_tfu_lp_eco2,cell_area_um2,5525.62
 ordesa_tfu_lp_eco2,core_area_um2,12933
 ordesa_tfu_lp_eco2,die_area_um2,68257.7
+ordesa_tfu_lp_eco2,eco_cells_added,0
+ordesa_tfu_lp_eco2,eco_cells_moved,0
+ordesa_tfu_lp_eco2,eco_cells_removed,0
+ordesa_tfu_lp_eco2,eco_cells_resized,0
 ordesa_tfu_lp_eco2,excepted_endpoints,1156
 ordesa_tfu_lp_eco2,exceptions,18
 ordesa_tfu_lp_eco2,hold_slack_ns,0.002354
