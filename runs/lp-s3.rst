@@ -144,3 +144,15 @@ The top's grew by 152 um2, the spares 51 um2 of it. The top's worst setup
 path at the slow corner runs inside the dispatcher (``u_dispatch.product[0]``
 to ``u_dispatch.head[23]``), and its worst hold at the fast corner is a scan
 shift path between two entries of a crossbar queue.
+
+The power tables by class of both levels (``make lp-power-lane
+lp-power-top``) are lp-s3-power-lane.rst and lp-s3-power-top.rst beside
+this record. The project's own checks of the revision passed on lp-s3:
+flat timing in both modes at both corners (function +31.0 ps setup at the
+slow corner and +5.1 ps hold at the fast one), the SLVT share, the top's
+channels, the floorplan and scan targets with every pin equal to the
+released layouts and the spares left out of the scan check, scan shift
+through all 22 chains, the four-state reset, the directed core reset case
+on the RTL and final netlists, the error records case, and the spare,
+scan and access checks' failing cases (``make signoff-steps`` with the
+revision's steps, 17 passed, 0 failed).
