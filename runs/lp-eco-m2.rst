@@ -213,3 +213,21 @@ holds more pairs than the lane has credits), which, as in the release's ECO
 2, is never selected while ``issue`` is high. The top's minimum period at
 the lanes' clock pins, which comes from ECO 1's lane view, is met with
 5.4 ps at the slow corner. On lp-s2's ECO 1 lane it failed by 45.3 ps.
+
+Own checks
+----------
+
+The project's checks of the release's ECO revisions ran on ECO 1's lanes
+under ECO 2's top (``make signoff-steps`` with the metal-only revisions'
+steps, 15 passed, 0 failed): the top's power table, the spare checks with
+the used spares named, both mask lists, ECO 1's lane abstract against the
+revision's, ECO 1's and ECO 2's twelve runs each (rounding cases, credits
+case and credit monitor) with the revision's core reset and error records
+cases on the patched RTL, flat timing in both modes at both corners
+(function +18.5 ps setup at the slow corner and +5.1 ps hold at the fast
+one, against +31.0 and +5.1 on lp-s3's own levels), the SLVT share, the
+top's channels, the floorplan and scan targets with every pin equal to
+the released layouts, scan shift through all 22 chains and the four-state
+reset. The netlist benches of tools/sim.mk (``make lp-eco1-bench-gates
+lp-eco2-bench-gates``) were not run on these netlists. Sign-off's
+gate-level check ran each bench on the final netlists and passed.
