@@ -536,7 +536,7 @@ eight findings and their fixes:
      - serious
      - Spares are created after scan stitching. The scan checks leave out
        ``spare_*`` and print the spare count.
-     - the floorplan and scan check and scan shift of run lp-s2 with the
+     - the floorplan and scan check and scan shift of run lp-s3 with the
        spare count; ``make lp-scan-check-fails``, where ``full_scan``
        fails on a flip-flop outside the spare pattern
    * - E3
@@ -546,7 +546,7 @@ eight findings and their fixes:
      - Only combinational spares and tie cells are held from repair. Spare
        flip-flops are locked in place only. A check after each stage finds
        every spare with its master, place and tied pins.
-     - every stage of lp-s2 with the spare check (``make lp-lane-spares
+     - every stage of lp-s3 with the spare check (``make lp-lane-spares
        lp-top-spares``); ``make lp-spare-check-fails`` with a resized and a
        moved spare
    * - E4
@@ -556,8 +556,9 @@ eight findings and their fixes:
      - serious
      - A flip-flop in one cluster in four. The lane is laid out with its
        spares first, and the grid is thinned if its area passes 4,580 um2.
-     - the spare table of run lp-s2 (36.0 um2 in a lane); the revision's
-       cell area goal at both levels (4,563.4 and 5,489.9 um2)
+     - the spare table of run lp-s3 (40.6 um2 in a lane, with two clusters
+       beside each channel's rounding logic); the revision's cell area goal
+       at both levels (4,566.8 and 5,525.6 um2)
    * - E5
      - The approvals are independent, but the signed-off ECO 2 top holds
        ECO 1's lanes, and no signed-off top holds ECO 1 lanes under the base
@@ -580,7 +581,7 @@ eight findings and their fixes:
        node, so a 20 um grid leaves cells 14 um away, not 12.
      - minor
      - About 21 um apart, every cell within about 15 um.
-     - the spare table of run lp-s2 (at most 15.6 um in a lane)
+     - the spare table of run lp-s3 (at most 15.7 um in a lane)
    * - E8
      - ECO 2's four two-input ORs take a NOR2 and an inverter each, all
        four NOR2 and four inverters of two clusters, and leave no
@@ -588,7 +589,8 @@ eight findings and their fixes:
      - minor
      - Three clusters beside the walker's credit check.
      - ECO 2's gate-by-gate spare assignment and its timing at every
-       corner (run record of the metal-only ECOs)
+       corner (runs/lp-eco-m2.rst: eight spares, two of the three clusters
+       at the credit check left whole)
 
 Status of the runs
 ==================
