@@ -202,10 +202,17 @@ LP_ECO_CHECK_VARS = CHECK_LANE=$(LP_ECO1) CHECK_TOP=$(LP_ECO2) LANE_VIEWS=$(LP_E
   CHECKS=$(BUILD)/checks_lp_eco SCAN_BUILD=$(BUILD)/scan_lp_eco SIM_BUILD=$(BUILD)/tb_lp_eco_checks \
   XSTATE_RTL="$(addprefix $(BUILD)/eco2/src/,$(SIM_RTL))" SCAN_TOP_STAGE=6_final
 LP_ECO_OWN_CHECKS := flat-timing vt-share channels floorplan-final scan-shift-lane scan-shift-top reset-xstate
-SIGNOFF_LP_ECO_STEPS := lp-signoff-lane-eco1 lp-signoff-top-eco2 lp-eco1-spares lp-eco2-spares lp-eco1-masks lp-eco2-masks \
+SIGNOFF_LP_ECO_STEPS := lp-eco-defs lp-signoff-lane-eco1 lp-signoff-top-eco2 lp-eco1-spares lp-eco2-spares lp-eco1-masks lp-eco2-masks \
   lp-eco-abstract lp-eco1-bench lp-eco2-bench $(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS))
 
-.PHONY: lp-eco-signoff-build signoff-lane-eco1 signoff-top-eco2 $(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS))
+.PHONY: lp-eco-signoff-build lp-eco-defs signoff-lane-eco1 signoff-top-eco2 $(addprefix lp-eco-,$(LP_ECO_OWN_CHECKS))
+
+# The final DEFs of both revisions against those of runs lp-eco1-m2 and
+# lp-eco2-m2.
+LP_ECO_DEF_SUMS ?= runs/lp-eco-defs.sha256
+
+lp-eco-defs:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(LP_ECO_DEF_SUMS))
 
 signoff-lane-eco1:
 	$(call signoff_run,tfu_lane_lp_eco1)
