@@ -27,7 +27,11 @@ set_timing_derate -late 1.10 -cell_delay $register_files
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's hand-off timing views are written with skip_driving_cells set to 1, because a view
+# would otherwise count the clock port's driver into every arc and the chip would count it again.
+if {!([info exists ::skip_driving_cells] && $::skip_driving_cells)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

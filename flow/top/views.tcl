@@ -1,5 +1,8 @@
 source flow/common/corners.tcl
 set corner [lindex $corners 0]
+# The views leave out the driving cells of the top's constraints, which the chip's own
+# drivers replace (see the constraints' DRIVERS AND LOADS).
+set ::skip_driving_cells 1
 set ::clock_tree_built 1
 load_stage 6_final
 set_routing_layers -signal M2-M7
