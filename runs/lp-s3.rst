@@ -156,3 +156,28 @@ through all 22 chains, the four-state reset, the directed core reset case
 on the RTL and final netlists, the error records case, and the spare,
 scan and access checks' failing cases (``make signoff-steps`` with the
 revision's steps, 17 passed, 0 failed).
+
+Crosstalk
+---------
+
+The crosstalk screen (``make lp-top-crosstalk
+XT_LAYOUT=build/ordesa_tfu_lp/6_final.def XT_OUT=build/ordesa_tfu_lp/crosstalk_s3``,
+method in runs/xt-s1.rst), run on this top after its layout was recorded,
+flags 2,238 of its 35,976 nets over 25% of the supply (157.5 mV at the slow
+corner), against 2,426 on lp-s2 and 2,940 of 44,460 at the release. The
+worst estimate is 328.3 mV (``net2746``, a BUFx4 repair buffer's net with
+162 aggressors). Of the 1,960 nets into or over the lanes 285 are flagged
+(163 of the 1,144 with a lane pin), and of the 785 nets that the release's
+repair buffered there 194 (123 with a lane pin, 71 over a lane). For 71
+flagged nets the estimate with no driver resistance at all is still over
+the threshold. This layout carries no cure (runs/xt-s2.rst), and the item
+stays open in signoff/pending. Excerpt of the summary::
+
+    nets_screened 35976
+    nets_over_threshold 2238
+    worst_mv 328.3
+    lane_nets_over_threshold 285
+    release_nets_over_threshold 194
+    nets_over_threshold_at_floor 71
+    nets_over_20pct 3608
+    nets_over_30pct 1199
