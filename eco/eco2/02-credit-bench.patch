@@ -183,7 +183,7 @@
        finish_run();
      end
    end
-@@ -1826,4 +1841,120 @@
+@@ -1826,4 +1841,124 @@
      end
    end
  
@@ -218,6 +218,10 @@
 +  task automatic run_credits();
 +    longint others_before;
 +
++    // rst_n falls at a falling clock edge, away from the rising ones, as in
++    // the other reset cases, so that no register samples it in the time
++    // step in which the bench changes it.
++    @(negedge clk);
 +    core_reset(16.0 * period_ns);
 +    wait_ports_open();
 +    stim = new(model, 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9));
