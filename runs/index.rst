@@ -424,6 +424,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - 0 cells added, removed, moved, resized; 19 nets rerouted
      - masks M2 V1 V2 M3 V3 M4
+   * - release-1.3
+     - all ten
+     - 30d7341
+     - make signoff at the release bars, PASS
+     - +30.7 lane, +15.7 top, +24.9 grade lane, +43.0 grade top, +37.7 revision lane, +64.7 revision top, +27.9 revision ECO 1 lane, +64.7 revision ECO 2 top
+     - 0
+     - +10.0 lane, +6.4 top, +10.9 grade lane, +6.3 grade top, +7.5 revision lane, +2.4 revision top, +7.5 and +2.4 revision ECO revisions
+     - as release-1.0, grade-g2, grade-g3, lp-s3, lp-eco1-m2 and lp-eco2-m2
+     - 0
+     - as release-1.2, lp-s3, lp-eco1-m2 and lp-eco2-m2 (every stage DEF equal)
+     - the build's stage tables were written but not compared; every stage DEF is those runs'
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
