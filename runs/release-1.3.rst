@@ -169,6 +169,7 @@ equivalence check of the placed netlists, the formal proofs of the
 revision's gates and their bad inputs, the equivalence of its
 register-gated modules with the release's RTL, the bad-input copies of the
 directed cases and the crosstalk screen. CI runs all but the screen on
-every commit (28 steps, 0 failed, 42 min for commit a8d92dc). The screen
+every commit (28 steps, 0 failed: 42 min for commit a8d92dc before
+this run, 32 min for commit 6bd6407 after it). The screen
 of lp-s3's top was run on its own (runs/lp-s3.rst) and its item stays
 open in signoff/pending.
