@@ -21,7 +21,11 @@ XT_THRESHOLD ?= 0.25
 XT_ASSUMED_CELL ?= BUFx4_ASAP7_75t_R
 
 # Couplings searched over ten tracks and kept down to 0.01 fF
-XT_EXTRACT_ENV = COUPLING_TRACKS=10 COUPLING_THRESHOLD=0.01 COUPLING_EXTRACT_ARGS="$(COUPLING_EXTRACT_ARGS)"
+# Switching windows are taken from the core clock's arrivals
+XT_WINDOW_CLOCK ?= clk
+
+XT_EXTRACT_ENV = COUPLING_TRACKS=10 COUPLING_THRESHOLD=0.01 COUPLING_EXTRACT_ARGS="$(COUPLING_EXTRACT_ARGS)" \
+  WINDOW_CLOCK=$(XT_WINDOW_CLOCK)
 
 .PHONY: top-crosstalk top-crosstalk-bad-inputs
 
@@ -32,7 +36,7 @@ top-crosstalk:
 	  $(call layout,flow/common/coupling.tcl,$(XT_OUT)/coupling.log)
 	python3 scripts/crosstalk_screen.py --level $(notdir $(TOP)) --spef $(XT_OUT)/coupled.spef \
 	  --drivers $(XT_OUT)/drivers.tsv --liberty-list $(XT_OUT)/liberty.txt \
-	  --assumed-cell $(XT_ASSUMED_CELL) --threshold $(XT_THRESHOLD) \
+	  --assumed-cell $(XT_ASSUMED_CELL) --threshold $(XT_THRESHOLD) --windows $(XT_OUT)/windows.tsv \
 	  --def $(if $(filter %.def,$(XT_LAYOUT)),$(XT_LAYOUT),$(XT_OUT)/layout.def) \
 	  --block-lef $(LANE_LEF) --block-master tfu_lane \
 	  $(if $(wildcard $(XT_AUDIT)),--group-audit $(XT_AUDIT),$(if $(wildcard $(XT_KEYS)),--group-keys $(XT_KEYS))) \
@@ -97,7 +101,7 @@ define expect_failure
 endef
 
 top-crosstalk-bad-inputs:
-	@$(call need_files,$(XT_OUT)/coupled.spef $(XT_OUT)/drivers.tsv $(XT_OUT)/liberty.txt)
+	@$(call need_files,$(XT_OUT)/coupled.spef $(XT_OUT)/drivers.tsv $(XT_OUT)/liberty.txt $(XT_OUT)/windows.tsv)
 	@mkdir -p $(XT_BAD)
 	awk '/^\*CAP/ { cap = 1 } /^\*RES|^\*END/ { cap = 0 } !(cap && NF == 4)' $(XT_OUT)/coupled.spef > $(XT_BAD)/no_couplings.spef
 	$(call expect_failure,$(XT_BAD)/no_couplings.spef,$(XT_OUT)/drivers.tsv,no coupling capacitance)
@@ -107,7 +111,11 @@ top-crosstalk-bad-inputs:
 	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_BAD)/unknown_driver.tsv,is in no Liberty file)
 	awk -F'\t' -v OFS='\t' 'NR > 1 && $$4 + 0 > 0 && !done { $$4 = "NA"; $$5 = "NA"; done = 1 } 1' $(XT_OUT)/drivers.tsv > $(XT_BAD)/no_slew.tsv
 	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_BAD)/no_slew.tsv,has no slew)
-	@echo "bad inputs: the screen stopped on all four"
+	awk 'NR == 3 { next } 1' $(XT_OUT)/windows.tsv > $(XT_BAD)/missing_window.tsv
+	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_OUT)/drivers.tsv --windows $(XT_BAD)/missing_window.tsv,has no line in)
+	awk -F'\t' -v OFS='\t' '$$2 == "sync" && !done { $$3 = "NA"; done = 1 } 1' $(XT_OUT)/windows.tsv > $(XT_BAD)/bad_window.tsv
+	$(call expect_failure,$(XT_OUT)/coupled.spef,$(XT_OUT)/drivers.tsv --windows $(XT_BAD)/bad_window.tsv,cannot parse)
+	@echo "bad inputs: the screen stopped on all six"
 
 # RECEIVER MARGINS
 # Unity-gain points of the weakest receivers and the holding resistance of

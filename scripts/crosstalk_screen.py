@@ -472,6 +472,77 @@ def peak(resistance, capacitance, couplings, slews, fraction):
     return sum(share for share, _ in shares), shares
 
 
+# SWITCHING WINDOWS
+# The same estimate with each aggressor switching only inside its window:
+# from its earliest to its latest arrival at its driver, plus its ramp, on
+# the circle of one period of the window clock. Aggressors without a
+# window (ports, clock nets, other clocks, no arrival) switch at any time.
+# The victim is taken as sensitive at all times, so the estimate is the
+# largest sum of the shares of aggressors whose windows meet at one time.
+WINDOW_KINDS = ("sync", "port", "clock", "async", "none")
+
+
+def read_windows(path):
+    windows = {}
+    with open(path) as handle:
+        first = handle.readline()
+        match = re.fullmatch(r"# window_clock (\S+) period_ps ([0-9.eE+-]+)\n", first)
+        if not match:
+            raise InputError(f"{path}: no window clock and period in its first line")
+        period = float(match.group(2))
+        if period <= 0:
+            raise InputError(f"{path}: period {period} ps")
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["net", "kind", "arrival_min_ps", "arrival_max_ps"]:
+            raise InputError(f"{path}: unknown header {header}")
+        for number, line in enumerate(handle, 3):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or fields[1] not in WINDOW_KINDS:
+                raise InputError(f"{path}:{number}: cannot parse {line.strip()!r}")
+            name, kind, early, late = fields
+            if kind == "sync":
+                try:
+                    early, late = float(early), float(late)
+                except ValueError:
+                    raise InputError(f"{path}:{number}: cannot parse {line.strip()!r}")
+                if late < early:
+                    raise InputError(f"{path}:{number}: latest arrival before the earliest")
+                windows[plain(name)] = (early, late)
+            else:
+                windows[plain(name)] = None
+    return match.group(1), period, windows
+
+
+def windowed_peak(shares, windows, slews, fraction, period):
+    """Largest sum of aggressor shares whose switching windows overlap, as a share of the supply."""
+    always = 0.0
+    events = []
+    for share, aggressor in shares:
+        window = windows[aggressor]
+        if window is None:
+            always += share
+            continue
+        length = window[1] - window[0] + slews[aggressor] / fraction
+        if length >= period:
+            always += share
+            continue
+        start = window[0] % period
+        end = start + length
+        pieces = [(start, end)] if end <= period else [(start, period), (0.0, end - period)]
+        for low, high in pieces:
+            events.append((low, 0, share))
+            events.append((high, 1, share))
+    best = 0.0
+    running = 0.0
+    for _, closing, share in sorted(events):
+        if closing:
+            running -= share
+        else:
+            running += share
+            best = max(best, running)
+    return always + best
+
+
 # NETS THAT THE RELEASE BUFFERED
 # The audit of the release's repair names each net at the clock tree stage.
 # At the final layout the net is its root and every segment behind the
@@ -635,6 +706,7 @@ def main():
     parser.add_argument("--group-buffers", default=r"(^|/)(load_slew|wire|max_length)[0-9]+$")
     parser.add_argument("--out", required=True, help="prefix of the output files")
     parser.add_argument("--level", default="")
+    parser.add_argument("--windows", help="switching windows of every net (windows.tsv of the extraction)")
     args = parser.parse_args()
 
     library = Library()
@@ -651,6 +723,12 @@ def main():
     names, nets, cap_scale, res_scale = parse_spef(args.spef)
     coupling_count = resolve_couplings(args.spef, names, nets, cap_scale)
     drivers = read_drivers(args.drivers)
+    windows = None
+    if args.windows:
+        window_clock, period, windows = read_windows(args.windows)
+        for name in nets:
+            if name not in windows:
+                raise InputError(f"net {name} of the SPEF has no line in {args.windows}")
 
     # Nets over the blocks
     over = set()
@@ -726,6 +804,11 @@ def main():
         low, low_shares = peak(fall + wire / 2, total, couplings, slews_rise, library.slew_fraction)
         high, high_shares = peak(rise + wire / 2, total, couplings, slews_fall, library.slew_fraction)
         value, shares, state = (low, low_shares, "low") if low >= high else (high, high_shares, "high")
+        in_windows = None
+        if windows is not None:
+            in_windows = max(
+                windowed_peak(low_shares, windows, slews_rise, library.slew_fraction, period),
+                windowed_peak(high_shares, windows, slews_fall, library.slew_fraction, period))
         worst = max(shares, default=(0.0, ""))
         # No driver can take a net below the bump of its wire alone
         floor = max(peak(wire / 2, total, couplings, slews_rise, library.slew_fraction)[0],
@@ -738,7 +821,7 @@ def main():
             "worst_coupling": net.couplings.get(worst[1], 0.0), "worst_share": worst[0],
             "lane_pins": sum(1 for _, _, _, load_master in net.pins if load_master == args.block_master),
             "over_lane": int(name in over),
-            "couplings": couplings, "wire": wire,
+            "couplings": couplings, "wire": wire, "in_windows": in_windows,
         })
 
     group = {}
@@ -757,7 +840,7 @@ def main():
     columns = ["net", "driver", "master", "holding", "r_rise_kohm", "r_fall_kohm", "r_wire_kohm",
                "c_total_ff", "c_coupling_ff", "aggressors", "peak_mv", "peak_share", "held",
                "worst_aggressor", "worst_coupling_ff", "worst_mv", "lane_pins", "over_lane",
-               "release_class", "release_root", "floor_mv"]
+               "release_class", "release_root", "floor_mv", "window_mv"]
 
     def write_rows(path, selected):
         with open(path, "w") as handle:
@@ -772,7 +855,8 @@ def main():
                     row["worst"], f"{row['worst_coupling']:.3f}",
                     f"{row['worst_share'] * supply * 1000:.1f}",
                     row["lane_pins"], row["over_lane"], kind, root,
-                    f"{row['floor'] * supply * 1000:.1f}"]) + "\n")
+                    f"{row['floor'] * supply * 1000:.1f}",
+                    "NA" if row["in_windows"] is None else f"{row['in_windows'] * supply * 1000:.1f}"]) + "\n")
 
     flagged = [row for row in rows if row["peak"] > args.threshold]
     write_rows(args.out + "nets.tsv", rows)
@@ -825,6 +909,23 @@ def main():
     ]
     for limit in (0.05, 0.10, 0.15, 0.20, 0.25, 0.30):
         summary.append(f"nets_over_{round(limit * 100)}pct {sum(1 for row in rows if row['peak'] > limit)}")
+    if windows is not None:
+        in_windows = [row for row in rows if row["in_windows"] > args.threshold]
+        kinds = {}
+        for name in nets:
+            kind = "sync" if windows[name] is not None else "any time"
+            kinds[kind] = kinds.get(kind, 0) + 1
+        summary += [
+            f"window_clock {window_clock}",
+            f"window_period_ps {period:.1f}",
+            f"nets_with_window {kinds.get('sync', 0)}",
+            f"nets_switching_any_time {kinds.get('any time', 0)}",
+            f"nets_over_threshold_in_windows {len(in_windows)}",
+            f"worst_in_windows_mv {max((row['in_windows'] for row in rows), default=0) * millivolts:.1f}",
+            f"lane_nets_over_threshold_in_windows {sum(1 for row in lane_rows if row['in_windows'] > args.threshold)}",
+            f"flagged_nets_under_threshold_in_windows {sum(1 for row in flagged if row['in_windows'] <= args.threshold)}",
+        ]
+        write_rows(args.out + "over_windows.tsv", in_windows)
     with open(args.out + "summary.rpt", "w") as handle:
         handle.write("\n".join(summary) + "\n")
     print("\n".join(f"crosstalk: {line}" for line in summary))

@@ -53,6 +53,21 @@ puts "coupling: timing in [expr {[clock seconds] - $start}] s"
 set block [ord::get_db_block]
 set out [open $out_dir/drivers.tsv.new w]
 puts $out "net\tdriver\tmaster\tslew_rise_ps\tslew_fall_ps"
+
+# SWITCHING WINDOWS
+# One line for each signal net: the kind of its driver's arrivals and the
+# earliest and latest arrival at the driver in ps from the window clock's
+# edge, at this corner. Only a net whose arrivals all come from the window
+# clock, outside its clock network, gets a window ("sync"); ports ("port"),
+# clock nets ("clock"), nets with arrivals of another clock or of several
+# ("async") and nets without an arrival ("none") may switch at any time.
+set window_clock [get_clocks $::env(WINDOW_CLOCK)]
+if {[llength $window_clock] != 1} {
+  error "no clock $::env(WINDOW_CLOCK) for the switching windows"
+}
+set windows [open $out_dir/windows.tsv.new w]
+puts $windows "# window_clock [get_name $window_clock] period_ps [get_property $window_clock period]"
+puts $windows "net\tkind\tarrival_min_ps\tarrival_max_ps"
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -81,13 +96,33 @@ foreach net [$block getNets] {
   }
   set rise NA
   set fall NA
+  set kind none
+  set early NA
+  set late NA
   if {$pin ne ""} {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
+    if {$master eq "port"} {
+      set kind port
+    } elseif {[llength [get_property $pin clocks]] > 0} {
+      set kind clock
+    } else {
+      set domains [get_property $pin clock_domains]
+      if {[llength $domains] == 1 && [get_name [lindex $domains 0]] eq [get_name $window_clock]} {
+        set kind sync
+        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      } elseif {[llength $domains] > 0} {
+        set kind async
+      }
+    }
   }
   puts $out [join [list [$net getName] $driver $master $rise $fall] \t]
+  puts $windows [join [list [$net getName] $kind $early $late] \t]
   incr count
 }
 close $out
+close $windows
 file rename -force $out_dir/drivers.tsv.new $out_dir/drivers.tsv
+file rename -force $out_dir/windows.tsv.new $out_dir/windows.tsv
 puts "coupling: $count nets in $out_dir/drivers.tsv"
