@@ -1545,9 +1545,19 @@ unity-gain margin of the kit's receivers at that corner is 33% of VDD
 (a NOR2 of SLVT with one input moving), and a quarter of it is kept for
 supply drop and what the screen does not see.
 
-The figure is an estimate. It leaves out timing windows, propagation of a
-glitch through gates, delay change from coupling, and coupling to the
-lanes' own wires, which are abstracts at the top. A flagged net is sized
+The screen also gives each net a second figure with timing windows. An
+aggressor whose driver's arrivals all come from the core clock, outside
+its clock network, switches only between its earliest and its latest
+arrival at the slow corner plus its full ramp, taken on the circle of one
+clock period. Ports, clock nets, nets with arrivals of the register clock
+or of several clocks, and nets without an arrival may switch at any time.
+The victim is taken as sensitive at all times, and its figure is the
+largest sum of the aggressors' terms whose windows meet at one instant.
+A net is counted over the threshold with windows on the same bar.
+
+The figures are estimates. They leave out propagation of a glitch through
+gates, the receiver's own sensitive window, delay change from coupling, and
+coupling to the lanes' own wires, which are abstracts at the top. A flagged net is sized
 up, buffered at its driver or given double spacing, and the layout is
 screened again. The revision's ECO stage applies such a list when
 ``CROSSTALK_CURES`` names it, and ``make lp-top-crosstalk-cures`` writes the
@@ -1559,3 +1569,8 @@ each other's aggressors and a larger driver is a faster aggressor. On the
 revision's spare-cell layout (run xt-s2) two rounds left 2,284 nets over
 the threshold against 2,322, for 248 um2 of cells, so the list is not
 applied to the layout of record.
+
+With timing windows (run xt-s3) the release's top has 1,318 nets over the
+threshold and the revision's layout of record (lp-s3) 1,560, against
+2,940 and 2,238 without them; of the nets into or over the lanes 168 in
+the release and 260 in the revision stay over.

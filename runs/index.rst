@@ -445,7 +445,7 @@ both levels from 570837f. Its record gives the top's slacks and the lane's
 verdict (PASS), but no other figure.
 
 Analyses of a recorded layout, such as eco-room, top-port-margins and the
-crosstalk screens xt-s1 and xt-s2, are not runs and have no row (xt-s2's
+crosstalk screens xt-s1, xt-s2 and xt-s3, are not runs and have no row (xt-s2's
 two cure rounds on lp-s1 were trials of the ECO stage, not layouts of
 record), nor has handoff-h1, which wrote and checked the
 hand-off folders of the release databases without changing them. Run eco1-t1 took the lane ECO with a draft of the

@@ -171,7 +171,9 @@ worst estimate is 328.3 mV (``net2746``, a BUFx4 repair buffer's net with
 repair buffered there 194 (123 with a lane pin, 71 over a lane). For 71
 flagged nets the estimate with no driver resistance at all is still over
 the threshold. This layout carries no cure (runs/xt-s2.rst), and the item
-stays open in signoff/pending. Excerpt of the summary::
+stays open in signoff/pending. With timing windows (runs/xt-s3.rst) 1,560
+nets stay over the threshold, 138 of them with a lane pin (1,318 and 43 at
+the release). Excerpt of the summary::
 
     nets_screened 35976
     nets_over_threshold 2238
