@@ -81,11 +81,14 @@ First review
      - serious
      - The walker paces each lane to one step every 32 / ``LANE_COLUMNS``
        cycles, the crossbar grants each lane's oldest slot first, and the
-       lane's weight side runs ahead and finishes the reciprocal before the
-       last pair. The planned latency was 20 cycles, and the design as built
-       takes 22 at four columns.
-     - ``+test=latency`` (1 x 1 to 16 x 16, aligned and odd x0,
-       ``FIGURE latency_cycles`` at most 26)
+       lane's weight side runs ahead. From a cache latency of 4 it finishes
+       the reciprocal before the last pair. Below that the sums wait for
+       the reciprocal up to 4 cycles. The planned latency was 20 cycles, and
+       the design as built takes at most 26 at four columns (22 from a
+       cache latency of 4).
+     - ``+test=latency`` (1 x 1 to 16 x 16, aligned and odd x0, cache
+       latency 25, ``FIGURE latency_cycles`` at most 26), run lat-p1 (every
+       footprint at cache latencies 0 to 40, 26 at 0)
    * - R6
      - With a one-deep descriptor queue a lane could start its next sample
        only when it started the current one. At a cache latency of 32 each
@@ -159,7 +162,8 @@ First review
      - minor
      - Pacing and latency scale with ``LANE_COLUMNS``, and the latency limit
        is checked at the count finally chosen.
-     - ``+test=latency`` at the chosen ``LANE_COLUMNS`` (4), 22 cycles
+     - ``+test=latency`` at the chosen ``LANE_COLUMNS`` (4), 22 cycles at
+       cache latency 25, and run lat-p1, 26 cycles at cache latency 0
    * - R14
      - The 2D weight takes four cycles (bank read, register, two-cycle
        multiply) against the texel path's two, so weights read one pair
@@ -253,7 +257,7 @@ Changes after the plan
        eight columns: 16 cycles a sample aligned, 32 unaligned.
      - ``+test=workload`` (15.74, 7.87 normalized),
        ``+test=throughput`` at latencies 10 and 40 (15.66),
-       ``+test=unaligned`` (30.86), ``+test=latency`` (22), lane synthesis
+       ``+test=unaligned`` (30.86), ``+test=latency`` (22 at cache latency 25), lane synthesis
    * - C2
      - With the plan's 2D-weight queue of eight pairs and the reciprocal
        head register added for timing, a streaming sample's finished sums

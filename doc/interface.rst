@@ -540,7 +540,7 @@ Register map
    * - 0x004
      - ``STATUS``
      - [0] W1C, [1] RO
-     - 0
+     - 0x0000_0002
      - [0] ``ERROR``, [1] ``IDLE``
    * - 0x008
      - ``WEIGHT_BASE``

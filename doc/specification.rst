@@ -466,20 +466,30 @@ Latency
 Latency is counted from the ``clk`` edge at which the last texel pair of a
 sample transfers on a cache return port to the first edge at which
 ``sres_valid`` is high with the sample's result, for a single sample in an
-idle block. The limit is 26 cycles for every footprint from 1 x 1 to
-16 x 16, aligned or with an odd x0.
+idle block, with every pair returned at one fixed cache latency. The limit
+is 26 cycles for every footprint from 1 x 1 to 16 x 16, aligned or with an
+odd x0. With returns in any order no limit can hold, because the lane reads
+the pairs in slot order and the last pair to arrive can be the first one
+it reads.
 
-The worst case is a pair that arrives with three earlier pairs of the same
-step, which the lane reads first. The table follows that pair. A sample whose
-last pair has no earlier pair waiting takes 16 cycles at four columns and 15
-at eight.
+From a cache latency of 4, the worst case is a pair that arrives with three
+earlier pairs of the same step, which the lane reads first. The table
+follows that pair. A sample whose last pair has no earlier pair waiting
+takes 16 cycles at four columns and 15 at eight.
+
+Below a cache latency of 4 the lane's weight side, which takes a pair every
+other cycle at four columns and then six cycles to divide, is no longer
+ahead of the texel side. The channel sums then wait for the reciprocal, one
+cycle for each cycle of cache latency below 4. The worst latency is 26
+cycles at cache latency 0, and 25, 24 and 23 at 1, 2 and 3 (22, 21, 20 and
+19 at eight columns), so the limit is met with no margin (run lat-p1).
 
 No stage of the table depends on the lane. A sample in any lane that is
 alone in the block when its last pair returns, with every earlier result gone
 and no request behind it, therefore takes exactly the cycles of the same
 footprint in an idle block.
 
-.. list-table:: Latency as built
+.. list-table:: Latency as built, from a cache latency of 4
    :header-rows: 1
    :widths: 60 20 20
 
@@ -546,7 +556,8 @@ scale with ``LANE_COLUMNS`` as above.
      - ``LANE_COLUMNS``
    * - ``FIGURE latency_cycles``
      - latency
-     - the worst latency as defined above. At most 26.
+     - the worst latency as defined above over the run's footprints, at
+       cache latency 25. At most 26.
    * - ``FIGURE unaligned_cycles_per_sample``
      - unaligned
      - 8 x 8 with odd x0, measured as cycles per sample. At most
@@ -580,13 +591,18 @@ The throughput runs repeat the aligned stream at cache latencies of 10 and
      - 30.86
      - 15.46
      - 32
-   * - latency, worst cycles
+   * - latency, worst cycles at cache latency 25
      - 22
      - 18
      - 26
+   * - latency, worst cycles at cache latency 0 (run lat-p1, commit
+       e4c9a93, every footprint)
+     - 26
+     - 22
+     - 26
 
-Over the latency run, single samples take 16 to 22 cycles at four columns
-and 15 to 18 at eight.
+Over the latency run, at cache latency 25, single samples take 16 to 22
+cycles at four columns and 15 to 18 at eight.
 
 
 Clocks and modes
@@ -802,6 +818,11 @@ contexts and the return queues' input and head registers hold their value
 through the gate alone. In function mode the two are the same. With
 ``scan_en`` high every gate is open, and those registers then load on every
 edge, which only matters while the chains shift.
+
+Shifting overwrites every flip-flop of the block. The lane's input registers
+then hold chain data while the weight banks' clocks run, so the banks can be
+written too. After scan the block needs both resets, its registers written
+and a weight load before polyphase samples, as at power-up.
 
 
 Floorplan
@@ -1209,9 +1230,9 @@ Design
 
 * The RTL is the release's. Every path class that the plan names met the
   shorter period at placement, global route and after routing, so no
-  pipeline stage was added. Latency stays 22 cycles from the last pair to
-  the result, and the throughput figures of the testbench are unchanged in
-  cycles.
+  pipeline stage was added. Latency is the release's in cycles, at most 26
+  from the last pair to the result (22 from a cache latency of 4), and the
+  throughput figures of the testbench are unchanged in cycles.
 * No flip-flop is added, so the scan chains are those of the release, at
   most 1,600 flip-flops a chain. The top's five ``clk`` chains hold 7,816
   flip-flops.
