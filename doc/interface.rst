@@ -310,19 +310,31 @@ request's result is first offered on ``sres``.
 Rounding by revision
 --------------------
 
-Each channel of a filtered value is rounded to the nearest integer and
-saturated to the signed 16-bit range. The two revisions differ only for a
-value exactly halfway between two integers. The base revision rounds such a
-tie away from zero, and the ECO 1 revision rounds it to the even integer.
-Saturation follows the rounding in both, so a tie just outside the range
-saturates in either revision. The bit-level rule of each revision is in the
-specification (Arithmetic, and Late changes for ECO 1).
+Each channel is rounded from its normalized value ``N`` (specification,
+Normalization), the channel sum times the reciprocal of the weight sum with
+16 fraction bits, to the nearest integer and saturated to the signed 16-bit
+range. The two revisions differ only where ``N`` is exactly halfway between
+two integers. The base revision rounds such a tie away from zero, and the
+ECO 1 revision rounds it to the even integer. Saturation follows the
+rounding in both, so a tie just outside the range saturates in either
+revision. The bit-level rule of each revision is in the specification
+(Arithmetic, and Late changes for ECO 1).
 
-.. list-table:: Ties at the result port
+``N`` equals the exact average of the texels only where the weight sum is a
+power of two. For any other weight sum the reciprocal lies just below the
+true one, so an average exactly halfway between two integers gives an
+``N`` just inside the tie, and it rounds toward zero in both revisions. For
+example a 2 x 1 box of weight sum 18,688 over texels 1 and 2 gives 1, and
+over -1 and -2 gives -1. Where the weight sum is not a power of two, ``N``
+can also be an exact tie while the average is not, and the revisions then
+differ by one (weight sum 315 over an average of 26,630.5016 gives 26,631
+in the base revision and 26,630 with ECO 1, run ties-p1).
+
+.. list-table:: Ties of ``N`` at the result port
    :header-rows: 1
    :widths: 40 30 30
 
-   * - exact filtered value
+   * - normalized value ``N``
      - base revision
      - ECO 1 revision
    * - 0.5
