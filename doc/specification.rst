@@ -484,10 +484,13 @@ cycle for each cycle of cache latency below 4. The worst latency is 26
 cycles at cache latency 0, and 25, 24 and 23 at 1, 2 and 3 (22, 21, 20 and
 19 at eight columns), so the limit is met with no margin (run lat-p1).
 
-No stage of the table depends on the lane. A sample in any lane that is
-alone in the block when its last pair returns, with every earlier result gone
-and no request behind it, therefore takes exactly the cycles of the same
-footprint in an idle block.
+No stage of the table depends on the lane. A sample in any lane that has
+the block to itself from the return of its first pair, with every earlier
+pair and result gone and no request behind it, therefore takes exactly the
+cycles of the same footprint in an idle block. Other traffic can delay it
+beyond the limit. Earlier results in the reorder buffer retire ahead of it,
+and earlier returns in the return queues hold back its first pairs, a lag
+that the lane need not make up by the last pair.
 
 .. list-table:: Latency as built, from a cache latency of 4
    :header-rows: 1

@@ -9,7 +9,7 @@ no cycle, no longer holds. The latency run cannot show this. Its lane 3
 case holds the returns of one-pair filler samples in lanes 0 to 2 and
 releases them once the measured sample is in lane 3, and it needs the
 fillers to have left the block before that sample's last pair returns.
-Run in a scratch copy of e4c9a93 with ``+latency`` from 0 to 15, 20, 30
+Run in a scratch copy of 7f36720 with ``+latency`` from 0 to 15, 20, 30
 and 40, the latency run stops on that case from 0 to 13 (at 7, a 6 x 6
 footprint with x0 = 13 took 29 cycles in lane 3 and 22 alone) and passes
 from 14 on with 22.
@@ -106,6 +106,41 @@ Each cycle of cache latency below 4 adds one cycle, so the latency limit of
 (Throughput and latency), the 1.2 GHz grade's section, the design review
 (R5, R13) and the README's target tables now give 26 as the worst latency.
 
+The lane 3 case
+---------------
+
+The latency run's lane 3 case was traced cycle by cycle in a scratch copy
+of 7f36720 (a copy of the bench with a monitor of the return queues, the
+crossbar, lane 3's FIFO reads, the lanes' result outputs and the reorder
+buffer; not kept). The case holds 24 one-pair fillers in lanes 0 to 2 and
+sends a 25th to lane 3, and it releases their returns four cycles after the
+measured sample is sent, before its first cache request. Lanes 0 to 2 then
+each work through eight samples, and 25 results retire ahead of the
+sample's.
+
+* Eight columns, cache latency 25, 6 x 6 at x0 = 12: the last pair returns
+  50 cycles after the release and the last filler result leaves 69 cycles
+  after it. The sample's path through the return queues, the crossbar and
+  the lane takes the idle run's cycles (15 to the lane's result), and the
+  three extra cycles are in the reorder buffer: two for the fillers' results
+  still ahead of it and one for the macro write and read in place of the
+  bypass.
+* Four columns, cache latency 0, the same footprint (27 against 20): three
+  cycles in the lane FIFO, whose first pairs waited behind the 24 released
+  filler pairs in the return queues, and four in the reorder buffer.
+* Four columns, cache latency 0, 14 x 14 at x0 = 29 (36 against 26): the
+  last earlier result left 150 cycles before the last pair, but the first
+  step's pairs had queued behind the filler pairs, and with rows of whole
+  four-pair steps the lane reads exactly as fast as the walker issues, so
+  the ten cycles of lag stay to the end.
+
+In no case was lane 3 slower than an idle block while nothing else was in
+the block, and the four lanes are identical instances. The specification's
+condition for the idle-block figure now asks for the block to be free from
+the sample's first return, not only at its last. The lane 3 case itself is
+unchanged: it passes at four columns from cache latency 14 and fails at
+eight columns up to 27, which the README lists.
+
 Not checked
 -----------
 
@@ -115,5 +150,5 @@ Not checked
   for one fixed cache latency.
 * Netlists: the probe ran on RTL. The netlists are proved equivalent to it,
   and the sign-off bench's latency run at cache latency 25 gives 22 on them.
-* The lane 3 case at eight columns fails at cache latency 25 as well (20
-  cycles against 17), which the README lists.
+* The trace ran in one simulator only, from printed monitors without a
+  waveform, and lane 0's FIFO reads were not probed in the idle runs.
