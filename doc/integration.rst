@@ -21,10 +21,13 @@ The chip provides two clocks and two resets.
      - what the chip must do
    * - ``clk``
      - 0.943 ns / 10 ns
-     - run during ``rst_n``
+     - run during ``rst_n``, and may stop while ``STATUS.IDLE`` is 1 and
+       no register access is in progress (from ``cfg_req`` rising until
+       ``cfg_ack`` has fallen)
    * - ``cfg_clk``
      - 10 ns / 10 ns
-     - asynchronous to ``clk``, run during ``cfg_rst_n``
+     - asynchronous to ``clk``, run during ``cfg_rst_n``, and may stop
+       between register accesses, also while samples flow
    * - ``rst_n``
      - asynchronous
      - assert for at least 16 ``clk`` cycles, together with the texture

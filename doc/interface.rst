@@ -190,6 +190,16 @@ high.
   the shader core and the cache must keep to it on ``sreq`` and ``cretN``.
 * The block's ready outputs come from registers and do not wait for valid.
   Ready may be high without valid.
+* A request transferred at an edge enters the descriptor FIFO (128
+  entries) at the next edge. After each edge, ``sreq_ready`` is high
+  exactly when the FIFO then holds at most 126 requests, or 127 if
+  ``sreq_ready`` was low at that edge.
+* Each return port holds a return in an input register and up to five in a
+  queue behind it (a head register and a four-entry buffer). After each
+  edge, ``cretN_ready`` is high exactly when the queue then holds at most
+  four returns, or when ``cretN_ready`` was low at that edge and the input
+  register is then empty. Each count takes in the moves and pops of that
+  edge.
 * The data outputs ``sres_data``, ``sres_tag``, ``creqN_addr`` and
   ``creqN_tag`` change only when a new transfer is loaded into their output
   register, and they hold the last value while valid is low. This holds
@@ -465,9 +475,15 @@ revisions.
   waits for credits.
 
 The lane reads its FIFO in slot order and returns a credit for each pair it
-reads, whatever the walker does. A lane that stops with up to 64 pairs in use
-therefore drains once its returns arrive, and the walker resumes it when four
-credits are free, so the rule adds no deadlock.
+reads, whatever the walker does. A lane that stops with up to 64 pairs in
+use therefore drains once its returns arrive, and the walker resumes it when
+four credits are free, so the rule adds no deadlock. With every
+``creqN_ready`` high, the lane's next step is on the cache request ports at
+most 12 ``clk`` cycles after the ``crd_return`` pulse (Lane interface) that
+frees its fourth credit: two cycles to count the credit, up to six more of
+the lane's step interval of eight cycles, up to three while the other lanes
+take their turns, and one in the request's output register (3 to 10
+measured, run ports-p1).
 
 
 Cache returns
@@ -524,10 +540,14 @@ The register port is a four-phase handshake on ``cfg_clk``.
 #. The block drops ``cfg_ack``. The host raises ``cfg_req`` again only after
    it has seen ``cfg_ack`` low.
 
-The time to ``cfg_ack`` is not fixed, because the access crosses to ``clk``
-and back. ``cfg_rdata`` changes only in the ``cfg_clk`` cycle in which
-``cfg_ack`` rises, and after a write its value is free. While ``cfg_rst_n`` is
-asserted its value is free.
+The access crosses to ``clk`` and back. With both clocks at their rated
+periods and neither reset asserted, ``cfg_ack`` is high after the fourth
+rising ``cfg_clk`` edge that follows the edge at which ``cfg_req`` is first
+high, and after the fifth for the first access after a reset (run ports-p1).
+The answer waits longer only while ``clk`` is stopped or the ``clk`` domain
+is in reset. ``cfg_rdata`` changes only in the ``cfg_clk`` cycle in which
+``cfg_ack`` rises, and after a write its value is free. While ``cfg_rst_n``
+is asserted its value is free.
 
 Address decoding uses ``cfg_addr[15:2]``. Unused bits read 0, unmapped
 addresses read 0, and writes to them or to read-only fields are ignored.
@@ -656,8 +676,8 @@ Where requests meet
        Results still leave ``sres`` in request order.
    * - ``sres_ready`` held low
      - Results wait in the reorder buffer, the lanes and walker stall on
-       their credits, and ``sreq_ready`` falls once the descriptor FIFO is
-       full. Nothing is lost or repeated.
+       their credits, and ``sreq_ready`` falls as the descriptor FIFO fills
+       (see Valid and ready). Nothing is lost or repeated.
    * - register writes to ``TEX_BASEn``, ``TEX_PITCHn`` or ``WEIGHT_BASE``
        while requests are queued
      - Software changes them only while ``IDLE`` is 1. Otherwise which

@@ -117,14 +117,14 @@ ports, the return crossbar, the reorder buffer and the register block.
 A return port holds six returns, four for the staggered pattern that a port
 carries in steady state at eight columns and two for the cycle by which a
 registered ready lags. The input register loads at every edge at which ready
-is high and keeps its return until the queue has room. Ready is raised for
-the next cycle only when, after this edge, the input register will be empty
-or the queue behind it holds fewer than five returns. A held return then
-moves into the queue at the next edge whatever the grant does, so the port
-never accepts a return that it has no room for. The head register loads
-whenever it pops or is empty, so the oldest-slot grant starts from a
-register. The lane registers behind the crossbar load every cycle without a
-clock gate, because a gate enable would come only after the whole grant.
+is high and keeps its return until the queue has room. Ready follows the
+rule of the interface specification (Valid and ready), which counts an open
+ready as a return arriving. A held return then moves into the queue at the
+next edge whatever the grant does, so the port never accepts a return that
+it has no room for. The head register loads whenever it pops or is empty, so
+the oldest-slot grant starts from a register. The lane registers behind the
+crossbar load every cycle without a clock gate, because a gate enable would
+come only after the whole grant.
 
 Lane
 ----

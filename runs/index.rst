@@ -452,8 +452,8 @@ hand-off folders of the release databases without changing them. Run eco1-t1 too
 rounding patch; its frozen check stopped because a new gate and its output
 net had the same name, which the netlist reader refused, and it was stopped
 before the later checks (eco1-r1.rst). The bench records eco1-f1,
-eco2-bench, lane-reset, lat-p1 and ties-p1 ran only checks of the sources
-and have no row.
+eco2-bench, lane-reset, lat-p1, ties-p1 and ports-p1 ran only checks of
+the sources and have no row.
 
 Not recorded as runs: the synthesis trials of the RTL owners, which set the
 column count (29,007 cells a lane at four columns, 34,374 at eight, lane
