@@ -1,5 +1,5 @@
 ports-p1: ready rules, register answer time, credit resume, STATUS and stopped clocks
-=======================================================================================
+=====================================================================================
 
 The interface specification said only that ``sreq_ready`` falls once the
 descriptor FIFO is full, gave no bound on the time to ``cfg_ack`` or on the

@@ -1,5 +1,5 @@
 ties-p1: rounding ties of the normalized value at the result port
-================================================================
+=================================================================
 
 The interface specification gave the revisions' difference at ties of the
 exact filtered value. The lane rounds its normalized value ``N``, which is
