@@ -330,12 +330,12 @@ rounding in both, so a tie just outside the range saturates in either
 revision. The bit-level rule of each revision is in the specification
 (Arithmetic, and Late changes for ECO 1).
 
-``N`` equals the exact average of the texels only where the weight sum is a
+``N`` equals the exact weighted average only where the weight sum is a
 power of two. For any other weight sum the reciprocal lies just below the
 true one, so an average exactly halfway between two integers gives an
 ``N`` just inside the tie, and it rounds toward zero in both revisions. For
-example a 2 x 1 box of weight sum 18,688 over texels 1 and 2 gives 1, and
-over -1 and -2 gives -1. Where the weight sum is not a power of two, ``N``
+example a 2 x 1 box of weight sum 18,688 over channel values 1 and 2 gives
+1, and over -1 and -2 gives -1. Where the weight sum is not a power of two, ``N``
 can also be an exact tie while the average is not, and the revisions then
 differ by one (weight sum 315 over an average of 26,630.5016 gives 26,631
 in the base revision and 26,630 with ECO 1, run ties-p1).
