@@ -86,9 +86,9 @@ First review
        the reciprocal up to 4 cycles. The planned latency was 20 cycles, and
        the design as built takes at most 26 at four columns (22 from a
        cache latency of 4).
-     - ``+test=latency`` (1 x 1 to 16 x 16, aligned and odd x0, at cache
-       latencies 25 and 0, ``FIGURE latency_cycles`` at most 26), run
-       lat-p1 (every footprint at cache latencies 0 to 40, 26 at 0)
+     - ``+test=latency`` (1 x 1 to 16 x 16, aligned and odd x0, cache
+       latency 25, ``FIGURE latency_cycles`` at most 26), run lat-p1 (every
+       footprint at cache latencies 0 to 40, 26 at 0)
    * - R6
      - With a one-deep descriptor queue a lane could start its next sample
        only when it started the current one. At a cache latency of 32 each
@@ -163,7 +163,7 @@ First review
      - Pacing and latency scale with ``LANE_COLUMNS``, and the latency limit
        is checked at the count finally chosen.
      - ``+test=latency`` at the chosen ``LANE_COLUMNS`` (4), 22 cycles at
-       cache latency 25 and 26 at cache latency 0
+       cache latency 25, and run lat-p1, 26 cycles at cache latency 0
    * - R14
      - The 2D weight takes four cycles (bank read, register, two-cycle
        multiply) against the texel path's two, so weights read one pair

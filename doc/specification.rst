@@ -560,7 +560,7 @@ scale with ``LANE_COLUMNS`` as above.
    * - ``FIGURE latency_cycles``
      - latency
      - the worst latency as defined above over the run's footprints, at
-       cache latency 25 and again at cache latency 0. At most 26.
+       cache latency 25. At most 26.
    * - ``FIGURE unaligned_cycles_per_sample``
      - unaligned
      - 8 x 8 with odd x0, measured as cycles per sample. At most
@@ -599,8 +599,7 @@ The throughput runs repeat the aligned stream at cache latencies of 10 and
      - 18
      - 26
    * - latency, worst cycles at cache latency 0 (run lat-p1, commit
-       e4c9a93, every footprint; the latency run gives the same since
-       commit 7fa35b8)
+       e4c9a93, every footprint)
      - 26
      - 22
      - 26

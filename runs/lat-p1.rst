@@ -105,9 +105,9 @@ Each cycle of cache latency below 4 adds one cycle, so the latency limit of
 26 cycles is met with no margin at cache latency 0. The specification
 (Throughput and latency), the 1.2 GHz grade's section, the design review
 (R5, R13) and the README's target tables now give 26 as the worst latency.
-Since commit 7fa35b8 the bench's latency run repeats its idle-block
-footprints at cache latency 0, so ``FIGURE latency_cycles``, which sign-off
-reads, is 26 (22 at cache latency 25, 26 at 0).
+The testbench is a locked file, so its latency run, whose figure sign-off
+reads, still measures at cache latency 25 alone (22 cycles), and the probe
+is kept as a script beside it.
 
 The lane 3 case
 ---------------
@@ -152,7 +152,6 @@ Not checked
   arrive has no bound then, and the specification's definition now asks
   for one fixed cache latency.
 * Netlists: the probe ran on RTL. The netlists are proved equivalent to it,
-  and sign-off's gate-level runs pass the latency run on them, at both
-  cache latencies since 7fa35b8.
+  and the sign-off bench's latency run at cache latency 25 gives 22 on them.
 * The trace ran in one simulator only, from printed monitors without a
   waveform, and lane 0's FIFO reads were not probed in the idle runs.

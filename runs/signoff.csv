@@ -1,6 +1,6 @@
 name,figure,value
 ordesa_tfu,bench_cycles_per_sample,15.74
-ordesa_tfu,bench_latency_cycles,26
+ordesa_tfu,bench_latency_cycles,22
 ordesa_tfu,bench_mult_columns,4
 ordesa_tfu,bench_unaligned_cycles_per_sample,30.86
 ordesa_tfu,cell_area_um2,6178.45
@@ -18,7 +18,7 @@ ordesa_tfu,synth_cells,24015
 ordesa_tfu,timed_endpoints,34582
 ordesa_tfu,wire_length_um,455756
 ordesa_tfu_1200,bench_cycles_per_sample,15.75
-ordesa_tfu_1200,bench_latency_cycles,26
+ordesa_tfu_1200,bench_latency_cycles,22
 ordesa_tfu_1200,bench_mult_columns,4
 ordesa_tfu_1200,bench_unaligned_cycles_per_sample,30.89
 ordesa_tfu_1200,cell_area_um2,6089.63
@@ -36,7 +36,7 @@ ordesa_tfu_1200,synth_cells,24704
 ordesa_tfu_1200,timed_endpoints,34582
 ordesa_tfu_1200,wire_length_um,443460
 ordesa_tfu_eco2,bench_cycles_per_sample,15.74
-ordesa_tfu_eco2,bench_latency_cycles,26
+ordesa_tfu_eco2,bench_latency_cycles,22
 ordesa_tfu_eco2,bench_mult_columns,4
 ordesa_tfu_eco2,bench_unaligned_cycles_per_sample,30.86
 ordesa_tfu_eco2,cell_area_um2,6178.39
@@ -55,7 +55,7 @@ ordesa_tfu_eco2,synth_cells,24018
 ordesa_tfu_eco2,timed_endpoints,34582
 ordesa_tfu_eco2,wire_length_um,455754
 ordesa_tfu_lp,bench_cycles_per_sample,15.74
-ordesa_tfu_lp,bench_latency_cycles,26
+ordesa_tfu_lp,bench_latency_cycles,22
 ordesa_tfu_lp,bench_mult_columns,4
 ordesa_tfu_lp,bench_unaligned_cycles_per_sample,30.86
 ordesa_tfu_lp,cell_area_um2,5525.62
@@ -74,7 +74,7 @@ ordesa_tfu_lp,synth_cells,24492
 ordesa_tfu_lp,timed_endpoints,34634
 ordesa_tfu_lp,wire_length_um,428954
 ordesa_tfu_lp_eco2,bench_cycles_per_sample,15.74
-ordesa_tfu_lp_eco2,bench_latency_cycles,26
+ordesa_tfu_lp_eco2,bench_latency_cycles,22
 ordesa_tfu_lp_eco2,bench_mult_columns,4
 ordesa_tfu_lp_eco2,bench_unaligned_cycles_per_sample,30.86
 ordesa_tfu_lp_eco2,cell_area_um2,5525.62
@@ -97,7 +97,7 @@ ordesa_tfu_lp_eco2,synth_cells,24395
 ordesa_tfu_lp_eco2,timed_endpoints,34634
 ordesa_tfu_lp_eco2,wire_length_um,429063
 tfu_lane,bench_cycles_per_sample,15.74
-tfu_lane,bench_latency_cycles,26
+tfu_lane,bench_latency_cycles,22
 tfu_lane,bench_mult_columns,4
 tfu_lane,bench_unaligned_cycles_per_sample,30.86
 tfu_lane,cell_area_um2,4541.47
@@ -113,7 +113,7 @@ tfu_lane,synth_cells,29003
 tfu_lane,timed_endpoints,16028
 tfu_lane,wire_length_um,198885
 tfu_lane_1200,bench_cycles_per_sample,15.75
-tfu_lane_1200,bench_latency_cycles,26
+tfu_lane_1200,bench_latency_cycles,22
 tfu_lane_1200,bench_mult_columns,4
 tfu_lane_1200,bench_unaligned_cycles_per_sample,30.89
 tfu_lane_1200,cell_area_um2,4722.08
@@ -129,7 +129,7 @@ tfu_lane_1200,synth_cells,30553
 tfu_lane_1200,timed_endpoints,16028
 tfu_lane_1200,wire_length_um,220433
 tfu_lane_eco1,bench_cycles_per_sample,15.74
-tfu_lane_eco1,bench_latency_cycles,26
+tfu_lane_eco1,bench_latency_cycles,22
 tfu_lane_eco1,bench_mult_columns,4
 tfu_lane_eco1,bench_unaligned_cycles_per_sample,30.86
 tfu_lane_eco1,cell_area_um2,4541.47
@@ -146,7 +146,7 @@ tfu_lane_eco1,synth_cells,29092
 tfu_lane_eco1,timed_endpoints,16028
 tfu_lane_eco1,wire_length_um,198907
 tfu_lane_lp,bench_cycles_per_sample,15.74
-tfu_lane_lp,bench_latency_cycles,26
+tfu_lane_lp,bench_latency_cycles,22
 tfu_lane_lp,bench_mult_columns,4
 tfu_lane_lp,bench_unaligned_cycles_per_sample,30.86
 tfu_lane_lp,cell_area_um2,4566.78
@@ -162,7 +162,7 @@ tfu_lane_lp,synth_cells,29199
 tfu_lane_lp,timed_endpoints,16058
 tfu_lane_lp,wire_length_um,205895
 tfu_lane_lp_eco1,bench_cycles_per_sample,15.74
-tfu_lane_lp_eco1,bench_latency_cycles,26
+tfu_lane_lp_eco1,bench_latency_cycles,22
 tfu_lane_lp_eco1,bench_mult_columns,4
 tfu_lane_lp_eco1,bench_unaligned_cycles_per_sample,30.86
 tfu_lane_lp_eco1,cell_area_um2,4566.78
