@@ -6,7 +6,8 @@
 # command and the project's own checks then run on the base, on the ECO
 # revisions, on the speed grade, on the low-power revision and on its ECO
 # revisions side by side, each on cores of its own. Every check runs even
-# after an earlier one failed, and the last line counts them.
+# after an earlier one failed, and the last line adds up the groups' own
+# counts, which make's error line follows in a failed group.
 CHECKS := $(BUILD)/checks
 CHECK_LANE ?= $(LANE)
 CHECK_TOP ?= $(TOP)
@@ -37,8 +38,10 @@ signoff: signoff-build
 	  CPUS=$(SIGNOFF_ECO_CPUS) TOP_CPUS=$(SIGNOFF_ECO_CPUS) > $(CHECKS)/steps_eco.log 2>&1; \
 	  wait; \
 	  cat $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log $(CHECKS)/steps_lp_eco.log; \
-	  tail -q -n 1 $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log $(CHECKS)/steps_lp_eco.log | \
-	  awk '/passed,.*failed$$/ { passed += $$1; failed += $$3; lines++ } \
+	  for log in $(CHECKS)/steps_base.log $(CHECKS)/steps_eco.log $(CHECKS)/steps_grade.log $(CHECKS)/steps_lp.log $(CHECKS)/steps_lp_eco.log; do \
+	    grep -a -E '^group: [0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1; \
+	  done | \
+	  awk '/passed,.*failed$$/ { passed += $$2; failed += $$4; lines++ } \
 	    END { if (lines != 5) failed++; printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
 
 signoff-steps:
@@ -52,7 +55,7 @@ signoff-steps:
 	    echo "== $$step failed"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "group: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The release's levels, the speed grade's and the low-power revision's are
