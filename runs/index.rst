@@ -435,6 +435,17 @@ sign-off's figures stay in the WNS and hold columns.
      - 0
      - as release-1.2, lp-s3, lp-eco1-m2 and lp-eco2-m2 (every stage DEF equal)
      - the build's stage tables were written but not compared; every stage DEF is those runs'
+   * - release-1.4
+     - all ten
+     - 2b57a93
+     - make signoff at the release bars, PASS on nine; the ECO 2 top's router ended by the out-of-memory killer, PASS run alone
+     - as release-1.3
+     - 0
+     - as release-1.3
+     - as release-1.3
+     - 0
+     - as release-1.3 (every stage DEF equal)
+     - the build's stage tables were written but not compared; every stage DEF is those runs'
 
 The detailed router left no violation in any routed run, and every
 global-route overflow was cleared by it. Runs lane-r6 and top-r3 timed the
