@@ -139,6 +139,8 @@ put back to its locked version (commit 2b57a93), and the worst latency is
 measured by run lat-p1 instead. Its 49 stage DEFs had also been equal to
 the recorded ones.
 
-Not run here: CI's steps, the crosstalk screen and the probes of lat-p1,
+CI's 28 steps, which ``make signoff`` does not run, passed in a fresh clone
+of a6a6480 with an empty HOME, from 09:12 to 09:44, beside the ECO 2 top's
+sign-off run. Not run: the crosstalk screen and the probes of lat-p1,
 ties-p1 and ports-p1. ``make signoff`` starts the five groups together, and
 on this machine their tops' sign-off runs need more memory than it has.
